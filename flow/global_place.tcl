@@ -11,9 +11,7 @@ set_wire_parasitics
 # Timing-driven only; routing congestion is left to the global-routing stage, which follows
 global_placement -timing_driven -density $place_density
 
-# The channel blockages served global placement; detailed placement counts the end caps under them as
-# out of rows, so they go, and the few cells the placer left in a channel move out
-foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+# The placer leaves a few cells in the channels' blockages: they move just below, for legalization
 clear_macro_channels
 stitch_scan_chains
 report_unconnected_supplies

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} { error "macro [$inst getName] is not in the macro row" }
 }
 
-# Keep standard cells out of the macros' channels during global placement
+# Keep standard cells out of the macros' channels while placing
 foreach channel [macro_channels] {
     create_blockage -region [lmap value $channel {expr {$value / double($dbu)}}]
 }

@@ -21,7 +21,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # it had not finished its first pass in 15 minutes
 repair_timing -setup -repair_tns 0 -max_iterations 300
 
+# Legalization keeps the channels' blockages. They go before the placement check, which would count the end
+# caps under them as out of rows.
 detailed_placement
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -127,8 +127,8 @@ proc macro_channels {} {
     return $channels
 }
 
-# Moves logic cells that global placement left in a macro channel to just below it, for legalization to
-# settle; buffers and inverters may stay
+# Moves logic cells that global placement left in a macro channel to just below it, where legalization
+# settles them; buffers and inverters may stay
 proc clear_macro_channels {} {
     set channels [macro_channels]
     set moved 0

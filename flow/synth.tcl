@@ -7,7 +7,7 @@ set report_dir $build/reports
 file mkdir $report_dir
 
 # UNIT_COUNT=1 keeps each unit under the top as one module and only reports its cells,
-# for the record against the plan's estimates; it writes no netlist
+# for the synthesis record; it writes no netlist
 set count_units [expr {[info exists ::env(UNIT_COUNT)] && $::env(UNIT_COUNT)}]
 
 # Kit cells and macros as black boxes

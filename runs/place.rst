@@ -33,7 +33,7 @@ Figures
    * - shift, SS setup (10 ns, scan_en free)
      - WNS +715.3 ps, TNS 0
    * - hold at FF, every mode
-     - WNS -9.5 ps (fast and slow), TNS -0.47 ns: SRAM write-data pins; shift also -0.3 ps on the reset removal of
+     - WNS -9.5 ps (fast and slow), TNS -0.48 ns: SRAM write-data pins; shift also -0.3 ps on the reset removal of
        u_reset_reg
    * - early sign-off on 3_place.odb and on 3_place_global.odb
      - SIGNOFF PARTIAL, lock, placement (taps), constrained, sdc and exceptions passed
@@ -49,9 +49,14 @@ worst endpoint took it to -80.1 ps and the closing threshold-voltage swaps (1,64
 cost 3 ps. At global placement alone, before any repair: fast -197.5 ps, slow +22.7 ps, and shift -56.5 ns, since
 scan_en gets its buffer tree only in the placement stage (runs/constraints.rst).
 
-Runtime: synthesis 81 s, floorplan 26 s, global placement and scan stitching 12 min 43 s, repair and detailed placement
-5 min 30 s, each mode report 35 s, check_floorplan 7 s, early sign-off 2 min 10 s. ``make ci-flow`` from nothing
+Runtime: synthesis 80 s, floorplan 27 s, global placement and scan stitching 12 min 47 s, repair and detailed placement
+6 min 10 s, each mode report 35 s, check_floorplan 7 s, early sign-off 2 min 10 s. ``make ci-flow`` from nothing
 therefore takes about 18.5 minutes (an earlier run measured 16 min 25 s with global placement at 11 min).
+
+The channel blockages stay through legalization and go before the placement check, which counts the end caps under
+them as out of rows. Without them in legalization, two logic cells ended in a channel (an AND2 beside
+u_coef/u_bank0 and u_fft.delay64_write_address[4] beside u_fft/u_delay32), and moving them out and legalizing again
+put one back each time; with them, legalization moved cells by 30 um at most and left the channels to the taps.
 
 Worst paths in fast
 -------------------
@@ -98,8 +103,8 @@ the same cycle. ABC mapped these adders largely
 as ripple chains of MAJ cells (seven on the worst path), and setup repair, working on one endpoint at a time, moves
 only the worst few.
 Synthesis with ABC aimed at 800 ps instead of 909 ps gave the same netlist to 0.004% of area (79,168 cells both), so the
-mapping target is not what leaves the ripples; that run was stopped after its floorplan and the setting reverted.
-What would close the 30 ps lies with the RTL owners: the final adds of the twiddle multipliers, the bin multiply and
+mapping target is not what leaves the ripples; that run was stopped in global placement and the setting reverted.
+What would close the 30 ps lies in the RTL: the final adds of the twiddle multipliers, the bin multiply and
 the derotator split over two cycles, and the butterflies' combine and rotate decoded a cycle ahead of their add; each
 costs latency or a register per stage, against the 20 pipeline registers a transform may have. Otherwise a longer setup
 repair after the clock tree may recover part of it; that is untried.

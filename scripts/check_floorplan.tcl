@@ -8,7 +8,7 @@ proc verdict {ok what} {
     if {!$ok} { incr ::failures }
 }
 
-# Targets from the specification
+# Floorplan and scan targets
 set target_utilization 0.54
 set target_aspect 1.3
 set target_pin_channel 6.0

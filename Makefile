@@ -1,6 +1,8 @@
 # Citron-BIC: synthesis to detailed placement, and the CI checks of the placed design
 
-BUILD := build/flow
+FLOW_BUILD ?= build/flow
+BUILD := $(FLOW_BUILD)
+export FLOW_BUILD
 LOGS := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/common.tcl constraints/fast.sdc constraints/slow.sdc constraints/shift.sdc

@@ -1,7 +1,8 @@
 # Paths, libraries and corners shared by the yosys and OpenROAD steps
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set build $root/build/flow
+# FLOW_BUILD moves a run to a folder of its own
+set build [expr {[info exists ::env(FLOW_BUILD)] ? [file normalize $::env(FLOW_BUILD)] : "$root/build/flow"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $build/lib
@@ -73,7 +74,7 @@ set max_routing_layer M7
 
 # OpenROAD session: threads, kit views and both corners
 proc open_session {} {
-    set_thread_count 6
+    set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
     # The kit's Liberty has output pins with timing groups, which STA ignores
     suppress_message STA 1212
     define_corners {*}[dict keys $::corners]

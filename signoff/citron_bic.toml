@@ -2,10 +2,14 @@
 include = "signoff/citron_bic.limits.toml"
 design = "design.json"
 
+# A run in another folder: signoff run ... -D flow=build/other/flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]

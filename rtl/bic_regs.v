@@ -121,6 +121,7 @@ module bic_regs (
     reg [15:0] control_pilot_level;
     reg [55:0] control_bins;
     reg [6:0]  coef_index;
+    integer    channel;
 
     always @(posedge reg_clock) begin
         if (reg_reset) begin
@@ -132,7 +133,9 @@ module bic_regs (
             if (write_control) control_fit_enable <= reg_wdata[1];
             if (write_integration) control_integration <= reg_wdata[3:0];
             if (write_pilot_level) control_pilot_level <= reg_wdata[15:0];
-            if (write_channel_bin) control_bins[7 * reg_addr[2:0] +: 7] <= reg_wdata[6:0];
+            for (channel = 0; channel < 8; channel = channel + 1) begin
+                if (write_channel_bin & (reg_addr[2:0] == channel)) control_bins[7 * channel +: 7] <= reg_wdata[6:0];
+            end
         end
     end
 
@@ -325,10 +328,39 @@ module bic_regs (
         underrun_reg
     };
 
-    wire [39:0] result_word_i = copy_i[40 * reg_addr[4:2] +: 40];
-    wire [39:0] result_word_q = copy_q[40 * reg_addr[4:2] +: 40];
+    reg  [6:0]  channel_bin_word;
+
+    always @(*) begin
+        case (reg_addr[2:0])
+            3'd0: channel_bin_word = control_bins[6:0];
+            3'd1: channel_bin_word = control_bins[13:7];
+            3'd2: channel_bin_word = control_bins[20:14];
+            3'd3: channel_bin_word = control_bins[27:21];
+            3'd4: channel_bin_word = control_bins[34:28];
+            3'd5: channel_bin_word = control_bins[41:35];
+            3'd6: channel_bin_word = control_bins[48:42];
+            default: channel_bin_word = control_bins[55:49];
+        endcase
+    end
+
+    reg  [39:0] result_word_i;
+    reg  [39:0] result_word_q;
     reg  [31:0] result_word;
     reg  [31:0] read_value;
+
+    // Channel select as a case, so that no reading of the index product can narrow it to the address's 3 bits
+    always @(*) begin
+        case (reg_addr[4:2])
+            3'd0: {result_word_q, result_word_i} = {copy_q[39:0], copy_i[39:0]};
+            3'd1: {result_word_q, result_word_i} = {copy_q[79:40], copy_i[79:40]};
+            3'd2: {result_word_q, result_word_i} = {copy_q[119:80], copy_i[119:80]};
+            3'd3: {result_word_q, result_word_i} = {copy_q[159:120], copy_i[159:120]};
+            3'd4: {result_word_q, result_word_i} = {copy_q[199:160], copy_i[199:160]};
+            3'd5: {result_word_q, result_word_i} = {copy_q[239:200], copy_i[239:200]};
+            3'd6: {result_word_q, result_word_i} = {copy_q[279:240], copy_i[279:240]};
+            default: {result_word_q, result_word_i} = {copy_q[319:280], copy_i[319:280]};
+        endcase
+    end
 
     always @(*) begin
         case (reg_addr[1:0])
@@ -344,7 +376,7 @@ module bic_regs (
         if (reg_addr[9:5] == 5'h01) begin
             read_value = results_valid ? result_word : 32'd0;
         end else if (reg_addr[9:3] == 7'h02) begin
-            read_value = {25'd0, control_bins[7 * reg_addr[2:0] +: 7]};
+            read_value = {25'd0, channel_bin_word};
         end else begin
             case (reg_addr)
                 ADDRESS_ID: read_value = IDENTIFICATION;

@@ -48,11 +48,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
 
-
-# The register block captures its snapshot and configuration copies on gated clocks. Read through the
-# mutation check's Yosys script and simulated flat, those captures race their clock gates and every
-# lock-in result reads back as channel 0's, although the RTL itself passes; kept as written until the
-# captures use plain enables.
-[[mutants.keep]]
-module = "bic_regs"
-reason = "its gated-clock captures race their clock gates in the flattened Yosys reading, so the unmutated bench fails there"

@@ -95,7 +95,8 @@
       "+test=saturation",
       "+test=resets",
       "+test=switch",
-      "+test=config"
+      "+test=config",
+      "+test=spans"
     ]
   },
   "spec": "doc/plan.rst",

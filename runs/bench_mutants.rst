@@ -38,3 +38,42 @@ Run: ``signoff run signoff/citron_bic.toml --only mutants``::
 Diagnosis. Every channel read back channel 0's integrals. The lock-in's integrators were clocked through clock gates, and were changed to plain enables, with no change to the failure. The lock-in alone, read by the same Yosys script and written back, passes its unit bench under Icarus. With ``bic_regs`` kept as written (``[[mutants.keep]]``), the unmutated bench passes, so the difference lies in the register block, whose snapshot and configuration copies are captured on gated clocks. Not verified: which capture races, since the flattened netlist loses the register names.
 
 Result with the register block kept: 25 of 30 mutants caught over all modules (83%, 85% needed), and the control-logic part passed. The survivors are listed in build/signoff/NAME/mutants/mutants.csv of the run and in signoff/pending; they need better tests, and the register block's captures need plain enables so that it can be mutated too.
+
+The register block read
+-----------------------
+
+The cause of the failure above was not the gated captures. With all four captures of ``bic_regs`` turned into plain
+enables in a scratch copy, the unmutated lockin run still failed in the same way. Every channel read the integral of
+bin 0, because the CHANNEL_BIN writes, ``control_bins[7 * reg_addr[2:0] +: 7] <= reg_wdata[6:0]``, were lost in the
+check's Yosys reading, while the RTL passed in the bench. The writes and the read-back now select the channel
+explicitly, the captures keep their clock gates, and the ``[[mutants.keep]]`` entry is gone (commit af10ec2). The
+unmutated bench then passed, and the check caught 26 of 30 mutants over all modules and 19 of 20 in control logic.
+
+Mutation check with the register block read
+-------------------------------------------
+
+Run: ``signoff run signoff/citron_bic.toml --only mutants -j 3`` on commit 2f8296a plus the working tree, with the
+spans run and the new parts of the phases and switch runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (commit 2f8296a, eight runs)
+     - after
+     - needed
+   * - all modules
+     - 26 of 30
+     - 29 of 30 (96.7%)
+     - 26
+   * - control logic
+     - 19 of 20
+     - 19 of 20 (95%)
+     - 14
+
+The phase-queue mutant, the lowest bit of the fitter's multiplier and the base of the framer's overrun check are now
+caught, by the spans run (lock-in results on bins that are not multiples of 4, and noise through fits with odd
+reciprocals) and by the bursts after pauses in the phases run. Two mutants survive. With fit_start held at 0 the idle
+bank's valid flag falls at the fitter's first write instead of at its start, which the interface specification does
+not tell apart. The core-reset value of the core's FIT_ENABLE copy is equivalent, since no sample is taken before the
+first copy is applied. The testbench plan gives the reasoning for both.

@@ -160,6 +160,7 @@ module citron_bic_tb;
   logic [31:0] coef_mem [0:127];
   logic [31:0] fit_mem [0:129];
   logic [31:0] counts_mem [0:8];
+  logic [31:0] span_mem [0:511];
 
   int expect_sets = 0;
   int expect_count = 0;
@@ -382,7 +383,7 @@ module citron_bic_tb;
   endfunction
 
   // Output checker
-  typedef enum int {CHECK_OFF, CHECK_EXPLICIT, CHECK_PERIODIC} check_t;
+  typedef enum int {CHECK_OFF, CHECK_EXPLICIT, CHECK_PERIODIC, CHECK_FRAMING} check_t;
 
   check_t check_mode = CHECK_OFF;
   int run_block = 0;
@@ -410,6 +411,7 @@ module citron_bic_tb;
   int block_fill = 0;
   int valid_run = 0;
   int idle_run = 1000;
+  longint block_start_cycle = -1;
   longint ignore_until = 8;
   int blocks_in_set [0:3];
 
@@ -545,10 +547,17 @@ module citron_bic_tb;
       if (valid_run == 0 && idle_run < 32) fail($sformatf("out_valid low for only %0d cycles between blocks", idle_run));
       valid_run++;
       idle_run = 0;
+      if (valid_run == 1) block_start_cycle = core_cycle;
       if (core_reset_held) begin
         if (valid_run == 1) fail("out_valid high during the core reset");
       end else if (check_mode == CHECK_OFF) begin
         if (valid_run == 1) fail("out_valid high with no run in progress");
+      end else if (check_mode == CHECK_FRAMING) begin
+        block_fill++;
+        if (block_fill == 96) begin
+          run_unspecified_blocks++;
+          block_fill = 0;
+        end
       end else begin
         block_data[block_fill] = out_data;
         block_cycle[block_fill] = core_cycle;
@@ -890,6 +899,9 @@ module citron_bic_tb;
       core_reset(CORE_RESET_PS, name);
     end
 
+    test_pause_bursts();
+    core_reset(CORE_RESET_PS, "after the bursts");
+
     // Slow input: the first block cannot be read in time
     load_explicit("underrun_slow", 0);
     start_run(0, 0, 0);
@@ -956,6 +968,27 @@ module citron_bic_tb;
     wait_reg_cycles(6);
     read_status(value);
     if (value[2:0] !== 3'b000) fail($sformatf("STATUS 0x%08x after CLEAR_STATUS", value));
+  endtask
+
+  // Pauses at block boundaries, each ended by a burst of valid cycles that starts 21 cycles later in
+  // the slot grid than the one before. While the framer waits for its next block, that block's own
+  // samples fill the buffer and no overrun may come from them.
+  task automatic test_pause_bursts();
+    logic [31:0] value;
+    int pause_blocks [0:5] = '{2, 5, 8, 10, 13, 15};
+    load_explicit("workload", 0);
+    start_run(0, 0, 1);
+    for (int pause = 0; pause < 6; pause++) begin
+      string what = $sformatf("burst after the pause before block %0d", pause_blocks[pause]);
+      drive_and_wait(96 * pause_blocks[pause] - run_samples, PATTERN_THREE_IN_FOUR, pause % 4);
+      resume_run();
+      wait_blocks(pause_blocks[pause], 3000, what);
+      wait (core_cycle >= block_start_cycle + SLOT_CYCLES + 21 * pause);
+      drive_and_wait(128, PATTERN_ALL, 0);
+    end
+    run_clean(18, PATTERN_THREE_IN_FOUR, 0, "pauses and bursts");
+    read_status(value);
+    if (value[1:0] !== 2'b00) fail($sformatf("pauses and bursts: STATUS 0x%08x shows an underrun or overrun", value));
   endtask
 
   task automatic test_lockin();
@@ -1336,6 +1369,28 @@ module citron_bic_tb;
     sample_count = 0;
   endtask
 
+  // A switch while the framer still reads a broken block: READY returns only once that block has been
+  // read and the framer has restarted, so the time limit applies to SWITCHING and CLOCK_ACTIVE alone
+  task automatic switch_during_restart(bit source, string what);
+    logic [31:0] status;
+    longint start, switched;
+    int reads = 0;
+    reg_write(ADDR_CONTROL, source << CLOCK_SELECT);
+    start = reg_ack_time;
+    do begin
+      read_status(status);
+      reads++;
+    end while ((status[CLOCK_ACTIVE] !== source || status[SWITCHING] !== 1'b0) && reads < 100);
+    switched = $time - start;
+    if (switched > SWITCH_LIMIT_PS + STATUS_LAG_PS)
+      fail($sformatf("%s: STATUS shows the switch done %0d ps after the write", what, switched));
+    core_on_b = source;
+    wait_reg_cycles(4);
+    wait_ready(source, what);
+    note($sformatf("%s: STATUS shows the switch done %0d ps and READY %0d ps after the write", what, switched, $time - start));
+    sample_count = 0;
+  endtask
+
   task automatic pilot_run(int blocks, int phase, int integration, string what);
     start_run(1, 0, 1);
     drive(96 * blocks, PATTERN_THREE_IN_FOUR, phase);
@@ -1385,6 +1440,25 @@ module citron_bic_tb;
     finish_run(drive_limit / 96, "register reset on clk_b");
 
     switch_clock(0, "clk_b to clk_a");
+
+    // A run's first block underruns 20 samples in, and a switch is written at once: the underrun's
+    // restart and the switch's own can fall together, and either way the run on clk_b counts from 0
+    start_run(1, 0, 0);
+    check_mode = CHECK_FRAMING;
+    unspecified_allowance = 2;
+    drive_and_wait(20, PATTERN_THREE_IN_FOUR, 2);
+    switch_during_restart(1, "switch after an underrun");
+    wait_core_cycles(4 * SLOT_CYCLES);
+    unspecified_allowance = 0;
+    cut_run();
+    read_status(value);
+    if (value[UNDERRUN] !== 1'b1) fail($sformatf("switch after an underrun: STATUS 0x%08x", value));
+    reg_read(ADDR_RESTART_SAMPLE, value);
+    if (value !== 32'd0 && value !== 32'd20)
+      fail($sformatf("switch after an underrun: RESTART_SAMPLE %0d, expected 0 or 20", value));
+    reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+    pilot_run(12, 2, 2, "clk_b after an underrun and a switch");
+    switch_clock(0, "clk_b to clk_a again");
     pilot_run(12, 1, 2, "clk_a after the switch back");
 
     // Core reset in the middle of a switch
@@ -1542,11 +1616,88 @@ module citron_bic_tb;
     abandon_run();
   endtask
 
+  // Fits of a comb of tones on every bin, one for each channel set of the span vectors
+  function automatic int span_word(int set, int index);
+    return int'(span_mem[3 + 41 * set + index]);
+  endfunction
+
+  // Each set holds its restart sample, eight bins and the four RESULT words of every channel
+  task automatic check_span_result(int set, int channel, string what);
+    longint result_i, result_q, expect_i, expect_q;
+    int words = 3 + 41 * set + 9 + 4 * channel;
+    read_result(channel, result_i, result_q);
+    expect_i = $signed({span_mem[words + 1][7:0], span_mem[words]});
+    expect_q = $signed({span_mem[words + 3][7:0], span_mem[words + 2]});
+    if (result_i != expect_i || result_q != expect_q)
+      fail($sformatf("%s: channel %0d (bin %0d) reads %0d %0d, expected %0d %0d", what, channel,
+                     span_word(set, 1 + channel), result_i, result_q, expect_i, expect_q));
+  endtask
+
+  task automatic test_spans();
+    logic [31:0] status;
+    int sets, level, integration, reads;
+    $readmemh(case_file("spans.stim.hex"), pilot_mem);
+    $readmemh(case_file("spans.configs.hex"), span_mem);
+    load_explicit("spans_noise", 0);
+    sets = int'(span_mem[0]);
+    level = int'(span_mem[1]);
+    integration = int'(span_mem[2]);
+    if (pilot_mem[0] != 128 || sets == 0 || sets != expect_sets || 3 + 41 * sets > 512)
+      fail("span vectors missing or of the wrong shape");
+    power_on();
+    for (int set = 0; set < sets; set++) begin
+      string what = $sformatf("span set %0d", set);
+      int restart = span_word(set, 0);
+      if (set > 0) core_reset(CORE_RESET_PS, what);
+      for (int c = 0; c < 8; c++) reg_write(ADDR_CHANNEL_BIN + c, span_word(set, 1 + c));
+      reg_write(ADDR_INTEGRATION, integration);
+      reg_write(ADDR_PILOT_LEVEL, level);
+      wait_status(CONFIG_PENDING, 0, 50, what);
+
+      // A first run that underruns, so that the comb's run starts at an odd sample
+      start_run(1, 0, 0);
+      check_mode = CHECK_FRAMING;
+      unspecified_allowance = 2;
+      drive_and_wait(restart, PATTERN_THREE_IN_FOUR, set % 4);
+      drive_on = 0;
+      wait_core_cycles(4 * SLOT_CYCLES);
+      unspecified_allowance = 0;
+      cut_run();
+      read_status(status);
+      if (status[UNDERRUN] !== 1'b1) fail($sformatf("%s: STATUS 0x%08x after the first run", what, status));
+      reg_expect(ADDR_RESTART_SAMPLE, restart, what);
+      reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+
+      // Lock-in results and a fit from them
+      start_run(1, 0, 0);
+      check_mode = CHECK_FRAMING;
+      drive(1 << 30, PATTERN_THREE_IN_FOUR, (set + 1) % 4);
+      wait_snapshots(2, what);
+      for (int c = 0; c < 8; c++) check_span_result(set, c, what);
+      reg_write(ADDR_CONTROL, 1 << FIT_ENABLE);
+      wait_status(FIT_BUSY, 1, 400, what);
+      reg_write(ADDR_CONTROL, 0);
+      reads = 0;
+      do begin
+        wait_reg_cycles(20);
+        read_status(status);
+        reads++;
+      end while ((status[FIT_BUSY] !== 1'b0 || status[ACTIVE_BANK] !== 1'b1) && reads < 400);
+      if (status[7:4] !== 4'b0110) fail($sformatf("%s: STATUS 0x%08x after the fit", what, status));
+      abandon_run();
+
+      // Broadband noise through the fitted bank shows every coefficient
+      start_run(0, set, 1);
+      run_clean(expect_count / 96, PATTERN_THREE_IN_FOUR, set % 4, what);
+    end
+  endtask
+
   // Watchdog and test selection
   function automatic longint watchdog_ps(string name);
     if (name == "workload" || name == "phases") return 64'd100_000_000;
     if (name == "lockin" || name == "saturation" || name == "switch") return 64'd150_000_000;
     if (name == "resets") return 64'd200_000_000;
+    if (name == "spans") return 64'd800_000_000;
     return 64'd400_000_000;
   endfunction
 
@@ -1578,6 +1729,7 @@ module citron_bic_tb;
     else if (test_name == "resets") test_resets();
     else if (test_name == "switch") test_switch();
     else if (test_name == "config") test_config();
+    else if (test_name == "spans") test_spans();
     else fail($sformatf("unknown test %s", test_name));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -28,6 +28,20 @@ CORDIC_GAIN = 1.646760258
 LINEAR_TOLERANCE = 32
 SEGMENT_SAMPLES = 768
 
+# Span fits: the eight segment widths of each set (seven gaps and the wrap from channel 7 back to
+# channel 0) sum to 128, and together the sets give every width from 1 to 53
+SPAN_WIDTHS = [
+    (53, 1, 30, 5, 1, 29, 6, 3), (52, 4, 1, 31, 7, 1, 28, 4), (51, 3, 32, 1, 27, 8, 1, 5),
+    (50, 1, 33, 2, 26, 9, 1, 6), (49, 34, 1, 25, 1, 10, 7, 1), (48, 1, 35, 11, 1, 24, 1, 7),
+    (47, 36, 1, 12, 23, 1, 7, 1), (46, 1, 37, 22, 13, 1, 1, 7), (45, 38, 1, 21, 14, 7, 1, 1),
+    (44, 39, 15, 1, 20, 1, 7, 1), (43, 1, 40, 19, 16, 1, 7, 1), (42, 41, 17, 1, 18, 1, 1, 7),
+]
+SPAN_AMPLITUDES = (60, 360)
+SPAN_FAINT = 4
+SPAN_STEP_AMPLITUDE = 60
+SPAN_UNITY_AMPLITUDE = 210
+SPAN_INTEGRATION = 2
+
 
 def load_model(path):
     if not os.path.isfile(path):
@@ -347,6 +361,112 @@ def build_offbin(writer, model):
     return f"offbin: {len(blocks)} blocks of pilots a third of a bin off"
 
 
+def rotation_rails(model, gain, phase):
+    """Which rails the rotation of a bin's gain and phase runs into before saturation."""
+    x = (model.INVERSE_CORDIC_GAIN * gain + 16384) >> 15
+    y = 0
+    z = phase - 65536 if phase >= 32768 else phase
+    if z >= 16384:
+        x, z = -x, z - 32768
+    elif z < -16384:
+        x, z = -x, z + 32768
+    for i, angle in enumerate(model.CORDIC_ANGLES):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+    return {"x high": x > 32767, "x low": x < -32768, "y high": y > 32767, "y low": y < -32768}
+
+
+def build_spans(writer, model):
+    """A periodic comb with a tone on every bin, fitted through channel sets whose segment widths
+    reach every entry of the reciprocal table from 1 to 53. Each set runs after an underrun restart
+    at an odd sample, so the derotator sees odd block phases and every twiddle of its table. In two
+    sets, faint tones turned to the axes give saturated gains whose rotation runs into the rails,
+    with a step from one rail to the other that the tap window overshoots."""
+    rng = np.random.default_rng(5150)
+    amplitudes = rng.uniform(*SPAN_AMPLITUDES, 128)
+    phases = rng.uniform(0, 2 * math.pi, 128)
+    amplitudes[rng.choice(128, 14, replace=False)] = SPAN_FAINT
+    level = round(CORDIC_GAIN * 2 * SPAN_UNITY_AMPLITUDE)
+
+    # Channel sets: seven gaps after the wrap, from a random first bin
+    sets = []
+    for number, span in enumerate(SPAN_WIDTHS):
+        if sum(span) != 128:
+            sys.exit(f"gen_cases: span set {number} sums to {sum(span)}")
+        gaps = span[1:]
+        first = -64 + int(rng.integers(0, 128 - sum(gaps)))
+        signed_bins = [first + sum(gaps[:c]) for c in range(8)]
+        sets.append((signed_bins, [v % 128 for v in signed_bins], 2 * int(rng.integers(12, 46)) + 1))
+    if {w for span in SPAN_WIDTHS for w in span} != set(range(1, 54)):
+        sys.exit("gen_cases: the span sets do not give every width from 1 to 53")
+
+    # Rail steps, as (set, channel, tone angle in turns, offset in LSB of the derotated bin): each
+    # pair on one side of the step sits on an axis and one LSB beside it, so that the phases
+    # interpolated between them cross the few angles at which a saturated gain leaves 16 bits
+    steps = [(4, 0, 0.0, 1), (4, 1, 0.0, 0), (4, 2, 0.5, 0), (4, 3, 0.5, -1),
+             (5, 2, 0.75, -1), (5, 3, 0.75, 0), (5, 4, 0.25, 0), (5, 5, 0.25, 1)]
+    if len({sets[s][1][c] for s, c, _, _ in steps}) != len(steps):
+        sys.exit("gen_cases: two rail steps share a bin")
+    for s, c, turns, offset in steps:
+        amplitudes[sets[s][1][c]] = SPAN_STEP_AMPLITUDE
+        phases[sets[s][1][c]] = 2 * math.pi * turns + offset / (2 * SPAN_STEP_AMPLITUDE)
+    period_re, period_im = model.pilot_samples(128, list(range(128)), amplitudes, phases)
+    period_re, period_im = [int(v) for v in period_re], [int(v) for v in period_im]
+    writer.hex("spans.stim.hex", [128] + [sample_word(a, b) for a, b in zip(period_re, period_im)])
+
+    def complete(S):
+        index = [(S - 32 + i) % 128 for i in range(128)]
+        return [period_re[i] for i in index], [period_im[i] for i in index]
+
+    def integrals(bins, restart):
+        """Any four blocks in a row of a run that starts at this restart cover the same four phases."""
+        rows = [derotated(model, *complete(a), a, bins) for a in ((restart + 32 * j) % 128 for j in range(4))]
+        return [(sum(row[c][0] for row in rows) << (SPAN_INTEGRATION - 2),
+                 sum(row[c][1] for row in rows) << (SPAN_INTEGRATION - 2)) for c in range(len(bins))]
+
+    # Fits
+    addresses = set()
+    counts = {"vector flips": 0, "rotation flips": 0, "saturated gains": 0, "x high": 0, "x low": 0,
+              "y high": 0, "y low": 0}
+    config_words = [len(sets), level, SPAN_INTEGRATION]
+    fitted_sets = []
+    model.reset_counters()
+    for signed_bins, bins, restart in sets:
+        totals = integrals(bins, restart)
+        fitted = model.fit([v[0] for v in totals], [v[1] for v in totals], SPAN_INTEGRATION, level, bins)
+        fitted_sets.append(([int(v) for v in fitted["C_re"]], [int(v) for v in fitted["C_im"]]))
+        config_words += [restart] + bins
+        for total_i, total_q in totals:
+            config_words += list(model.result_words(total_i)) + list(model.result_words(total_q))
+
+        # What the set exercises
+        addresses.update((k * restart) % 32 for k in bins)
+        counts["vector flips"] += sum(m[0] < 0 for m in fitted["m"])
+        counts["saturated gains"] += sum(r == 0 or (level << 14) // r > 32767 for r in fitted["r"])
+        reciprocal = model.interpolation_table()
+        for k in range(128):
+            gain, phase = model._interpolate(model.signed_bin(k), signed_bins, fitted["gain"], fitted["phase"], reciprocal)
+            counts["rotation flips"] += not -16384 <= (phase - 65536 if phase >= 32768 else phase) < 16384
+            for rail, hit in rotation_rails(model, gain, phase).items():
+                counts[rail] += hit
+    window_saturations = model.saturations["fitter.window"]
+    if min(counts.values()) == 0 or window_saturations == 0:
+        sys.exit(f"gen_cases: the span fits miss a saturation or a flip: {counts}, {window_saturations} saturated window sums")
+    missing = set(range(33)) - addresses - {32 - v for v in addresses}
+    if missing:
+        sys.exit(f"gen_cases: the span sets leave derotator twiddles {sorted(missing)} unread")
+    writer.hex("spans.configs.hex", config_words)
+
+    x_re = noise(np.random.default_rng(9), 960, 1500, 6000)
+    x_im = noise(np.random.default_rng(10), 960, 1500, 6000)
+    write_run(writer, model, "spans_noise", x_re, x_im, fitted_sets)
+    return (f"spans: {len(sets)} fits at pilot level {level}, "
+            + ", ".join(f"{count} {name}" for name, count in counts.items())
+            + f", {window_saturations} saturated window sums")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", default=os.path.join(ROOT, "model", "bic_model.py"))
@@ -356,7 +476,8 @@ def main():
     writer = Writer(args.out)
     rng = np.random.default_rng(20240611)
     notes = [build_workload(writer, model, rng), build_phases(writer, model, rng),
-             build_saturation(writer, model, rng), build_pilots(writer, model), build_offbin(writer, model)]
+             build_saturation(writer, model, rng), build_pilots(writer, model), build_offbin(writer, model),
+             build_spans(writer, model)]
     for line in notes:
         print(line)
     print(f"{len(writer.written)} files written to {args.out}")

@@ -204,7 +204,7 @@ Latency
    * - total for output 16 of a block, the worst case
      - 339.3
 
-In general output p of a block leaves 296.7 - p/3 cycles after its sample arrived, plus the framer and pipeline registers (48 here). Each transform gets 20 pipeline registers at most, and any register beyond that must be saved elsewhere. The twiddle multipliers take three cycles each (Booth partial products to carry-save form, the final add, saturation), so each transform has 17, and the bench measures 336 cycles at worst. The testbench measures the latency of every sample and prints the worst as ``FIGURE latency_cycles``.
+In general output p of a block leaves 296.7 - p/3 cycles after its sample arrived, plus the framer and pipeline registers (48 here). Each transform gets 20 pipeline registers at most, and any register beyond that must be saved elsewhere. The twiddle multipliers take three cycles each (Booth partial products to carry-save form, the add of the bits above the rounding point with the carry out of those below kept aside, then the add of that carry with the saturation), so each transform has 17, and the bench measures 336 cycles at worst. The butterflies take their selects from the slot position a cycle ahead and register them, which costs no latency. The testbench measures the latency of every sample and prints the worst as ``FIGURE latency_cycles``.
 
 Framer and throughput
 ~~~~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,9 @@ set abc_libs {}
 foreach lib [cell_libs SS {L R}] {
     lappend abc_libs -liberty $lib
 }
-abc -D $core_period -constr $constraints {*}$abc_libs {*}$dont_use_args
+# ABC's target is the logic between registers: the period less the scan flop's clock-to-Q and setup, the
+# uncertainty, OCV and wire. Given the whole period, it left 870 ps paths as ripple carries in RVT.
+abc -D 700 -constr $constraints {*}$abc_libs {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge

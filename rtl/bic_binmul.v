@@ -2,7 +2,8 @@
 // bank, Y = sat16(round(X C / 2^14)) per component. We ask the coefficient
 // store for the bin's position as the bin arrives and get the word a cycle
 // later. The four products are summed as 16-bit partial-product rows in a
-// carry-save tree over two stages, and the last stage adds, rounds and saturates.
+// carry-save tree over two stages, which also keeps the carry out of the 14
+// rounded-off bits, and the last stage adds the upper bits and saturates.
 module bic_binmul (
     input             clk,
     input             reset,
@@ -92,7 +93,7 @@ module bic_binmul (
     reg valid_4;
     reg first_4;
 
-    wire [WIDTH-1:0] total [0:1];
+    wire [WIDTH-15:0] total [0:1];
 
     genvar part;
     genvar level;
@@ -103,8 +104,9 @@ module bic_binmul (
             wire [WIDTH-1:0] first_tree [0:(FIRST_LEVELS + 1) * ROWS - 1];
             wire [WIDTH-1:0] second_tree [0:(SECOND_LEVELS + 1) * MIDDLE_ROWS - 1];
             reg  [WIDTH-1:0] middle [0:MIDDLE_ROWS - 1];
-            reg  [WIDTH-1:0] sum_row;
-            reg  [WIDTH-1:0] carry_row;
+            reg  [WIDTH-15:0] sum_high;
+            reg  [WIDTH-15:0] carry_high;
+            reg               carry_low;
 
             // Baugh-Wooley rows: the sign bits of each row are inverted so that no row
             // needs sign extension, and the constants that this leaves are folded into
@@ -162,12 +164,23 @@ module bic_binmul (
                 end
             end
 
+            // Only the carry out of the low 14 bits is kept, and the final add
+            // takes it as its carry in through an extra low bit of each operand.
+            wire [WIDTH-1:0] sum_row = second_tree[SECOND_LEVELS * MIDDLE_ROWS];
+            wire [WIDTH-1:0] carry_row = second_tree[SECOND_LEVELS * MIDDLE_ROWS + 1];
+            wire [14:0]      low_total = {1'b0, sum_row[13:0]} + {1'b0, carry_row[13:0]};
+            wire [13:0]      unused_low = low_total[13:0];
+
             always @(posedge clk) begin
-                sum_row <= second_tree[SECOND_LEVELS * MIDDLE_ROWS];
-                carry_row <= second_tree[SECOND_LEVELS * MIDDLE_ROWS + 1];
+                sum_high <= sum_row[WIDTH-1:14];
+                carry_high <= carry_row[WIDTH-1:14];
+                carry_low <= low_total[14];
             end
 
-            assign total[part] = sum_row + carry_row;
+            wire [WIDTH-14:0] high_total = {sum_high, 1'b1} + {carry_high, carry_low};
+            wire              unused_total = high_total[0];
+
+            assign total[part] = high_total[WIDTH-14:1];
         end
     endgenerate
 
@@ -178,13 +191,13 @@ module bic_binmul (
         first_4 <= first_3 & ~reset;
     end
 
-    // Round and saturate; bits 32:29 agree when the result fits 16 bits
+    // Round and saturate; bits 32:29 of the product agree when the result fits 16 bits
     wire [15:0] result [0:1];
 
     generate
         for (part = 0; part < 2; part = part + 1) begin : saturate
-            wire fits = (total[part][32:29] == {4{total[part][29]}});
-            assign result[part] = fits ? total[part][29:14] : {total[part][32], {15{~total[part][32]}}};
+            wire fits = (total[part][18:15] == {4{total[part][15]}});
+            assign result[part] = fits ? total[part][15:0] : {total[part][18], {15{~total[part][18]}}};
         end
     endgenerate
 

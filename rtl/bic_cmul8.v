@@ -97,18 +97,29 @@ module bic_cmul8 #(
         imag_carry_q <= imag_carry;
     end
 
-    // Final adder
-    wire [PRODUCT-1:0] real_total = real_sum_q + real_carry_q;
-    wire [PRODUCT-1:0] imag_total = imag_sum_q + imag_carry_q;
-    wire [27:0]        unused_fraction = {real_total[13:0], imag_total[13:0]};
+    // Final adder, split at the rounding point
+    // The fraction bits only give their carry into bit 14. We keep that carry
+    // and the sum of the upper halves, and add the two in the next cycle.
+    wire [14:0]        real_fraction = {1'b0, real_sum_q[13:0]} + {1'b0, real_carry_q[13:0]};
+    wire [14:0]        imag_fraction = {1'b0, imag_sum_q[13:0]} + {1'b0, imag_carry_q[13:0]};
+    wire [ROUNDED-1:0] real_upper = real_sum_q[PRODUCT-1:14] + real_carry_q[PRODUCT-1:14];
+    wire [ROUNDED-1:0] imag_upper = imag_sum_q[PRODUCT-1:14] + imag_carry_q[PRODUCT-1:14];
+    wire [27:0]        unused_fraction = {real_fraction[13:0], imag_fraction[13:0]};
 
-    reg [ROUNDED-1:0] real_rounded;
-    reg [ROUNDED-1:0] imag_rounded;
+    reg [ROUNDED-1:0] real_upper_q;
+    reg [ROUNDED-1:0] imag_upper_q;
+    reg               real_fraction_carry;
+    reg               imag_fraction_carry;
 
     always @(posedge clk) begin
-        real_rounded <= real_total[PRODUCT-1:14];
-        imag_rounded <= imag_total[PRODUCT-1:14];
+        real_upper_q <= real_upper;
+        imag_upper_q <= imag_upper;
+        real_fraction_carry <= real_fraction[14];
+        imag_fraction_carry <= imag_fraction[14];
     end
+
+    wire [ROUNDED-1:0] real_rounded = real_upper_q + {{(ROUNDED-1){1'b0}}, real_fraction_carry};
+    wire [ROUNDED-1:0] imag_rounded = imag_upper_q + {{(ROUNDED-1){1'b0}}, imag_fraction_carry};
 
     // Saturation
     wire [WIDTH_OUT-1:0] real_result;

@@ -34,17 +34,29 @@ module bic_cordic (
     );
 
     // Shift cycle. Vectoring adds while y >= 0, rotation while z < 0.
-    reg signed [23:0] x_shifted;
-    reg signed [23:0] y_shifted;
-    reg signed [16:0] step_angle;
-    reg               ascend;
+    // Where the add cycle subtracts, we invert the operand here and bring in
+    // the one of the two's complement as a carry, so no select follows the adders.
+    wire               ascend_next = rotating ? z[16] : ~y[23];
+    wire signed [23:0] x_shift = x >>> iteration;
+    wire signed [23:0] y_shift = y >>> iteration;
+
+    reg [23:0] x_step;
+    reg [23:0] y_step;
+    reg [16:0] z_step;
+    reg        ascend;
 
     always @(posedge clk) begin
-        x_shifted <= x >>> iteration;
-        y_shifted <= y >>> iteration;
-        step_angle <= {3'b000, angle};
-        ascend <= rotating ? z[16] : ~y[23];
+        x_step <= ascend_next ? y_shift : ~y_shift;
+        y_step <= ascend_next ? ~x_shift : x_shift;
+        z_step <= ascend_next ? {3'b000, angle} : ~{3'b000, angle};
+        ascend <= ascend_next;
     end
+
+    // Sums of the add cycle, the carry entering through an extra low bit
+    wire [24:0] x_sum = {x, 1'b1} + {x_step, !ascend};
+    wire [24:0] y_sum = {y, 1'b1} + {y_step, ascend};
+    wire [17:0] z_sum = {z, 1'b1} + {z_step, !ascend};
+    wire [2:0]  unused_sum = {x_sum[0], y_sum[0], z_sum[0]};
 
     // Half-turn pre-rotation
     wire flip_vector = x[23];
@@ -75,15 +87,9 @@ module bic_cordic (
     always @(posedge clk) begin
         if (iterating && adding) begin
             iteration <= iteration + 4'd1;
-            if (ascend) begin
-                x <= x + y_shifted;
-                y <= y - x_shifted;
-                z <= z + step_angle;
-            end else begin
-                x <= x - y_shifted;
-                y <= y + x_shifted;
-                z <= z - step_angle;
-            end
+            x <= x_sum[24:1];
+            y <= y_sum[24:1];
+            z <= z_sum[17:1];
         end else if (start) begin
             rotating <= rotate;
             iteration <= 4'd0;

@@ -19,7 +19,7 @@ module bic_fft (
     // Butterflies take D + 1 cycles, twiddle multipliers 3 and the rounding 1
     localparam LATENCY = 144;
 
-    // Slot positions
+    // Slot positions, a cycle ahead for the butterflies, which register their selects
     wire [6:0] position_1;
     wire [6:0] position_2;
     wire [6:0] position_twiddle_128;
@@ -31,16 +31,16 @@ module bic_fft (
     wire [2:0] position_twiddle_8;
     wire [0:0] position_7;
 
-    bic_sdf_position #(.WIDTH(7), .OFFSET(0))   u_position_1   (.clk(clk), .reset(reset), .first(x_first), .position(position_1));
-    bic_sdf_position #(.WIDTH(7), .OFFSET(65))  u_position_2   (.clk(clk), .reset(reset), .first(x_first), .position(position_2));
-    bic_sdf_position #(.WIDTH(7), .OFFSET(97))  u_position_128 (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_128));
-    bic_sdf_position #(.WIDTH(5), .OFFSET(101)) u_position_3   (.clk(clk), .reset(reset), .first(x_first), .position(position_3));
-    bic_sdf_position #(.WIDTH(5), .OFFSET(118)) u_position_4   (.clk(clk), .reset(reset), .first(x_first), .position(position_4));
-    bic_sdf_position #(.WIDTH(5), .OFFSET(126)) u_position_32  (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_32));
-    bic_sdf_position #(.WIDTH(3), .OFFSET(130)) u_position_5   (.clk(clk), .reset(reset), .first(x_first), .position(position_5));
-    bic_sdf_position #(.WIDTH(3), .OFFSET(135)) u_position_6   (.clk(clk), .reset(reset), .first(x_first), .position(position_6));
-    bic_sdf_position #(.WIDTH(3), .OFFSET(137)) u_position_8   (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_8));
-    bic_sdf_position #(.WIDTH(1), .OFFSET(141)) u_position_7   (.clk(clk), .reset(reset), .first(x_first), .position(position_7));
+    bic_sdf_position #(.WIDTH(7), .OFFSET(0), .AHEAD(1))   u_position_1   (.clk(clk), .reset(reset), .first(x_first), .position(position_1));
+    bic_sdf_position #(.WIDTH(7), .OFFSET(65), .AHEAD(1))  u_position_2   (.clk(clk), .reset(reset), .first(x_first), .position(position_2));
+    bic_sdf_position #(.WIDTH(7), .OFFSET(97))             u_position_128 (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_128));
+    bic_sdf_position #(.WIDTH(5), .OFFSET(101), .AHEAD(1)) u_position_3   (.clk(clk), .reset(reset), .first(x_first), .position(position_3));
+    bic_sdf_position #(.WIDTH(5), .OFFSET(118), .AHEAD(1)) u_position_4   (.clk(clk), .reset(reset), .first(x_first), .position(position_4));
+    bic_sdf_position #(.WIDTH(5), .OFFSET(126))            u_position_32  (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_32));
+    bic_sdf_position #(.WIDTH(3), .OFFSET(130), .AHEAD(1)) u_position_5   (.clk(clk), .reset(reset), .first(x_first), .position(position_5));
+    bic_sdf_position #(.WIDTH(3), .OFFSET(135), .AHEAD(1)) u_position_6   (.clk(clk), .reset(reset), .first(x_first), .position(position_6));
+    bic_sdf_position #(.WIDTH(3), .OFFSET(137))            u_position_8   (.clk(clk), .reset(reset), .first(x_first), .position(position_twiddle_8));
+    bic_sdf_position #(.WIDTH(1), .OFFSET(141), .AHEAD(1)) u_position_7   (.clk(clk), .reset(reset), .first(x_first), .position(position_7));
 
     wire [20:0] unused_position = {position_1[5:0], position_2[4:0], position_3[3:0], position_4[2:0], position_5[1:0], position_6[0]};
 
@@ -55,13 +55,14 @@ module bic_fft (
     reg  [5:0]  delay64_read_address;
 
     bic_sdf_stage #(.WIDTH(14)) u_stage_1 (
-        .clk      (clk),
-        .combine  (position_1[6] && !x_first),
-        .rotate   (1'b0),
-        .data_in  (x_data),
-        .feedback (stage_1_feedback),
-        .data_out (stage_1_out),
-        .store    (stage_1_store)
+        .clk          (clk),
+        .combine_next (position_1[6]),
+        .rotate_next  (1'b0),
+        .restart      (x_first),
+        .data_in      (x_data),
+        .feedback     (stage_1_feedback),
+        .data_out     (stage_1_out),
+        .store        (stage_1_store)
     );
 
     // The result flop, 61 words in the SRAM, its read and the read-data flop
@@ -98,13 +99,14 @@ module bic_fft (
     reg  [4:0]  delay32_read_address;
 
     bic_sdf_stage #(.WIDTH(15)) u_stage_2 (
-        .clk      (clk),
-        .combine  (position_2[5]),
-        .rotate   (position_2[6]),
-        .data_in  (stage_1_out),
-        .feedback (stage_2_feedback),
-        .data_out (stage_2_out),
-        .store    (stage_2_store)
+        .clk          (clk),
+        .combine_next (position_2[5]),
+        .rotate_next  (position_2[6]),
+        .restart      (1'b0),
+        .data_in      (stage_1_out),
+        .feedback     (stage_2_feedback),
+        .data_out     (stage_2_out),
+        .store        (stage_2_store)
     );
 
     always @(posedge clk) begin
@@ -152,13 +154,14 @@ module bic_fft (
     wire [35:0] stage_3_feedback;
 
     bic_sdf_stage #(.WIDTH(17)) u_stage_3 (
-        .clk      (clk),
-        .combine  (position_3[4]),
-        .rotate   (1'b0),
-        .data_in  (rotated_128),
-        .feedback (stage_3_feedback),
-        .data_out (stage_3_out),
-        .store    (stage_3_store)
+        .clk          (clk),
+        .combine_next (position_3[4]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_128),
+        .feedback     (stage_3_feedback),
+        .data_out     (stage_3_out),
+        .store        (stage_3_store)
     );
 
     bic_sdf_delay #(.WIDTH(36), .LENGTH(15)) u_delay16 (
@@ -173,13 +176,14 @@ module bic_fft (
     wire [37:0] stage_4_feedback;
 
     bic_sdf_stage #(.WIDTH(18)) u_stage_4 (
-        .clk      (clk),
-        .combine  (position_4[3]),
-        .rotate   (position_4[4]),
-        .data_in  (stage_3_out),
-        .feedback (stage_4_feedback),
-        .data_out (stage_4_out),
-        .store    (stage_4_store)
+        .clk          (clk),
+        .combine_next (position_4[3]),
+        .rotate_next  (position_4[4]),
+        .restart      (1'b0),
+        .data_in      (stage_3_out),
+        .feedback     (stage_4_feedback),
+        .data_out     (stage_4_out),
+        .store        (stage_4_store)
     );
 
     bic_sdf_delay #(.WIDTH(38), .LENGTH(7)) u_delay8 (
@@ -210,13 +214,14 @@ module bic_fft (
     wire [39:0] stage_5_feedback;
 
     bic_sdf_stage #(.WIDTH(19)) u_stage_5 (
-        .clk      (clk),
-        .combine  (position_5[2]),
-        .rotate   (1'b0),
-        .data_in  (rotated_32),
-        .feedback (stage_5_feedback),
-        .data_out (stage_5_out),
-        .store    (stage_5_store)
+        .clk          (clk),
+        .combine_next (position_5[2]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_32),
+        .feedback     (stage_5_feedback),
+        .data_out     (stage_5_out),
+        .store        (stage_5_store)
     );
 
     bic_sdf_delay #(.WIDTH(40), .LENGTH(3)) u_delay4 (
@@ -231,13 +236,14 @@ module bic_fft (
     wire [41:0] stage_6_feedback;
 
     bic_sdf_stage #(.WIDTH(20)) u_stage_6 (
-        .clk      (clk),
-        .combine  (position_6[1]),
-        .rotate   (position_6[2]),
-        .data_in  (stage_5_out),
-        .feedback (stage_6_feedback),
-        .data_out (stage_6_out),
-        .store    (stage_6_store)
+        .clk          (clk),
+        .combine_next (position_6[1]),
+        .rotate_next  (position_6[2]),
+        .restart      (1'b0),
+        .data_in      (stage_5_out),
+        .feedback     (stage_6_feedback),
+        .data_out     (stage_6_out),
+        .store        (stage_6_store)
     );
 
     bic_sdf_delay #(.WIDTH(42), .LENGTH(1)) u_delay2 (
@@ -262,13 +268,14 @@ module bic_fft (
     wire [43:0] stage_7_store;
 
     bic_sdf_stage #(.WIDTH(21)) u_stage_7 (
-        .clk      (clk),
-        .combine  (position_7[0]),
-        .rotate   (1'b0),
-        .data_in  (rotated_8),
-        .feedback (stage_7_store),
-        .data_out (stage_7_out),
-        .store    (stage_7_store)
+        .clk          (clk),
+        .combine_next (position_7[0]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_8),
+        .feedback     (stage_7_store),
+        .data_out     (stage_7_out),
+        .store        (stage_7_store)
     );
 
     // Bins, (X + 32) >> 6 saturated to 16 bits

@@ -18,7 +18,7 @@ module bic_ifft (
     // Butterflies take D + 1 cycles, twiddle multipliers 3 and the saturation 1
     localparam LATENCY = 144;
 
-    // Slot positions
+    // Slot positions, a cycle ahead for the butterflies, which register their selects
     wire [0:0] position_1;
     wire [2:0] position_twiddle_8;
     wire [1:0] position_2;
@@ -30,16 +30,16 @@ module bic_ifft (
     wire [5:0] position_6;
     wire [6:0] position_7;
 
-    bic_sdf_position #(.WIDTH(1), .OFFSET(0))  u_position_1   (.clk(clk), .reset(reset), .first(product_first), .position(position_1));
-    bic_sdf_position #(.WIDTH(3), .OFFSET(1))  u_position_8   (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_8));
-    bic_sdf_position #(.WIDTH(2), .OFFSET(5))  u_position_2   (.clk(clk), .reset(reset), .first(product_first), .position(position_2));
-    bic_sdf_position #(.WIDTH(3), .OFFSET(8))  u_position_3   (.clk(clk), .reset(reset), .first(product_first), .position(position_3));
-    bic_sdf_position #(.WIDTH(5), .OFFSET(12)) u_position_32  (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_32));
-    bic_sdf_position #(.WIDTH(4), .OFFSET(16)) u_position_4   (.clk(clk), .reset(reset), .first(product_first), .position(position_4));
-    bic_sdf_position #(.WIDTH(5), .OFFSET(25)) u_position_5   (.clk(clk), .reset(reset), .first(product_first), .position(position_5));
-    bic_sdf_position #(.WIDTH(7), .OFFSET(41)) u_position_128 (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_128));
-    bic_sdf_position #(.WIDTH(6), .OFFSET(45)) u_position_6   (.clk(clk), .reset(reset), .first(product_first), .position(position_6));
-    bic_sdf_position #(.WIDTH(7), .OFFSET(78)) u_position_7   (.clk(clk), .reset(reset), .first(product_first), .position(position_7));
+    bic_sdf_position #(.WIDTH(1), .OFFSET(0), .AHEAD(1))  u_position_1   (.clk(clk), .reset(reset), .first(product_first), .position(position_1));
+    bic_sdf_position #(.WIDTH(3), .OFFSET(1))             u_position_8   (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_8));
+    bic_sdf_position #(.WIDTH(2), .OFFSET(5), .AHEAD(1))  u_position_2   (.clk(clk), .reset(reset), .first(product_first), .position(position_2));
+    bic_sdf_position #(.WIDTH(3), .OFFSET(8), .AHEAD(1))  u_position_3   (.clk(clk), .reset(reset), .first(product_first), .position(position_3));
+    bic_sdf_position #(.WIDTH(5), .OFFSET(12))            u_position_32  (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_32));
+    bic_sdf_position #(.WIDTH(4), .OFFSET(16), .AHEAD(1)) u_position_4   (.clk(clk), .reset(reset), .first(product_first), .position(position_4));
+    bic_sdf_position #(.WIDTH(5), .OFFSET(25), .AHEAD(1)) u_position_5   (.clk(clk), .reset(reset), .first(product_first), .position(position_5));
+    bic_sdf_position #(.WIDTH(7), .OFFSET(41))            u_position_128 (.clk(clk), .reset(reset), .first(product_first), .position(position_twiddle_128));
+    bic_sdf_position #(.WIDTH(6), .OFFSET(45), .AHEAD(1)) u_position_6   (.clk(clk), .reset(reset), .first(product_first), .position(position_6));
+    bic_sdf_position #(.WIDTH(7), .OFFSET(78), .AHEAD(1)) u_position_7   (.clk(clk), .reset(reset), .first(product_first), .position(position_7));
 
     wire [17:0] unused_position = {position_2[0], position_3[0], position_4[2:0], position_5[2:0], position_6[4:0], position_7[4:0]};
 
@@ -50,13 +50,14 @@ module bic_ifft (
     wire [33:0] stage_1_store;
 
     bic_sdf_stage #(.WIDTH(16), .INVERSE(1)) u_stage_1 (
-        .clk      (clk),
-        .combine  (position_1[0] && !product_first),
-        .rotate   (1'b0),
-        .data_in  (product_data),
-        .feedback (stage_1_store),
-        .data_out (stage_1_out),
-        .store    (stage_1_store)
+        .clk          (clk),
+        .combine_next (position_1[0]),
+        .rotate_next  (1'b0),
+        .restart      (product_first),
+        .data_in      (product_data),
+        .feedback     (stage_1_store),
+        .data_out     (stage_1_out),
+        .store        (stage_1_store)
     );
 
     // Conjugate twiddle W8, 17 to 18 bits, exponent n3 (k1 + 2 k2)
@@ -76,13 +77,14 @@ module bic_ifft (
     wire [37:0] stage_2_feedback;
 
     bic_sdf_stage #(.WIDTH(18), .INVERSE(1)) u_stage_2 (
-        .clk      (clk),
-        .combine  (position_2[1]),
-        .rotate   (1'b0),
-        .data_in  (rotated_8),
-        .feedback (stage_2_feedback),
-        .data_out (stage_2_out),
-        .store    (stage_2_store)
+        .clk          (clk),
+        .combine_next (position_2[1]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_8),
+        .feedback     (stage_2_feedback),
+        .data_out     (stage_2_out),
+        .store        (stage_2_store)
     );
 
     bic_sdf_delay #(.WIDTH(38), .LENGTH(1)) u_delay2 (
@@ -97,13 +99,14 @@ module bic_ifft (
     wire [39:0] stage_3_feedback;
 
     bic_sdf_stage #(.WIDTH(19), .INVERSE(1)) u_stage_3 (
-        .clk      (clk),
-        .combine  (position_3[2]),
-        .rotate   (position_3[1]),
-        .data_in  (stage_2_out),
-        .feedback (stage_3_feedback),
-        .data_out (stage_3_out),
-        .store    (stage_3_store)
+        .clk          (clk),
+        .combine_next (position_3[2]),
+        .rotate_next  (position_3[1]),
+        .restart      (1'b0),
+        .data_in      (stage_2_out),
+        .feedback     (stage_3_feedback),
+        .data_out     (stage_3_out),
+        .store        (stage_3_store)
     );
 
     bic_sdf_delay #(.WIDTH(40), .LENGTH(3)) u_delay4 (
@@ -134,13 +137,14 @@ module bic_ifft (
     wire [41:0] stage_4_feedback;
 
     bic_sdf_stage #(.WIDTH(20), .INVERSE(1)) u_stage_4 (
-        .clk      (clk),
-        .combine  (position_4[3]),
-        .rotate   (1'b0),
-        .data_in  (rotated_32),
-        .feedback (stage_4_feedback),
-        .data_out (stage_4_out),
-        .store    (stage_4_store)
+        .clk          (clk),
+        .combine_next (position_4[3]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_32),
+        .feedback     (stage_4_feedback),
+        .data_out     (stage_4_out),
+        .store        (stage_4_store)
     );
 
     bic_sdf_delay #(.WIDTH(42), .LENGTH(7)) u_delay8 (
@@ -155,13 +159,14 @@ module bic_ifft (
     wire [43:0] stage_5_feedback;
 
     bic_sdf_stage #(.WIDTH(21), .INVERSE(1)) u_stage_5 (
-        .clk      (clk),
-        .combine  (position_5[4]),
-        .rotate   (position_5[3]),
-        .data_in  (stage_4_out),
-        .feedback (stage_5_feedback),
-        .data_out (stage_5_out),
-        .store    (stage_5_store)
+        .clk          (clk),
+        .combine_next (position_5[4]),
+        .rotate_next  (position_5[3]),
+        .restart      (1'b0),
+        .data_in      (stage_4_out),
+        .feedback     (stage_5_feedback),
+        .data_out     (stage_5_out),
+        .store        (stage_5_store)
     );
 
     bic_sdf_delay #(.WIDTH(44), .LENGTH(15)) u_delay16 (
@@ -195,13 +200,14 @@ module bic_ifft (
     reg  [4:0]  delay32_read_address;
 
     bic_sdf_stage #(.WIDTH(22), .INVERSE(1)) u_stage_6 (
-        .clk      (clk),
-        .combine  (position_6[5]),
-        .rotate   (1'b0),
-        .data_in  (rotated_128),
-        .feedback (stage_6_feedback),
-        .data_out (stage_6_out),
-        .store    (stage_6_store)
+        .clk          (clk),
+        .combine_next (position_6[5]),
+        .rotate_next  (1'b0),
+        .restart      (1'b0),
+        .data_in      (rotated_128),
+        .feedback     (stage_6_feedback),
+        .data_out     (stage_6_out),
+        .store        (stage_6_store)
     );
 
     // The result flop, 29 words in the SRAM, its read and the read-data flop
@@ -238,13 +244,14 @@ module bic_ifft (
     reg  [5:0]  delay64_read_address;
 
     bic_sdf_stage #(.WIDTH(23), .INVERSE(1)) u_stage_7 (
-        .clk      (clk),
-        .combine  (position_7[6]),
-        .rotate   (position_7[5]),
-        .data_in  (stage_6_out),
-        .feedback (stage_7_feedback),
-        .data_out (stage_7_out),
-        .store    (stage_7_store)
+        .clk          (clk),
+        .combine_next (position_7[6]),
+        .rotate_next  (position_7[5]),
+        .restart      (1'b0),
+        .data_in      (stage_6_out),
+        .feedback     (stage_7_feedback),
+        .data_out     (stage_7_out),
+        .store        (stage_7_store)
     );
 
     always @(posedge clk) begin

@@ -14,8 +14,8 @@ module bic_lockin_derotator (
 
     localparam WIDTH = 31;
     localparam ROWS = 33;
-    localparam FIRST_LEVELS = 6;
-    localparam SECOND_LEVELS = 2;
+    localparam FIRST_LEVELS = 5;
+    localparam SECOND_LEVELS = 3;
 
     // Two products of -2^31 + 2^16 each, plus the rounding half, modulo 2^31;
     // the sum of the products stays within 2^30 in magnitude
@@ -197,11 +197,16 @@ module bic_lockin_derotator (
             reg  [16:0]      carry_high;
             reg              carry_low;
 
+            // One adder takes the low carry as its carry in, through an extra
+            // low bit of each operand
+            wire [17:0] result_wide = {sum_high, 1'b1} + {carry_high, carry_low};
+            wire        unused_result = result_wide[0];
+
             always @(posedge clk) begin
                 sum_high <= sum_row[30:14];
                 carry_high <= carry_row[30:14];
                 carry_low <= low_carry;
-                result <= sum_high + carry_high + {16'd0, carry_low};
+                result <= result_wide[17:1];
             end
         end
     endgenerate

@@ -13,6 +13,8 @@ Clocks
 
 clk_a and clk_b come straight from PLL A and PLL B and must reach the four copies balanced, because the port budgets count from the mean clock arrival inside the block and the combiner aligns the bands with one fixed delay. The block's insertion delay from each clock pin to its registers is at most 350 ps at SS, and clk_a and clk_b are within 25 ps of each other, so the neighbours on the same PLL outputs can be balanced to it. reg_clk and scan_clk need no balancing against the core clocks.
 
+The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays, and the difference of the means is printed beside it. Skew is the largest minus the smallest of the same arrivals. scripts/check_clock_tree.tcl measures all three.
+
 Resets and start-up
 -------------------
 
@@ -33,4 +35,48 @@ scan_mode and scan_en are 0 in functional use. In test, scan_mode = 1 routes sca
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty views of the block at SS, TT and FF for the fast and slow modes, the final netlist, SPEF at each corner and the SDC of each mode into build/handoff/. The SRAM views of the kit are typical only, so the block's timing figures that pass through the SRAMs are estimates.
+``make handoff`` writes the views of the final layout into handoff/ under the flow's build folder (build/flow by default), all for the top cell ``citron_bic``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - modes
+     - corners
+   * - citron_bic.gds
+     - layout, a copy of the final GDS
+     -
+     -
+   * - citron_bic.lef
+     - abstract with the pins on M4 and M5, the M7 supply pins, and every used layer up to M7 blocked
+     -
+     -
+   * - citron_bic.v
+     - final netlist, without taps, fill and decap
+     -
+     -
+   * - citron_bic.spef
+     - parasitics of the routed wires, extracted with the kit's RCX rules
+     -
+     - SS, TT, FF
+   * - citron_bic_fast.sdc, citron_bic_slow.sdc
+     - constraints of the functional modes
+     - fast, slow
+     -
+   * - citron_bic_MODE_CORNER.lib
+     - Liberty timing model, for example citron_bic_fast_ss.lib
+     - fast, slow
+     - ss, tt, ff
+   * - pin_order.cfg
+     - pin order of the floorplan
+     -
+     -
+
+The corners are those of the kit's Liberty: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The kit's extraction rules hold one process corner, so the one SPEF serves all three. Scan shift has no view, since it is timed only on the flat block.
+
+The SDC files are written by the timer after it has read the mode's constraints on the final layout, so they are plain SDC with every object resolved, and they need neither our Tcl procedures nor the sign-off command's port-budget script. The input and output delays name the register nearest the mean clock arrival as their reference pin.
+
+Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells, because the timer counts a driving cell into every arc from its pin (about 18 ps at SS on the clock pins) and the chip times its own drivers into our pins. The input arcs are therefore characterized with ideal transitions at the pins. The clock arcs carry the propagated tree (min_clock_tree_path and max_clock_tree_path), so the chip can balance its clock to the block's insertion delay at each corner. Their max_clock_tree_path at SS is about 30 ps below the insertion delay of the Clocks section, which also counts the pin's driving cell and the late derate.
+
+Some figures rest on estimates. The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.

@@ -1,4 +1,4 @@
-# Citron-BIC: synthesis to detailed placement, and the CI checks of the placed design
+# Citron-BIC: synthesis to the final layout, and the CI checks of the placed design
 
 FLOW_BUILD ?= build/flow
 BUILD := $(FLOW_BUILD)
@@ -54,6 +54,76 @@ $(LOGS)/3_report_%.log: $(BUILD)/3_place.odb flow/report.tcl $(SDC)
 image: $(BUILD)/3_place.odb
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place.png
 
+# Back end: clock tree, routing, ECO and the final layout
+.PHONY: cts route eco final image-route
+
+DESIGN := citron_bic
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+cts: $(BUILD)/4_cts.odb $(foreach mode,$(MODES),$(LOGS)/4_report_$(mode).log)
+route: $(BUILD)/5_route.odb $(foreach mode,$(MODES),$(LOGS)/5_report_$(mode).log)
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
+
+# The tree and repair in fast, then hold repair in shift, whose scan and reset paths fast does not time
+$(BUILD)/4_cts_fast.odb: $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl $(SDC)
+	$(call run,$(OPENROAD) flow/cts.tcl,$(LOGS)/4_cts.log)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts_fast.odb flow/repair.tcl $(SDC)
+	$(call run,MODE=shift IN=4_cts_fast.odb OUT=4_cts.odb $(OPENROAD) flow/repair.tcl,$(LOGS)/4_repair_shift.log)
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(SDC)
+	$(call run,$(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
+
+# ECO rounds in fast, then in shift, each on the parasitics that the mode's report of its input extracted.
+# Each passes the database on unchanged when nothing violates.
+$(BUILD)/5_eco_fast.odb: $(BUILD)/5_route.odb $(LOGS)/5_report_fast.log flow/eco.tcl $(SDC)
+	$(call run,MODE=fast IN=5_route.odb OUT=5_eco_fast.odb SPEF=$(BUILD)/reports/5_route_fast.spef \
+		$(OPENROAD) flow/eco.tcl,$(LOGS)/5_eco_fast.log)
+
+$(LOGS)/5_eco_fast_report_shift.log: $(BUILD)/5_eco_fast.odb flow/report.tcl $(SDC)
+	$(call run,MODE=shift STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_fast.odb $(LOGS)/5_eco_fast_report_shift.log flow/eco.tcl $(SDC)
+	$(call run,MODE=shift IN=5_eco_fast.odb OUT=5_eco.odb SPEF=$(BUILD)/reports/5_eco_fast_shift.spef \
+		$(OPENROAD) flow/eco.tcl,$(LOGS)/5_eco_shift.log)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_eco.odb flow/finish.tcl
+	$(call run,$(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+
+# KLayout reads the LEFs by paths relative to the DEF's folder, and a GDS streamed from elsewhere loses its
+# vias with only a warning. The SRAMs have no GDS in the kit, so their cells stay empty.
+$(BUILD)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(basename $@).part.gds \
+		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/6_gds.log)
+	$(call run,$(PYTHON_EXE) flow/gds_vias.py $(basename $@).part.gds $(BUILD)/6_final.def,$(LOGS)/6_gds_vias.log)
+	mv $(basename $@).part.gds $@
+
+# Timing of each mode with propagated clocks: placement parasitics after the tree, extracted ones after routing
+$(LOGS)/4_report_%.log: $(BUILD)/4_cts.odb flow/report.tcl $(SDC)
+	$(call run,MODE=$* STAGE=cts ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
+$(LOGS)/5_report_%.log: $(BUILD)/5_route.odb flow/report.tcl $(SDC)
+	$(call run,MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
+$(LOGS)/6_report_%.log: $(BUILD)/6_final.odb flow/report.tcl $(SDC)
+	$(call run,MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
+# Picture of the routed layout
+image-route: $(BUILD)/6_final.def
+	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/6_final.def runs/route.png
+
 # CI: the flow to global placement, its log and floorplan checks, and the early sign-off
 ci-flow: global
 	python3 scripts/check_flow_log.py global $(LOGS)
@@ -75,3 +145,55 @@ ci:
 	python3 scripts/gen_fitter_roms.py --check
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow
+
+# Project checks of the final layout, and the hand-off views
+.PHONY: check-clocks check-cells handoff
+
+check-clocks: $(BUILD)/6_final.odb scripts/check_clock_tree.tcl $(SDC)
+	$(call run,ODB=$< $(OPENROAD) scripts/check_clock_tree.tcl,$(LOGS)/check_clock_tree.log)
+	@grep -E '^(PASS|FAIL|INFO) |^check_clock_tree:' $(LOGS)/check_clock_tree.log
+
+check-cells: $(BUILD)/6_final.odb $(BUILD)/1_synth.v scripts/check_cells.tcl
+	$(call run,ODB=$< $(OPENROAD) scripts/check_cells.tcl,$(LOGS)/check_cells.log)
+	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(LOGS)/check_cells.log
+
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/handoff.tcl $(SDC) constraints/pin_order.cfg
+	$(call run,$(OPENROAD) flow/handoff.tcl,$(LOGS)/handoff.log)
+	@tail -15 $(LOGS)/handoff.log
+
+# Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
+NETLIST ?= $(BUILD)/6_final.v
+ODB ?= $(BUILD)/6_final.odb
+NETSIM := build/netsim
+.PHONY: sim-clock-switch sim-scan sim-xstate check-scan-hold
+
+sim-clock-switch: $(NETLIST)
+	NETLIST=$(NETLIST) ODB=$(ODB) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh clock_switch
+
+sim-scan: $(NETLIST)
+	NETLIST=$(NETLIST) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh scan_shift
+
+sim-xstate: $(NETLIST)
+	NETLIST=$(NETLIST) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh xstate
+
+check-scan-hold: $(ODB)
+	@mkdir -p $(NETSIM)/sta
+	$(call run,ODB=$(ODB) FLOW_BUILD=$(NETSIM)/sta FLOW_THREADS=2 $(OPENROAD) scripts/check_scan_hold.tcl,$(NETSIM)/check_scan_hold.log)
+	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
+
+# Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
+# checks. Every check runs even after a failure; the summary names what failed, and so does the exit status.
+PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate
+.PHONY: signoff
+
+signoff: final
+	@mkdir -p $(LOGS)
+	@failed=""; \
+	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
+		tail -4 $(LOGS)/$$check.out; \
+	done; \
+	echo "project checks: $(PROJECT_CHECKS)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

@@ -1,4 +1,5 @@
-"""PNG of a placed DEF for the run records: macros grey, scan flops blue, buffers and inverters green, other logic orange."""
+"""PNG of a placed or routed DEF for the run records: macros grey, scan flops blue, clock tree buffers red, other
+buffers and inverters green, other logic orange, fill and taps light grey."""
 import re
 import struct
 import sys
@@ -24,18 +25,20 @@ text = open(DEF).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(v) / dbu for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-placed = re.findall(r"- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components)
+placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components)
 
 scale = WIDTH / (die[2] - die[0])
 height = int((die[3] - die[1]) * scale) + 1
 image = [bytearray(b"\xff\xff\xff" * WIDTH) for _ in range(height)]
 
 
-def colour(master):
+def colour(name, master):
     if master.startswith("fake"):
         return (150, 150, 150)
-    if master.startswith("TAPCELL"):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return (215, 215, 215)
+    if name.startswith(("clkbuf", "clkload")):
+        return (220, 30, 30)
     if master.startswith("SDFH") or master.startswith("DFF"):
         return (40, 80, 200)
     if master.startswith(("BUF", "INV", "HB")):
@@ -45,7 +48,7 @@ def colour(master):
 
 if not placed:
     sys.exit("layout_image: no placed components in " + DEF)
-for master, x, y, orient in placed:
+for name, master, x, y, orient in placed:
     if master not in sizes:
         sys.exit("layout_image: no LEF size for " + master)
     w, h = sizes[master]
@@ -55,7 +58,7 @@ for master, x, y, orient in placed:
     x1 = max(x0 + 1, int((float(x) / dbu + w - die[0]) * scale))
     y0 = int((float(y) / dbu - die[1]) * scale)
     y1 = max(y0 + 1, int((float(y) / dbu + h - die[1]) * scale))
-    pixel = bytes(colour(master))
+    pixel = bytes(colour(name, master))
     for row in range(max(0, height - y1), min(height, height - y0)):
         image[row][3 * max(0, x0):3 * min(WIDTH, x1)] = pixel * (min(WIDTH, x1) - max(0, x0))
 

@@ -1,12 +1,20 @@
-# Timing of the placed design in one mode (MODE): setup at SS, hold at FF, ideal clocks
+# Timing of a database in one mode (MODE): setup at SS, hold at FF. STAGE place (the default) times ideal
+# clocks, cts propagated clocks, both on placement parasitics; route times propagated clocks on extracted ones.
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(MODE)
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/3_place.odb"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage ni {place cts route}} { error "unknown STAGE $stage" }
 open_session
 read_db $odb
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $root/constraints/$mode.sdc
 set_wire_parasitics
-estimate_parasitics -placement
+if {$stage eq "route"} {
+    load_routed_parasitics $build/reports/[file rootname [file tail $odb]]_$mode.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # check_setup's findings, with unconstrained endpoints and missing delays listed. OpenSTA counts an endpoint
 # that only a set_max_delay from an unclocked pin reaches (scan_in in fast and slow) as unconstrained, so
@@ -26,7 +34,7 @@ close $listed
 puts "Endpoints without a bound: [llength $unbounded] [lrange $unbounded 0 9]"
 puts "check_setup: done"
 
-puts "Mode $mode, [file tail $odb], ideal clocks, placement parasitics"
+puts "Mode $mode, [file tail $odb], [dict get {place {ideal clocks, placement} cts {propagated clocks, placement} route {propagated clocks, extracted}} $stage] parasitics"
 foreach {corner side} {ss max ff min} {
     set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
     set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
@@ -36,4 +44,14 @@ foreach {corner side} {ss max ff min} {
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end
+
+# Clock trees: skew of each clock, and in fast the insertion from both sources
+if {$stage ne "place"} {
+    report_clock_skew -setup -scenes ss
+    report_clock_skew -hold -scenes ff
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    if {$mode eq "fast"} {
+        report_insertion $build/reports/insertion_[file rootname [file tail $odb]].txt
+    }
+}
 puts "FLOW report $mode done"

@@ -52,7 +52,7 @@ foreach master $macro_masters {
     lappend macro_libs $lib_dir/$master.lib
 }
 
-# Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold
+# Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold
 set corners {ss SS ff FF}
 
 # Cells the platform bars, DFFHQx4 (no scan twin), and clock gates outside the RTL's
@@ -71,6 +71,13 @@ set place_density 0.62
 # Routing and supply layers
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Global-route capacity held back on every routing layer
+set routing_adjustment 0.25
+
+# Fill after routing, in each threshold flavour, since the filler must match its neighbours' implant
+set filler_masters {}
+foreach flavour {L R SL} { lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
 # OpenROAD session: threads, kit views and both corners
 proc open_session {} {
@@ -149,4 +156,172 @@ proc clear_macro_channels {} {
         }
     }
     puts "Moved $moved cells out of the macro channels"
+}
+
+# Clock tree: root cells of bic_clock_mux within this many um of the clock pins
+set clock_port_names {clk_a clk_b scan_clk reg_clk}
+set root_distance 15.0
+
+# Hold margins (ps): placement-based repairs, and the ECO on extracted parasitics
+set hold_margin 15
+set eco_hold_margin 5
+
+proc clock_root_insts {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {u_clock_mux[./]u_(gate_a|gate_b|scan_and|clock_or|reg_scan_inv|reg_clock_mux)$} [$inst getName]]} {
+            lappend roots $inst
+        }
+    }
+    if {[llength $roots] != 6} { error "clock mux: [llength $roots] of 6 root cells found" }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+}
+
+proc iterm_center {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+# Nets of a clock tree below net that drive sinks, followed through buffers and inverters only
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# Worst and total slack of the loaded mode, setup at SS and hold at FF
+proc report_worst_slack_by_corner {label} {
+    foreach {corner side} {ss max ff min} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s, %s %s: worst slack %.1f ps, total negative slack %.1f ps" $label $corner \
+            [dict get {max setup min hold} $side] [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+
+# Sinks of a clock tree below a root cell's output, followed through buffers, inverters and clock gates,
+# as instance/pin names
+proc clock_sink_names {root} {
+    set names {}
+    set pending {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {![string match clkload* [$inst getName]]} {
+                lappend names [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $names
+}
+
+# Latest arrival (SS, late derate) of each sink's clock, with the case analysis in force
+proc sink_arrivals {names} {
+    set arrivals {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "insertion: no pin $name" }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Insertion delay of the core tree from clk_a and from clk_b, and of the register tree from reg_clk, at every
+# flop and SRAM clock pin; each sink's figures go to file. The source gates' case analysis is set here for
+# each source in turn, so the mode's SDC must be read again afterwards.
+proc report_insertion {file} {
+    set core_root ""
+    set register_root ""
+    foreach inst [clock_root_insts] {
+        if {[string match *u_clock_or [$inst getName]]} { set core_root $inst }
+        if {[string match *u_reg_clock_mux [$inst getName]]} { set register_root $inst }
+    }
+    set core [clock_sink_names $core_root]
+    set register [clock_sink_names $register_root]
+
+    set enable_a [source_gate_enable a]
+    set enable_b [source_gate_enable b]
+    catch { unset_case_analysis $enable_a }
+    catch { unset_case_analysis $enable_b }
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 $enable_b
+    set from(clk_a) [sink_arrivals $core]
+    set from(reg_clk) [sink_arrivals $register]
+    unset_case_analysis $enable_b
+    set_case_analysis 0 $enable_a
+    set from(clk_b) [sink_arrivals $core]
+    unset_case_analysis $enable_a
+
+    set out [open $file w]
+    puts $out "# sink clk_a clk_b (ps, SS, late)"
+    set largest_difference 0.0
+    set difference_sum 0.0
+    foreach name $core a $from(clk_a) b $from(clk_b) {
+        puts $out [format "%s %.1f %.1f" $name $a $b]
+        set largest_difference [expr {max($largest_difference, abs($a - $b))}]
+        set difference_sum [expr {$difference_sum + $b - $a}]
+    }
+    puts $out "# sink reg_clk (ps, SS, late)"
+    foreach name $register arrival $from(reg_clk) { puts $out [format "%s %.1f" $name $arrival] }
+    close $out
+
+    foreach {clock names} [list clk_a $core clk_b $core reg_clk $register] {
+        set arrivals $from($clock)
+        set macros 0
+        foreach name $names arrival $arrivals {
+            if {[regexp {u_macro/} $name]} {
+                incr macros
+                lappend macro_arrivals($clock) $arrival
+            }
+        }
+        puts [format "Insertion %s: %d sinks (%d SRAM), %.1f to %.1f ps, skew %.1f ps" $clock [llength $names] $macros \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        if {$macros} {
+            puts [format "Insertion %s at the SRAMs: %.1f to %.1f ps" $clock \
+                [tcl::mathfunc::min {*}$macro_arrivals($clock)] [tcl::mathfunc::max {*}$macro_arrivals($clock)]]
+        }
+    }
+    puts [format "Insertion clk_b - clk_a: mean %.1f ps, largest at a sink %.1f ps" \
+        [expr {$difference_sum / [llength $core]}] $largest_difference]
+}
+
+# Parasitics of a routed database: extracted by the kit's rules, written to spef and read back for each corner
+proc load_routed_parasitics {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    dict for {corner tag} $::corners { read_spef -corner $corner $spef }
 }

@@ -1,0 +1,195 @@
+# Clock trees, SRAM clocks on the flop tree, and repair in mode fast with propagated clocks
+source [file join [file dirname [info script]] setup.tcl]
+open_session
+read_db $build/3_place.odb
+read_sdc $root/constraints/fast.sdc
+foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
+set_wire_parasitics
+
+# A tie cell beside each constant pin: the two of synthesis drove 406 pins, with slews of several ns once routed
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Root cells beside the south clock pins
+set pin_x 0.0
+set pin_y 0.0
+foreach port $clock_port_names {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $clock_port_names]}]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $clock_port_names]}]
+}
+set roots [clock_root_insts]
+set farthest 0.0
+foreach inst $roots {
+    lassign [$inst getLocation] x y
+    set farthest [expr {max($farthest, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+}
+puts [format "Clock root cells: %d, farthest %.1f um from the clock pins" [llength $roots] $farthest]
+
+# Placement left them elsewhere: line them up on the bottom row above the pins and legalize. In name order
+# the two ICGs stand next to each other, so that the clk_a and clk_b paths stay side by side.
+if {$farthest > $root_distance} {
+    set row_y [[$block getCoreArea] yMin]
+    set x [expr {round($pin_x - 4 * $dbu)}]
+    foreach inst $roots {
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    detailed_placement
+}
+foreach inst $roots {
+    lassign [$inst getLocation] x y
+    puts [format "Root %-28s %-22s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setPlacementStatus FIRM
+}
+
+# SRAM clock pins off their nets: the tree builder would give them a macro tree of their own and clock
+# them early. They come back on the flop tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
+
+# Trees of SLVT buffers
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# The builder buffers the 10 um from each source pin to its ICG, which costs 45 ps: those buffers go
+foreach port {clk_a clk_b} {
+    set buffers {}
+    set pending [list [$block findNet $port]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            lappend buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    # remove_buffers with no names would strip every buffer of the design
+    if {[llength $buffers]} { remove_buffers {*}[get_cells $buffers] }
+
+    # The seven mux flops on the source keep one buffer of their own, since sign-off wants a tree between a
+    # clock pin and its registers
+    set flops {}
+    foreach iterm [[$block findNet $port] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+            lappend flops [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $flops -buffer_name clkbuf_mux_$port
+    puts "Buffers taken off $port: [llength $buffers], [llength $flops] flops on a buffer of their own"
+}
+
+# The OR3 drives the wire to the tree's root buffers; a BUFx12 beside it takes that load
+foreach inst $roots {
+    if {[string match *u_clock_or [$inst getName]]} { set core_root $inst }
+}
+foreach iterm [$core_root getITerms] {
+    if {[$iterm isOutputSignal]} { set core_net [$iterm getNet] }
+}
+lassign [$core_root getLocation] x y
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$core_net getName]] -buffer_name clkbuf_core_root \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]]
+
+# Each SRAM gets a BUFx12 of its own beside its clock pins, fed from two levels above the nearest leaf buffer:
+# the 25 fF of a clock pin would slow a shared leaf by 80 ps, and one level up still left the SRAMs 25 ps
+# behind the flops
+set sram_pins {}
+foreach {iterm net} $macro_clocks {
+    dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+set sram_feeds {}
+dict for {name iterms} $sram_pins {
+    lassign [iterm_center [lindex $iterms 0]] x y
+    set nearest ""
+    set best 1e18
+    foreach leaf [clock_leaf_nets [dict get $macro_clocks [lindex $iterms 0]]] {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [iterm_center $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [$driver getInst]
+            }
+        }
+    }
+    set feed $nearest
+    foreach level {1 2} {
+        foreach input [$feed getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                set feed [$driver getInst]
+            }
+        }
+    }
+    dict set sram_feeds $name [list $net $nearest $best]
+}
+dict for {name iterms} $sram_pins {
+    lassign [dict get $sram_feeds $name] net nearest best
+    lassign [iterm_center [lindex $iterms 0]] x y
+    set pins {}
+    foreach iterm $iterms {
+        $iterm connect $net
+        lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+    set buffer clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [string map {.u_macro {}} $name] _]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins -buffer_name $buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "SRAM clock %s on %s from %s; nearest leaf buffer %s, %.1f um" $name $buffer [$net getName] \
+        [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+report_insertion $build/reports/4_cts_insertion.txt
+write_db $build/4_cts_tree.odb
+
+# Port budgets against the propagated tree
+set ::clock_tree_built 1
+read_sdc $root/constraints/fast.sdc
+estimate_parasitics -placement
+report_worst_slack_by_corner "after the tree"
+
+# Setup first, then hold with a margin. The SRAM inputs need about 50 ps of hold, and their buffers
+# go into the pin channels.
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 600
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack_by_corner "after repair"
+
+report_unconnected_supplies
+report_design_area
+report_cell_usage
+write_db $build/4_cts_fast.odb
+puts "FLOW cts done"

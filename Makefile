@@ -143,7 +143,7 @@ ci:
 	bash tb/unit/bic_control_units.sh
 	python3 scripts/gen_twiddle_rom.py --check
 	python3 scripts/gen_fitter_roms.py --check
-	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow
 
 # Project checks of the final layout, and the hand-off views

@@ -347,11 +347,11 @@ Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves 
 Floorplan
 ---------
 
-The core is about 150 x 115 um at 54% utilization, set from the first synthesis. Data flows west to east. The macros stand in one row flush with the north edge of the core, in data-flow order: the input buffer in the north-west corner, the FFT's 64x64 and 32x46 over the FFT's first stages, the two coefficient banks in the middle as a mirrored pair, then the inverse FFT's 32x46 and 64x64 over its last stages. Their pins are all on one vertical edge on M4, so each macro is turned (R0 or MY) to face the logic that uses it, with a 6 um channel on the pin side for routing and hold buffers and 2 um elsewhere. The framer and FFT fill the west third, the multiply, lock-in and fitter the middle third, and the inverse FFT and output the east third. The register block sits in the middle of the south edge, between the lock-in and fitter and the register port pins. The clock pins are in the middle of the south edge, and the mux is placed next to them. The 16 scan chains (14 on the core tree, 2 on the register tree) are stitched by placement and end on no synchronizer's first stage.
+The core is 170.10 x 131.76 um (1.29:1) at the 54% starting utilization of the synthesized cells and macros, and the die with its 2.16 um margin is 174.42 x 136.08 um (23,735 um2). These are the figures of the frozen RTL (see RTL freeze below). Data flows west to east. The macros stand in one row flush with the north edge of the core, in data-flow order: the input buffer in the north-west corner, the FFT's 64x64 and 32x46 over the FFT's first stages, the two coefficient banks in the middle as a mirrored pair, then the inverse FFT's 32x46 and 64x64 over its last stages. Their pins are all on one vertical edge on M4, so each macro is turned (R0 or MY) to face the logic that uses it, with a 6 um channel on the pin side for routing and hold buffers and 2 um elsewhere. The framer and FFT fill the west third, the multiply, lock-in and fitter the middle third, and the inverse FFT and output the east third. The register block sits in the middle of the south edge, between the lock-in and fitter and the register port pins. The clock pins are in the middle of the south edge, and the mux is placed next to them. The 16 scan chains (14 on the core tree, 2 on the register tree) are stitched by placement and end on no synchronizer's first stage.
 
 The grid uses M1 rails, M5 and M6 straps and M7 straps as the block's supply pins, with no routing above M7. M5 straps cross the macros to reach their M4 supply pins. IR drop is judged at 2 mW a macro, with the feeds where the chip's M8 straps cross our M7.
 
-The macro row is 70.7 um of macros (8.36 + 8.36 + 6.08 + 16.72 + 16.72 + 6.08 + 8.36) and 56 um of channels, 127 um in all, which fits the 150 um width. The row is 33.6 um deep at the input buffer, which leaves a standard-cell region of 150 x 81 um under it and channels between the macros.
+The macro row is 70.7 um of macros (8.36 + 8.36 + 6.08 + 16.72 + 16.72 + 6.08 + 8.36) and 56 um of channels, 127 um in all, which fits the 170 um width. The row is 33.6 um deep at the input buffer, which leaves a standard-cell region of 170 x 98 um under it and channels between the macros.
 
 Budgets
 -------
@@ -365,3 +365,8 @@ Levels and sign-off
 -------------------
 
 There is one level, ``citron_bic``, configured by signoff/citron_bic.toml with the locked signoff/citron_bic.limits.toml. We keep it flat because the tightest budgets are the clock's: one mux at the root reaching every flop and seven macros in 350 ps, and two sources within 25 ps. A partition would add abstract latency errors to those. Since the design is flat, there is no hierarchy to time across and no flat-timing script. The project's own scripts measure what the sign-off command doesn't: utilization and outline, insertion delay, the clk_a to clk_b balance and skew, the SLVT share, clock slew if the SDC limits it, the clock switch simulation, the scan shift simulation through every chain, the four-state reset simulation, and the floorplan and scan targets in CI.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it.

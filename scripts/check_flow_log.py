@@ -20,6 +20,28 @@ STAGES = {
         "3_report_slow.log": "FLOW report slow done",
         "3_report_shift.log": "FLOW report shift done",
     },
+    "cts": {
+        "4_cts.log": "FLOW cts done",
+        "4_repair_shift.log": "FLOW repair shift done",
+        "4_report_fast.log": "FLOW report fast done",
+        "4_report_slow.log": "FLOW report slow done",
+        "4_report_shift.log": "FLOW report shift done",
+    },
+    "route": {
+        "5_route.log": "FLOW route done",
+        "5_report_fast.log": "FLOW report fast done",
+        "5_report_slow.log": "FLOW report slow done",
+        "5_report_shift.log": "FLOW report shift done",
+    },
+    "final": {
+        "5_eco_fast.log": "FLOW eco fast done",
+        "5_eco_shift.log": "FLOW eco shift done",
+        "6_finish.log": "FLOW finish done",
+        "6_gds_vias.log": "gds_vias: PASS",
+        "6_report_fast.log": "FLOW report fast done",
+        "6_report_slow.log": "FLOW report slow done",
+        "6_report_shift.log": "FLOW report shift done",
+    },
 }
 
 RULES = [
@@ -44,6 +66,13 @@ REQUIRED = {
     ],
     "3_place_global.log": [SUPPLY],
     "3_place.log": [SUPPLY],
+    "4_cts.log": [SUPPLY],
+    "4_repair_shift.log": [SUPPLY],
+    "5_route.log": [SUPPLY, (re.compile(r"^Router violations: 0$"), "router violations")],
+    "5_eco_fast.log": [SUPPLY],
+    "5_eco_shift.log": [SUPPLY],
+    "6_finish.log": [SUPPLY],
+    "6_gds_vias.log": [],
 }
 
 
@@ -72,7 +101,7 @@ def check(stage, log_dir):
 
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in STAGES:
-        print("usage: check_flow_log.py global|place LOG_DIR")
+        print("usage: check_flow_log.py global|place|cts|route|final LOG_DIR")
         return 2
     log_dir = Path(sys.argv[2])
     failures = check(sys.argv[1], log_dir)

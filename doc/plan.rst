@@ -349,7 +349,7 @@ Floorplan
 
 The core is 170.10 x 131.76 um (1.29:1) at the 54% starting utilization of the synthesized cells and macros, and the die with its 2.16 um margin is 174.42 x 136.08 um (23,735 um2). These are the figures of the frozen RTL (see RTL freeze below). Data flows west to east. The macros stand in one row flush with the north edge of the core, in data-flow order: the input buffer in the north-west corner, the FFT's 64x64 and 32x46 over the FFT's first stages, the two coefficient banks in the middle as a mirrored pair, then the inverse FFT's 32x46 and 64x64 over its last stages. Their pins are all on one vertical edge on M4, so each macro is turned (R0 or MY) to face the logic that uses it, with a 6 um channel on the pin side for routing and hold buffers and 2 um elsewhere. The framer and FFT fill the west third, the multiply, lock-in and fitter the middle third, and the inverse FFT and output the east third. The register block sits in the middle of the south edge, between the lock-in and fitter and the register port pins. The clock pins are in the middle of the south edge, and the mux is placed next to them. The 16 scan chains (14 on the core tree, 2 on the register tree) are stitched by placement and end on no synchronizer's first stage.
 
-The grid uses M1 rails, M5 and M6 straps and M7 straps as the block's supply pins, with no routing above M7. M5 straps cross the macros to reach their M4 supply pins. IR drop is judged at 2 mW a macro, with the feeds where the chip's M8 straps cross our M7.
+The grid uses M1 rails, M5 and M6 straps and M7 straps as the block's supply pins, with no routing above M7. M5 straps at a 1.8 um pitch cross the macros to reach their M4 supply pins, so that even the 6.08 um register files get four pairs (runs/ir_drop.rst). IR drop is judged at 2 mW a macro, with the feeds where the chip's M8 straps cross our M7.
 
 The macro row is 70.7 um of macros (8.36 + 8.36 + 6.08 + 16.72 + 16.72 + 6.08 + 8.36) and 56 um of channels, 127 um in all, which fits the 170 um width. The row is 33.6 um deep at the input buffer, which leaves a standard-cell region of 170 x 98 um under it and channels between the macros.
 

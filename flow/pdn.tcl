@@ -17,7 +17,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The macros' supply pins are M4 bars across their width: M5 straps cross them
 define_pdn_grid -name sram -macro -cells $macro_masters -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+# At a 5.4 um pitch a 6.08 um regfile got one pair, and its whole current went up three V5 arrays.
+# Offset 0.2 keeps the last pair on the pin bars of every macro width.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -35,3 +35,29 @@ Runs
      - whole design placed, 16 chains
      - fast -197.5 ps, slow +22.7 ps after global placement
      - fast -74.8 ps (target -45), slow +145.4 ps (target -57), shift +715.3 ps, hold -9.5 ps at FF
+   * - rtl_timing.rst
+     - placement
+     - final adds split over two cycles, butterfly selects a cycle ahead, ABC given a 700 ps logic target
+     - fast -74.8 ps (476 endpoints), 79,168 cells
+     - fast -3.7 ps (35 endpoints, TNS -32 ps), slow +216.5 ps, 78,456 cells
+   * - coverage.rst, bench_mutants.rst
+     - bench
+     - register block read by the mutation check; spans run and new phases and switch cases
+     - branches 81.9%, mutants 25 of 30 (register block kept out)
+     - lines 94.8%, branches 91.8%, mutants 29 of 30 and 19 of 20
+   * - cts.rst
+     - clock tree
+     - clock-pin buffers taken out, a root buffer at the OR3, one buffer a SRAM off the flop tree
+     - insertion up to 458 ps, skew 115 ps
+     - insertion 310 ps, skew 22.5 ps, clk_a to clk_b 0.9 ps (earlier RTL)
+   * - route.rst
+     - routing, GDS
+     - ECO rounds read the extracted parasitics from a file, so the router's patches stay
+     - 15,083 Min_Area and 7,366 Corner_Spacing markers in sign-off's routing check
+     - routing 6 of 6; fast +9.5 ps, hold +1.4 ps; 0 overflow, 0 router violations (earlier RTL)
+   * - first_pass.rst
+     - whole sign-off
+     - frozen RTL to GDS, whole ``signoff run`` and the project's checks
+     - no routed database of the frozen RTL
+     - fast +17.3 ps, hold +4.6 ps, overflow 0, router violations 0, DRC 85 (V1.S.3), 13,935 um2; SIGNOFF FAIL on
+       electrical, clocks, ir, drc

@@ -61,3 +61,13 @@ Runs
      - no routed database of the frozen RTL
      - fast +17.3 ps, hold +4.6 ps, overflow 0, router violations 0, DRC 85 (V1.S.3), 13,935 um2; SIGNOFF FAIL on
        electrical, clocks, ir, drc
+   * - netlist_sims.rst
+     - netlist simulation
+     - clock switch with the clock network's SDF, scan shift, four-state reset, scan-input hold
+     - RTL clock-switch bench only
+     - scan 16 of 16, reset and hold pass; clock switch 446 ps low at the mux output against 455 ps
+   * - ir_drop.rst
+     - power grid
+     - macro grid's M5 straps at 1.8 um instead of 5.4 um (trial on the placed database)
+     - 5.87% VDD, 6.12% VSS
+     - 1.98% VDD, 1.80% VSS in the trial; not yet through the flow

@@ -23,8 +23,8 @@ Figures come from the RTL of commit c81eddc, built in build/flow by the flow of 
 | SLVT share of cells | at most 25% | 5.3% (4,597 of 86,986 placed cells) | `make check-cells` |
 | starting utilization, outline | 54%, about 1.3:1 wide in x | 54.0%, core 170.10 x 131.76 um (1.29:1), die 174.42 x 136.08 um (23,735 um2) | `make check-cells` |
 | static IR drop per rail at 2 mW a macro | 3% | **5.88% VDD, 6.12% VSS** | `signoff run` (ir) |
-| clock switch over 200 switches in netlist simulation: shortest pulse, completion | 455 ps, 8 clk_b cycles | see runs/netlist_sims.rst | `make sim-clock-switch` |
-| scan shift through every chain | all 16 chains | 16 of 16 pass (708 to 711 flops on the core chains, 490 and 499 on the register chains) | `make sim-scan` |
+| clock switch over 200 switches in netlist simulation: shortest pulse, completion | 455 ps, 8 clk_b cycles | **446 ps** at the mux output (426 ps at a leaf) with the clock network's SDF at SS, 5.71 cycles; 455 ps and 5.49 cycles with unit delays | `make sim-clock-switch`, runs/netlist_sims.rst |
+| scan shift through every chain | all 16 chains | 16 of 16 pass (714 to 716 flops on the core chains, 490 and 499 on the register chains, 10,990 scan flops) | `make sim-scan` |
 | no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | `make sim-xstate` |
 | every scan input has a timed hold check in shift at FF | all | 10,990 of 10,990, worst +5.7 ps | `make check-scan-hold` |
 | cells from synthesis | plan 47,600, at most 104,000 | 78,456 (1.65 times the plan) | `make synth`, runs/rtl_timing.rst |

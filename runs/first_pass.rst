@@ -66,3 +66,10 @@ Project checks
 
 check-cells, check-clocks, check-scan-hold, sim-xstate and sim-scan passed, with the figures of the README's target
 table. The clock switch is recorded in runs/netlist_sims.rst.
+
+Hand-off views
+--------------
+
+``make handoff`` on the same database wrote its 13 views to build/flow/handoff in 14 minutes with 2 threads: the
+GDS, the abstract LEF, the netlist, one SPEF, the SDC of fast and slow, Liberty models of fast and slow at SS, TT and
+FF, and the pin order. doc/integration.rst describes them. They come from a layout that is not signed off.

@@ -71,3 +71,8 @@ Runs
      - macro grid's M5 straps at 1.8 um instead of 5.4 um (trial on the placed database)
      - 5.87% VDD, 6.12% VSS
      - 1.98% VDD, 1.80% VSS in the trial; not yet through the flow
+   * - drc.rst
+     - DRC
+     - cause of the V1.S.3 markers; 6 nm M2 end-caps on the grid's M1 to M2 vias tried on a copy of the layout
+     - 291 V1.S.3 markers on the whole die (85 in sign-off's sample)
+     - 0 on the copy; not yet in the flow

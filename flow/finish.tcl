@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] setup.tcl]
 open_session
 read_db $build/5_eco.odb
 
+# The grid's V1 end-caps, for a database routed before they were widened
+grid_v1_end_caps
+
 # Fill only: decap cells carry M1 shapes that could break spacing to the routed wires
 filler_placement $filler_masters
 check_placement -verbose

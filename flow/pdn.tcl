@@ -24,5 +24,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+grid_v1_end_caps
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -325,3 +325,21 @@ proc load_routed_parasitics {spef} {
     write_spef $spef
     dict for {corner tag} $::corners { read_spef -corner $corner $spef }
 }
+
+# The DRC deck counts an M2 end-cap of exactly 5 nm as none, and then wants 30 nm between V1 corners (V1.S.3).
+# pdngen's M1 to M2 vias leave exactly 5 nm of M2 past their outer cuts, so they get 6 nm along the rail.
+proc grid_v1_end_caps {} {
+    set cap [ord::microns_to_dbu 0.006]
+    set widened 0
+    foreach via [[ord::get_db_block] getVias] {
+        set rule [$via getViaGenerateRule]
+        if {$rule eq "NULL" || [$rule getName] ne "M2_M1"} continue
+        set params [$via getViaParams]
+        if {[$params getXTopEnclosure] < $cap} {
+            $params setXTopEnclosure $cap
+            $via setViaParams $params
+            incr widened
+        }
+    }
+    puts "Grid V1 vias widened to a 6 nm M2 end-cap: $widened"
+}

@@ -26,7 +26,7 @@ copy of the present layout removed all 291 markers. V1.S.4 stayed at 2,279 (a ru
 M2 marker appeared, and the router's own check on a 40 um square gave the same 136 violations with and without the
 change.
 
-The change is not in the flow yet. Not checked: the full deck through sign-off, a detailed route with the change, LVS,
+The change is now in the flow (grid_v1_end_caps in flow/setup.tcl, called after pdngen and again before fill), and the floorplan stage runs with it, but no layout has been built and judged with it yet. Not checked: the full deck through sign-off, a detailed route with the change, LVS,
 IR drop and timing. The 136 violations that the router's check reports on the unchanged layout, whose route log says
 0, were not looked into. M2 rails like the platform's were tried only as a rough sketch. They would also remove
 V1.S.3, but they take the track that holds 42,437 of our 294,328 signal M2 segments.

@@ -75,4 +75,4 @@ Runs
      - DRC
      - cause of the V1.S.3 markers; 6 nm M2 end-caps on the grid's M1 to M2 vias tried on a copy of the layout
      - 291 V1.S.3 markers on the whole die (85 in sign-off's sample)
-     - 0 on the copy; not yet in the flow
+     - 0 on the copy; in the flow since, not yet through a whole run

@@ -73,3 +73,14 @@ Hand-off views
 ``make handoff`` on the same database wrote its 13 views to build/flow/handoff in 14 minutes with 2 threads: the
 GDS, the abstract LEF, the netlist, one SPEF, the SDC of fast and slow, Liberty models of fast and slow at SS, TT and
 FF, and the pin order. doc/integration.rst describes them. They come from a layout that is not signed off.
+
+Clean make signoff
+------------------
+
+``make signoff`` of commit c0eeaef (the tree stage with its two fixes, before the crossing list, the SRAM grid and
+the V1 end-caps) ran from a clean clone with 6 threads beside this pass. Its sign-off run ended in ``SIGNOFF FAIL``
+with 24 checks passed. clocks passed 21 of 21, so the buffer for the clock mux's control flops mends the tree and
+clock-slew items. electrical still failed, but with 61 pins over at SS up to 377 ps (``_084211_/A``) instead of 5.5
+ns, so the cloned tie cells mend the worst of it and something else is left. ir (5.88%, 6.12%) and drc (82 V1.S.3)
+failed as before, crossings failed because that commit had no crossing list, and record because it had no
+runs/signoff.csv. Its own checks were still running when this record was written.

@@ -37,10 +37,10 @@ Figures come from the RTL of commit c81eddc, built in build/flow by the flow of 
 ## Open
 
 - Static IR drop is 5.88% on VDD and 6.12% on VSS against 3%, worst at the north-east SRAM (u_ifft.u_delay32). The power grid of flow/pdn.tcl needs more strength toward that corner; runs/first_pass.rst gives the figures.
-- Constant pins hang on two tie cells from synthesis, so 37 pins have a slew of up to 5.5 ns (electrical), and the clock mux's control flops sit on the raw clk_a and clk_b nets with no tree cell between (clocks, and a 79.8 ps clock slew at TT against 60 ps). Both are fixed in flow/cts.tcl since this database was built, and have not yet been through a whole run.
+- Constant pins hang on two tie cells from synthesis, so 37 pins have a slew of up to 5.5 ns (electrical), and the clock mux's control flops sit on the raw clk_a and clk_b nets with no tree cell between (clocks, and a 79.8 ps clock slew at TT against 60 ps). flow/cts.tcl clones the tie cells and buffers those flops since this database was built. A clean `make signoff` of that stage (commit c0eeaef) then passed clocks, and left 61 slews at SS of up to 377 ps, which are not traced yet.
 - DRC finds 85 markers of rule V1.S.3 (via corner spacing) in the windows that it sampled. Each sits at an end cut of the grid's M1 to M5 stack, whose M2 pad ends exactly 5 nm past the cut, which the deck counts as no end-cap; 6 nm removed all of them on a copy of the layout (runs/drc.rst); the flow now widens them, but no layout has been judged with it yet.
 - The clock switch's shortest pulse in netlist simulation is under 455 ps once the clock network carries its SS delays, because the mux's OR3 and the tree buffers rise faster than they fall (runs/netlist_sims.rst). The limit equals half the clk_a period, so any such distortion misses it.
-- `make signoff` from a clean checkout has been started but has not finished in this round; the figures above come from the build described at the top.
+- The figures above come from the build described at the top, not from one `make signoff` of the latest commit. The fixes since (the crossing list, the SRAM grid, the V1 end-caps) have not been through a whole run together.
 
 ## Use
 

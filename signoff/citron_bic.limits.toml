@@ -95,3 +95,8 @@ max = 128
 [[goal]]
 figure = "bench_latency_cycles"
 max = 350
+
+# Outline at the 54% starting utilization of the frozen RTL: die 174.42 x 136.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 23736

@@ -179,7 +179,7 @@ report_worst_slack_by_corner "after the tree"
 
 # Setup first, then hold with a margin. The SRAM inputs need about 50 ps of hold, and their buffers
 # go into the pin channels.
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -max_iterations 600
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement

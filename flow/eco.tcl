@@ -15,7 +15,11 @@ report_worst_slack_by_corner "mode $mode, routed"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "ECO: $slew_violations slew and $cap_violations capacitance violations on the extracted parasitics"
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
     puts "ECO: nothing violates in mode $mode, the routed database stays as it is"
 } else {
     set block [ord::get_db_block]
@@ -27,6 +31,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
     global_route -start_incremental
+    if {$slew_violations > 0 || $cap_violations > 0} {
+        repair_design
+    }
     if {$setup_slack < 0} {
         repair_timing -setup -repair_tns 100 -max_iterations 300
     }

@@ -15,7 +15,7 @@ report_worst_slack_by_corner "global route"
 
 # Repair on the routed estimate. Cells that repair adds or moves are routed again incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement

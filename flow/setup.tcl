@@ -68,6 +68,11 @@ set side_channel 2.0
 # Placement
 set place_density 0.62
 
+# Electrical repair aims 35% under the slew limit. On nets of many loads the routed extraction reads up to
+# 1.6 times the placement estimate's slew (377 against 239 ps on a net of 104 loads), since those nets run
+# on M2 and M3 with a via stack at every pin.
+set slew_margin 35
+
 # Routing and supply layers
 set min_routing_layer M2
 set max_routing_layer M7

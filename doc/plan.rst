@@ -16,49 +16,38 @@ The transforms are radix-2\ :sup:`2` single-path delay feedback (SDF) pipelines.
    * - unit
      - module
      - function
-     - cells (plan estimate)
    * - framer
      - ``bic_framer``
      - writes two samples a word into the input buffer, reads each block of 128 (32 old, 96 new) at one sample a cycle
-     - 1,200
    * - FFT
      - ``bic_fft``
      - 7 stages, delay lines 64 and 32 in SRAM, 16 to 1 in flops, 3 twiddle multipliers, bins rounded to 16 bits
-     - 13,000
    * - bin multiply
      - ``bic_binmul``
      - 16x16 complex multiply by the active bank's coefficient, rounded and saturated to 16 bits
-     - 4,000
    * - coefficient store
      - ``bic_coef_store``
      - two banks, one read by the multiply and one written by the fitter or the host, swapped on a block boundary
-     - 500
    * - lock-in
      - ``bic_lockin``
      - 8 channels, each with a bin index and 40-bit I and Q integrators, one derotator shared in time
-     - 6,000
    * - fitter
      - ``bic_fitter``
      - CORDIC to amplitude and phase per pilot, gain and phase corrections, linear interpolation over bins, CORDIC back to I and Q, tap window
-     - 4,500
    * - inverse FFT
      - ``bic_ifft``
      - 7 stages, delay lines 1 to 16 in flops, 32 and 64 in SRAM, full growth from 16 to 24 bits, saturated to 16 bits
-     - 15,000
    * - output
      - ``bic_output``
      - keeps outputs 16 to 111 of each block, registers ``out_*``
-     - 300
    * - registers
      - ``bic_regs``
      - register port, register file, crossings to and from the core clock
-     - 3,000
    * - clocks and resets
      - ``bic_clock_mux``, ``bic_reset_sync``
      - glitch-free clock mux with the scan clock input, reset synchronizers
-     - 100
 
-That is about 47,600 cells from synthesis. Scan replaces flops one for one. The clock tree (about 500), the hold buffers at the SRAM inputs (about 1,800) and setup repair add about 5,000 more, which gives the 52,000 of the statement of work. Placed cells are counted as the sign-off command's ``placed_cells`` counts them, with taps, end caps and fill aside (taps and end caps are about 3,000 more). The first synthesis replaces these estimates, and runs/ records the count per unit. Every SRAM sits behind a ``bic_sram_*`` wrapper, every clock gate behind ``bic_clock_gate`` (an ICG cell with its test enable on ``scan_en``) and every synchronizer behind ``bic_sync``.
+The cells of each unit, as estimated and as synthesized, are given under Size below. Every SRAM sits behind a ``bic_sram_*`` wrapper, every clock gate behind ``bic_clock_gate`` (an ICG cell with its test enable on ``scan_en``) and every synchronizer behind ``bic_sync``.
 
 Arithmetic
 ~~~~~~~~~~
@@ -175,7 +164,7 @@ For example, with the coefficients of a 3-sample delay (C[k] = e\ :sup:`-j2 pi 3
 Transform length
 ~~~~~~~~~~~~~~~~
 
-The sizing parameter is the transform length N, with 64 to 256 allowed. The block delay of the two transforms and the overlap alone take 2(N - 1) + N/4 cycles, which is 286 at N = 128 and 574 at N = 256, so 256 cannot meet the 350-cycle latency. At N = 64 the overlap would be 16 samples, so the response could have only 8 taps each way, and the transforms would need 32x64 and 16x46 two-port macros, which the kit does not have. The statement of work names the macros of N = 128 (a 128x64 input buffer, 64x64 and 32x46 delay lines), so N is 128, and a cell count far from the estimate corrects the estimate, not N.
+The sizing parameter is the transform length N, with 64 to 256 allowed. The block delay of the two transforms and the overlap alone take 2(N - 1) + N/4 cycles, which is 286 at N = 128 and 574 at N = 256, so 256 cannot meet the 350-cycle latency. At N = 64 the overlap would be 16 samples, so the response could have only 8 taps each way, and the transforms would need 32x64 and 16x46 two-port macros, which the kit does not have. The statement of work names the macros of N = 128 (a 128x64 input buffer, 64x64 and 32x46 delay lines), so N is 128. The measured size is well above the estimate (see Size), and it corrects the estimate, not N, since 256 misses the latency and 64 the response length and the macros.
 
 Latency
 ~~~~~~~
@@ -343,6 +332,126 @@ The mux control flops are not scanned (they clock off the raw sources), and neit
 ``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. The switch simulation drives clk_a at 455/455 ps, because a 50% clk_a at exactly 1.1 GHz has 454.5 ps phases.
 
 Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
+
+Size
+----
+
+Placed cells are counted as the sign-off command's ``placed_cells`` counts them, which is the standard cells in the rows without macros, taps, end caps and fill. The specification plans about 52,000 cells as placed. That figure was built from an estimate of about 47,600 cells from synthesis and about 5,000 from layout (a clock tree of about 500 cells, about 1,800 hold buffers at the SRAM inputs, and setup repair).
+
+The frozen RTL is far larger. Its synthesis gives 78,456 cells, which are 78,449 standard cells and the seven macros, and the first full pass places 86,986 cells (``make final`` in the record *First full pass: tree, routing, GDS and the whole sign-off*, section Stages). That is 1.65 times the synthesis estimate, and 34,986 cells (67%) over the specification's 52,000. The 52,000 is an estimate, and the design exceeds it because the units are larger than they were estimated, not because anything was added to them. The excess lies in the arithmetic units and their flops (the transforms' twiddle multipliers, the lock-in's derotator and held integrals, the fitter) and, in layout, in 5,890 hold buffers. Nothing was padded, and no function, word width or pipeline register of this plan was cut to come closer to the estimate. The locked limit of 104,000 cells holds, and sign-off's size check counts 73,877 cells with buffers and tie cells aside, against at most 156,000 (``signoff run`` of the first full pass).
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+The counts come from ``make units`` on the frozen RTL (see the run table), which maps each unit as one module with the settings of the flow. The units sum to 78,334 cells, 0.2% under the flat netlist, and include the macros (one in the framer and two each in the FFT, the coefficient store and the inverse FFT). The estimates gave no flop count, so the flop column has no estimate beside it.
+
+.. list-table:: Cells per unit, frozen RTL
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - synthesis
+     - flops and clock gates
+     - ratio
+   * - framer
+     - 1,200
+     - 944
+     - 186
+     - 0.79
+   * - FFT
+     - 13,000
+     - 19,417
+     - 2,416
+     - 1.49
+   * - bin multiply
+     - 4,000
+     - 6,999
+     - 506
+     - 1.75
+   * - coefficient store
+     - 500
+     - 404
+     - 6
+     - 0.81
+   * - lock-in
+     - 6,000
+     - 14,342
+     - 2,069
+     - 2.39
+   * - fitter
+     - 4,500
+     - 11,602
+     - 1,836
+     - 2.58
+   * - inverse FFT
+     - 15,000
+     - 21,228
+     - 2,685
+     - 1.42
+   * - output
+     - 300
+     - 175
+     - 41
+     - 0.58
+   * - registers
+     - 3,000
+     - 3,072
+     - 1,234
+     - 1.02
+   * - clocks and resets
+     - 100
+     - 151
+     - 38
+     - 1.51
+   * - total
+     - 47,600
+     - 78,334
+     - 11,017
+     - 1.65
+
+The reasons below rest on the RTL and on a second count in which every module under the units was also kept whole. That count shares no logic across module boundaries and totals 86,571 cells, so its figures show how a unit divides, not what it costs in the flat netlist.
+
+- FFT and inverse FFT. The three twiddle multipliers of each transform are the largest part. Each is a complex multiplier of a 16- to 22-bit word by a Q1.14 twiddle, with radix-4 Booth rows, a carry-save tree, rounding and saturation, registered over three cycles. The W8 multiplier has only sums and differences to scale by 11585, but it keeps the same form. Kept whole, the multipliers take 14,806 of the FFT's 23,137 cells and 15,869 of the inverse FFT's 25,236. The butterflies with their registered results and selects take about 5,000 and 5,800, the delay lines in flops 1,936 and 2,224, and the twiddle tables, which are logic, 671 and 634. The inverse FFT is the larger because its words grow to 24 bits.
+- Bin multiply. The four 16x16 products are summed as partial-product rows in a carry-save tree over two stages, which keeps aside the carry of the 14 rounded-off bits, and the last stage adds and saturates. 1,610 of its cells are XOR and XNOR gates.
+- Lock-in. The derotator is a complex multiply of the bin by a twiddle from a quarter cosine table, 6,954 cells kept whole. The eight channels' I and Q integrators (640 flops) and their snapshot for the host and the fitter (640 flops) hold 40-bit integrals, and the shared adder pair takes its base from the integrators through an eight-way select of 80 bits.
+- Fitter. At the start of a fit it takes its own copy of all 640 integral bits (the 716 flops behind its capture gate). Kept whole, its two-lane 17x16 multiplier takes 3,462 cells, the CORDIC with its shifters on 24-bit x and y 1,418, the restoring divider 454 and the atan, reciprocal and window tables 443. The rest (6,288) is the per-channel gains and phase corrections, the interpolation, the two 36-bit window sums and the sequencer.
+- Registers. The register block is on its estimate. Its 1,234 flops include a 640-bit copy of the lock-in results on reg_clk, so the integrals are held four times in all: in the integrators, the lock-in's snapshot, this copy and the fitter's capture (2,560 flops).
+- Framer, coefficient store, output, clocks and resets. These are at or under their estimates, apart from 51 cells more in the clock mux and reset synchronizers.
+
+Across the design, the 11,017 flops and clock gates are 14% of the cells, and scan replaces 10,990 of them one for one with SDFH flops, which costs area but no cells. XOR and XNOR gates (14,769) and majority gates (3,468) are 23% of the flat netlist, the adders and compressors of the data path. The mapping settings explain little of the excess. With Booth recoding and the Kogge-Stone carry chains turned off, the units sum to 76,480 cells, 2.4% fewer, and without ABC's 700 ps delay target they sum to 78,334, the same count with a different area (each a ``make units`` run with a copy of flow/synth.tcl changed in that one line). The pipelining for timing added no cells either: synthesis went from 79,168 to 78,456 cells with it (the record *Fast-mode setup: arithmetic pipelining and the ABC delay target*, section Figures).
+
+From synthesis to placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout added 8,537 cells net where the plan expected about 5,000. The figures compare the synthesized netlist with the final netlist of the first full pass (build/flow/1_synth.v and 6_final.v), instance by instance.
+
+.. list-table:: Cells from synthesis to placement, first full pass
+   :header-rows: 1
+
+   * - item
+     - cells
+   * - standard cells from synthesis
+     - 78,449
+   * - synthesis buffers removed before placement
+     - -4,495
+   * - buffers of placement and its electrical and setup repair (the scan_en tree among them)
+     - +4,408
+   * - buffers at the ports
+     - +174
+   * - clock tree buffers, SLVT
+     - +1,498
+   * - dummy loads that the tree builder adds for balance
+     - +1,062
+   * - hold buffers
+     - +5,890
+   * - placed cells
+     - 86,986
+
+The logic cells other than buffers and inverters keep their number (66,033) through layout, since repair only resizes them and swaps their threshold voltage (4,597 placed cells are SLVT, 5.3%). Hold buffers are the largest item, more than three times the plan's 1,800. Of the 5,890, 4,385 drive only scan inputs, directly or through other buffers and inverters, because the chains are stitched flop to flop by location and each SI pin keeps its hold check at FF. Another 489 drive only SRAM inputs, and the rest sit on D pins and logic (a trace of the final netlist through buffers and inverters). The clock tree is 2,560 cells with its dummy loads against the plan's 500. Taps and end caps (3,088) are not counted.
+
+The first full pass still had the two tie cells of synthesis. The clock tree stage now clones them to their loads, and the clean ``make signoff`` of commit c0eeaef, which has that change, placed 87,378 cells with 402 tie cells (its sign-off figures).
+
+We did not measure the placed count per unit, nor which share of each estimate was meant for flops.
 
 Floorplan
 ---------

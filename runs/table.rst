@@ -1,78 +1,418 @@
 Runs
 ====
 
+Every run of the design that left a record or a log is listed below, in time order, failed and stopped runs too. A run is named by its record (title, then section) or by its log. Logs under build/ are those of the project's build folder, and "clean clone" is the build folder of the clean ``make signoff``. Dates are UTC and come from the modification times of the logs, so a run that was only recorded has none. A dash means that the figure is not known from the record or the logs.
+
+Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is the fast mode's at SS. Hold is the worst slack at FF over the modes reported. Overflow is the global route's. The DRC column says which count it gives: the detailed router's violations, the markers of sign-off's routing check, or the markers of sign-off's drc check in the windows that the deck sampled. Area is OpenROAD's design area (standard cells, taps and macros) with the utilization of the core, unless the cell says that it is sign-off's cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 12 6 6 5 10 10
+
+   * - run (record or log)
+     - date
+     - commit
+     - stage reached
+     - setup, fast / slow / shift
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - *Bench and mutation check on the whole RTL*, Bench
+     - -
+     - b68eac0 and working tree, fixed in e0bcb5d
+     - RTL bench: 4 of 8 runs failed, then 8 of 8 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Bench and mutation check on the whole RTL*, Mutation check
+     - -
+     - -
+     - mutation check: error (unmutated lockin run failed); 25 of 30 with the register block kept out
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Setup repair at placement*
+     - -
+     - -
+     - placement with stand-in transforms (76,000 cells); the first repair stopped after 13 min with no progress line, the second ran
+     - -231.8 ps before, -112.5 ps after (fast only)
+     - -92.2 ns before, -27.8 ns after
+     - -
+     - -
+     - -
+     - -
+   * - *Constraints of the three modes*, False path inside one clock
+     - -
+     - -
+     - floorplan, early sign-off: SIGNOFF PARTIAL with a note on exceptions, none after the fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Constraints of the three modes*, Reset pins in shift and scan_en without a tree
+     - -
+     - -
+     - first detailed placement, shift report
+     - shift -3,256.1 ps (resets) and -57,006.8 ps (scan_en) before; +731.7 ps, then +715.3 ps after
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *CI flow: scan pins in the functional modes*
+     - -
+     - -
+     - ``make ci-flow`` to global placement, 16 min 25 s; early sign-off failed sdc (28 of 32), SIGNOFF PARTIAL after the fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *First synthesis: cells per unit*
+     - -
+     - -
+     - ``make units`` and ``make synth``: 79,041 cells by unit, 79,168 flat
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,020 um2 from synthesis with the macros
+   * - *Placement of the whole design*; build/signoff/citron_bic.early (its early sign-off)
+     - early sign-off 2026-12-24 22:46 to 22:48
+     - -
+     - detailed placement, 82,262 placed cells; early sign-off SIGNOFF PARTIAL
+     - -74.8 / +145.4 / +715.3 ps
+     - -14.26 ns
+     - -9.5 ps (not repaired)
+     - -
+     - -
+     - 13,351 um2, 60%
+   * - *Bench and mutation check on the whole RTL*, The register block read
+     - -
+     - af10ec2
+     - mutation check: 26 of 30, 19 of 20 in control logic
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Coverage of the RTL by the bench*, before
+     - -
+     - 05ec2e4
+     - coverage: lines 88.6%, branches 81.9% (limit 90%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Coverage of the RTL by the bench*, after; *Bench and mutation check on the whole RTL*, Mutation check with the register block read
+     - -
+     - 2f8296a and working tree
+     - coverage: lines 94.8%, branches 91.8%; mutants 29 of 30, 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - build/rtl_timing/exp/d600, d700, r1_700, r1_909 (four synthesis-only runs in the folder of *Fast-mode setup*)
+     - 2026-12-24 23:26 to 23:33
+     - -
+     - synthesis: 78,841 cells (d600, d700), 78,912 cells (r1_700, r1_909); the logs do not say which row of that record's netlist timing each run gave
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Fast-mode setup*, run B; build/rtl_timing/flow/logs
+     - 2026-12-24 23:38 to 23:56
+     - -
+     - detailed placement, 78,642 cells from synthesis
+     - -3.5 / +216.7 / +707.9 ps
+     - -10.7 ps
+     - -9.8 ps (not repaired)
+     - -
+     - -
+     - 13,093 um2, 58%
+   * - *Clock tree and its repair*, recorded run; build/backend/flow/logs/4_cts.log, 4_repair_shift.log
+     - 2026-12-24 23:52 to 23:58
+     - -
+     - clock tree and repair on the placement of the whole design
+     - -5.8 / +214.4 / +388.8 ps
+     - -53.2 ps
+     - +10.3 ps
+     - -
+     - -
+     - 14,198 um2, 63%
+   * - *Fast-mode setup*, run A; build/rtl_timing/flow_rtl/logs
+     - 2026-12-25 00:04 to 00:25
+     - -
+     - detailed placement, 78,642 cells from synthesis
+     - -60.1 / +160.1 / +695.2 ps
+     - -8.11 ns
+     - -8.9 ps (not repaired)
+     - -
+     - -
+     - 13,351 um2, 60%
+   * - *Fast-mode setup*, run C; build/rtl_timing/flow3/logs
+     - 2026-12-25 00:29 to 00:46
+     - RTL committed as c81eddc
+     - detailed placement, 78,456 cells from synthesis
+     - -3.7 / +216.5 / +655.2 ps
+     - -32.3 ps
+     - -9.9 ps (not repaired)
+     - -
+     - -
+     - 13,123 um2, 59%
+   * - *Routing, ECO and the final layout*, Detailed route (first route); build/backend/flow/logs/5_route_first.log
+     - ended 2026-12-25 00:47
+     - -
+     - detailed route finished, then the stage script failed (``invalid command name "uts"``) and the database was not written
+     - fast -3.4 ps after the global-route repair
+     - -3.9 ps
+     - -
+     - 0
+     - 0 router violations
+     - 14,207 um2, 63%
+   * - *Routing, ECO and the final layout*, Detailed route (second route); build/backend/flow/logs/5_route_detail.log
+     - ended 2026-12-25 01:27
+     - -
+     - detailed route from the saved global route
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - 14,207 um2, 63%
+   * - *Routing, ECO and the final layout*, Final figures (GDS streamed with the wrong technology file); build/backend/scratch/logs/wrong_gds.log
+     - 2026-12-25 01:35
+     - -
+     - GDS: ``flow/gds_vias.py`` failed it (330,878 via cuts against 853,664 vias on the signal nets)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Routing, ECO and the final layout*, Sign-off (``--only timing,layout``); build/backend/signoff_layout.log
+     - ended 2026-12-25 01:53
+     - -
+     - sign-off: SIGNOFF FAIL on electrical, clocks, routing and ir
+     - +9.5 ps (fast)
+     - -
+     - +3.8 ps
+     - -
+     - 24,016 markers of sign-off's routing check (Min_Area 15,900, Corner_Spacing 8,112, others 4)
+     - sign-off's cell area 12,442 um2, core 22,427 um2
+   * - *Routing, ECO and the final layout*, ECO (repair branch tried by hand); build/backend/scratch/logs/eco_test.log
+     - stopped 2026-12-25 02:03
+     - -
+     - ECO repair with 5 hold buffers: stopped in the detailed route (1.4 million markers by 60% of the design)
+     - +9.5 ps (fast) before the repair
+     - -
+     - +6.8 ps before the repair
+     - -
+     - -
+     - -
+   * - *Routing, ECO and the final layout*, Final figures; build/backend/flow/logs/5_eco_*.log, 6_*.log
+     - 2026-12-25 02:06 to 02:25
+     - -
+     - ECO rounds (nothing to repair), fill, final database and GDS
+     - +9.5 / +229.7 / +411.6 ps
+     - 0
+     - +1.4 ps (shift)
+     - 0
+     - 0 router violations
+     - 14,207 um2, 63%
+   * - *Routing, ECO and the final layout*, Sign-off (``--only routing``); build/backend/signoff_routing.log
+     - ended 2026-12-25 02:20
+     - -
+     - sign-off routing check: 6 of 6, SIGNOFF PARTIAL
+     - -
+     - -
+     - -
+     - -
+     - 0 markers of sign-off's routing check
+     - -
+   * - *Clock tree and its repair*, second run, and the route of *Routing, ECO and the final layout*, Not checked here; build/backend/flow2/logs
+     - 2026-12-25 01:41 to 02:57
+     - -
+     - clock tree with the tie-cell cloning and the mux-flop buffer, then global and detailed route; ECO, fill, GDS and sign-off not run
+     - fast -6.9 ps after the tree, -0.6 ps after the global-route repair; shift +384.8 ps
+     - -32.9 ps after the tree
+     - +13.1 ps (shift), +13.5 ps (fast)
+     - 0
+     - 0 router violations
+     - 14,224 um2, 63%
+   * - *First full pass: tree, routing, GDS and the whole sign-off*, Stages; build/flow/logs
+     - placement ended 2026-12-25 01:21, final reports 03:16
+     - RTL c81eddc, flow of c0eeaef with the tree stage before its last two changes
+     - GDS
+     - +17.3 / +237.5 / +418.4 ps
+     - 0
+     - +4.6 ps (shift), +5.7 ps (fast, slow)
+     - 0
+     - 0 router violations
+     - 13,935 um2, 62%
+   * - build/flow/logs/1_synth.log, 2_floorplan.log, 3_place_global.log (a second run in the same folder)
+     - 2026-12-25 01:50 to 02:00
+     - -
+     - synthesis (78,456 cells) and floorplan again; the global placement log ends without its done line, and 3_place_global.odb was not rewritten
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *First full pass*, Sign-off, first whole run; build/signoff/citron_bic
+     - -
+     - as the first full pass
+     - sign-off: SIGNOFF FAIL, 23 passed, failed crossings, electrical, clocks, ir, drc and record
+     - as the first full pass (slack 72 of 72)
+     - -
+     - -
+     - -
+     - 85 V1.S.3 markers of sign-off's drc check
+     - -
+   * - *First full pass*, Sign-off, second whole run (``--record``); build/signoff/citron_bic/report.json and runs/signoff.csv
+     - ended 2026-12-25 03:46
+     - as the first full pass
+     - sign-off: SIGNOFF FAIL, 24 passed, failed electrical, clocks, ir and drc
+     - +17.3 / +237.5 / +416.4 ps
+     - -
+     - +4.6 ps (shift), +5.7 ps (fast, slow)
+     - -
+     - 85 V1.S.3 markers of sign-off's drc check (0 router violations)
+     - sign-off's cell area 12,169.5 um2, utilization 62.2%
+   * - *Netlist simulations and the scan-input hold check*; build/netsim
+     - 2026-12-25 03:19 to 03:32
+     - as the first full pass
+     - netlist simulation: scan 16 of 16, reset and scan-input hold pass; clock switch failed (446 ps low pulse against 455 ps)
+     - -
+     - -
+     - +5.7 ps worst scan-input hold (shift)
+     - -
+     - -
+     - -
+   * - *Static IR drop*, Trial; build/irtrial
+     - 2026-12-25 03:25 to 03:37
+     - -
+     - supply grid rebuilt on copies of the placed and routed databases: VDD 5.87% to 1.98%, VSS 6.12% to 1.80% on the placed one
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *V1.S.3 markers*; build/v1drc
+     - 2026-12-25 04:02 to 04:33
+     - -
+     - DRC of the V1 and M2 rules on the whole first-pass GDS: 291 V1.S.3 markers, 0 on the copy with 6 nm end-caps
+     - -
+     - -
+     - -
+     - -
+     - 291 V1.S.3 markers on the whole die
+     - -
+   * - *First full pass*, Hand-off views; build/flow/logs/handoff.log
+     - ended 2026-12-25 04:19
+     - as the first full pass
+     - ``make handoff``: 13 views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *First full pass*, Clean make signoff; build/flow/logs, build/signoff/citron_bic and make_signoff.log of the clean clone
+     - 2026-12-25 03:12 to 04:56
+     - c0eeaef
+     - GDS and the whole sign-off: SIGNOFF FAIL, 24 passed, failed crossings, electrical, ir, drc and record; check-clocks, check-cells and check-scan-hold passed, and the clock switch simulation log ends without a result
+     - +16.4 / +236.6 / +408.5 ps (sign-off: +16.4 / +236.6 / +406.9 ps)
+     - 0
+     - +9.4 ps (shift), +9.5 ps (fast, slow); sign-off +9.2 ps
+     - 0
+     - 0 router violations; 82 V1.S.3 markers of sign-off's drc check
+     - 13,952 um2, 62%; sign-off's cell area 12,186.5 um2, 87,378 placed cells
+   * - make_signoff.log and build/flow/logs/1_synth.log of a second clean clone
+     - 2026-12-25 04:56
+     - -
+     - synthesis, stopped about 18 s in (the log ends in yosys's SHARE pass, no netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make units FLOW_BUILD=build/units``; build/units/logs/1_synth_units.log
+     - 2026-12-25 05:33
+     - 2616232 (RTL of c81eddc)
+     - cells per unit: 78,334 (the design plan, Size)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - The same with a copy of flow/synth.tcl changed in one line: without Booth and Kogge-Stone (build/units_no_booth), without ``-D 700`` (build/units_no_delay), every module kept whole (build/units_modules)
+     - 2026-12-25 05:36 to 05:39
+     - 2616232 (RTL of c81eddc)
+     - cells per unit: 76,480, 78,334 and 86,571
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
+
+Runs that decided something
+---------------------------
+
 .. list-table::
    :header-rows: 1
 
    * - record
-     - stage
-     - change
-     - before
-     - after
-   * - synth_units.rst
-     - synthesis
-     - first synthesis of all units, cells per unit
-     - plan: 47,600 cells
-     - 79,041 cells by unit, 79,168 flat (1.66 times the plan)
-   * - constraints.rst
-     - constraints
-     - shift hold exceptions only where clocks differ; resets bounded from their pins; scan_en freed for
-       electrical repair
-     - exceptions note (false path inside one clock); shift setup -3,256 ps (reset) and -57,007 ps (scan_en)
-     - no note; shift setup +715 ps
-   * - repair_timing.rst
-     - placement
-     - setup repair on the worst endpoint, 300 moves
-     - first pass unfinished after 15 min
-     - placement stage about 5 to 10 min; -231.8 to -112.5 ps (with stand-in transforms)
-   * - ci_flow.rst
-     - CI
-     - scan pins without port delays in fast and slow, bounded by set_max_delay
-     - early sign-off sdc 28 of 32
-     - sdc 32 of 32, SIGNOFF PARTIAL
-   * - place.rst
-     - placement
-     - whole design placed, 16 chains
-     - fast -197.5 ps, slow +22.7 ps after global placement
-     - fast -74.8 ps (target -45), slow +145.4 ps (target -57), shift +715.3 ps, hold -9.5 ps at FF
-   * - rtl_timing.rst
-     - placement
-     - final adds split over two cycles, butterfly selects a cycle ahead, ABC given a 700 ps logic target
-     - fast -74.8 ps (476 endpoints), 79,168 cells
-     - fast -3.7 ps (35 endpoints, TNS -32 ps), slow +216.5 ps, 78,456 cells
-   * - coverage.rst, bench_mutants.rst
-     - bench
-     - register block read by the mutation check; spans run and new phases and switch cases
-     - branches 81.9%, mutants 25 of 30 (register block kept out)
-     - lines 94.8%, branches 91.8%, mutants 29 of 30 and 19 of 20
-   * - cts.rst
-     - clock tree
-     - clock-pin buffers taken out, a root buffer at the OR3, one buffer a SRAM off the flop tree
-     - insertion up to 458 ps, skew 115 ps
-     - insertion 310 ps, skew 22.5 ps, clk_a to clk_b 0.9 ps (earlier RTL)
-   * - route.rst
-     - routing, GDS
-     - ECO rounds read the extracted parasitics from a file, so the router's patches stay
-     - 15,083 Min_Area and 7,366 Corner_Spacing markers in sign-off's routing check
-     - routing 6 of 6; fast +9.5 ps, hold +1.4 ps; 0 overflow, 0 router violations (earlier RTL)
-   * - first_pass.rst
-     - whole sign-off
-     - frozen RTL to GDS, whole ``signoff run`` and the project's checks
-     - no routed database of the frozen RTL
-     - fast +17.3 ps, hold +4.6 ps, overflow 0, router violations 0, DRC 85 (V1.S.3), 13,935 um2; SIGNOFF FAIL on
-       electrical, clocks, ir, drc
-   * - netlist_sims.rst
-     - netlist simulation
-     - clock switch with the clock network's SDF, scan shift, four-state reset, scan-input hold
-     - RTL clock-switch bench only
-     - scan 16 of 16, reset and hold pass; clock switch 446 ps low at the mux output against 455 ps
-   * - ir_drop.rst
-     - power grid
-     - macro grid's M5 straps at 1.8 um instead of 5.4 um (trial on the placed database)
-     - 5.87% VDD, 6.12% VSS
-     - 1.98% VDD, 1.80% VSS in the trial; not yet through the flow
-   * - drc.rst
-     - DRC
-     - cause of the V1.S.3 markers; 6 nm M2 end-caps on the grid's M1 to M2 vias tried on a copy of the layout
-     - 291 V1.S.3 markers on the whole die (85 in sign-off's sample)
-     - 0 on the copy; in the flow since, not yet through a whole run
+     - what it decided
+   * - *First synthesis: cells per unit*
+     - the floorplan is sized from the synthesized netlist, not from the plan's estimates
+   * - *Constraints of the three modes*
+     - shift keeps its hold checks between the trees; the resets are bounded from their pins; scan_en gets its buffer tree in placement
+   * - *Setup repair at placement*
+     - setup repair at placement works on the worst endpoint, 300 moves at most
+   * - *CI flow: scan pins in the functional modes*
+     - the scan pins take no port delay in fast and slow and are bounded by ``set_max_delay``
+   * - *Placement of the whole design*
+     - the macro channels keep their blockages through legalization
+   * - *Fast-mode setup: arithmetic pipelining and the ABC delay target*
+     - the final adds are split over two cycles, the butterfly selects are registered a cycle ahead, and ABC aims at 700 ps; the RTL is frozen on this
+   * - *Coverage of the RTL by the bench*, *Bench and mutation check on the whole RTL*
+     - the mutation check reads the register block; the spans run joins the bench
+   * - *Clock tree and its repair*
+     - no buffers on the clock pins, a root buffer at the OR3, the SRAM clock pins off the flop tree; tie cells cloned and the mux flops buffered
+   * - *Routing, ECO and the final layout*
+     - the ECO rounds read the extracted parasitics from a file, so the router's patches stay
+   * - *First full pass: tree, routing, GDS and the whole sign-off*
+     - the crossings are listed; electrical, clocks, ir and drc stay open
+   * - *Netlist simulations and the scan-input hold check*
+     - the clock switch's pulse width stays open
+   * - *Static IR drop*
+     - the macro grid's M5 straps go to a 1.8 um pitch
+   * - *V1.S.3 markers*
+     - the grid's M1 to M2 vias get 6 nm M2 end-caps

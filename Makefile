@@ -16,6 +16,55 @@ export TMPDIR ?= /tmp
 # Runs a tool into its log; on failure, shows the log's end
 run = $(1) > $(2) 2>&1 || { tail -40 $(2); echo "failed: see $(2)"; exit 1; }
 
+# Stage stamps
+# A checkout gives every committed file a new date, and no rule has a committed file as a prerequisite.
+# Each rule depends instead on its stage's stamp under $(BUILD)/stamps, which lists the SHA-256 of the
+# stage's input files and the make variables that change its result. scripts/stage_stamp.py rewrites a stamp
+# only when that list changes, and make reads the stamp's date again after the recipe. Outputs of earlier
+# stages stay dated prerequisites, since they live in the build folder.
+#
+# The stamp recipe is marked + so that it also runs under make -n and make -q, which then show only the
+# stages whose inputs changed. Left unmarked, a dry run would take every stamp as rewritten and list every
+# stage. A dry run therefore updates the stamps, and one taken during an edit that is later undone costs
+# that stage one more run.
+#
+# The checks and the hand-off are phony and run every time. Their stamps only check that the inputs exist.
+#
+# FLOW_THREADS is a run setting and no stamp input, but results repeat exactly only at a fixed thread count.
+# Editing a recipe in this Makefile restarts no stage. To rerun one, remove its stamp.
+STAMPS := $(BUILD)/stamps
+FLOW_SETUP := flow/setup.tcl
+STAMP_SETTINGS := FLOW_HOME
+
+# A stamp keeps its inputs in order, and a reordered RTL_FILES changes the synthesis stamp as well
+synth_inputs := design.json $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
+floorplan_inputs := $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
+	constraints/pin_order.cfg
+global_inputs := $(FLOW_SETUP) flow/global_place.tcl flow/scan.tcl $(SDC)
+place_inputs := $(FLOW_SETUP) flow/place.tcl $(SDC)
+report_inputs := $(FLOW_SETUP) flow/report.tcl $(SDC)
+cts_inputs := $(FLOW_SETUP) flow/cts.tcl $(SDC)
+repair_inputs := $(FLOW_SETUP) flow/repair.tcl $(SDC)
+route_inputs := $(FLOW_SETUP) flow/route.tcl $(SDC)
+eco_inputs := $(FLOW_SETUP) flow/eco.tcl $(SDC)
+final_inputs := $(FLOW_SETUP) flow/finish.tcl
+gds_inputs := flow/gds_vias.py
+gds_settings := DESIGN KIT_LEFS KIT_GDS
+check-clocks_inputs := $(FLOW_SETUP) scripts/check_clock_tree.tcl $(SDC)
+check-cells_inputs := $(FLOW_SETUP) scripts/check_cells.tcl
+check-scan-hold_inputs := $(FLOW_SETUP) scripts/check_scan_hold.tcl $(SDC)
+handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg
+
+STAGES := synth floorplan global place report cts repair route eco final gds \
+	check-clocks check-cells check-scan-hold handoff
+
+.PHONY: FORCE
+FORCE:
+
+$(STAGES:%=$(STAMPS)/%.stamp): $(STAMPS)/%.stamp: FORCE
+	+@python3 scripts/stage_stamp.py $@ $($*_inputs) \
+		$(foreach name,$(STAMP_SETTINGS) $($*_settings),--setting '$(name)=$($(name))')
+
 .PHONY: synth units floorplan global place image ci-flow clean
 
 synth: $(BUILD)/1_synth.v
@@ -23,31 +72,30 @@ floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_place_global.odb $(foreach mode,$(MODES),$(LOGS)/3_global_report_$(mode).log)
 place: $(BUILD)/3_place.odb $(foreach mode,$(MODES),$(LOGS)/3_report_$(mode).log)
 
-$(BUILD)/1_synth.v: design.json $(RTL_FILES) flow/synth.tcl flow/setup.tcl
+$(BUILD)/1_synth.v: $(STAMPS)/synth.stamp
 	@mkdir -p $(LOGS)
 	$(call run,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(LOGS)/1_synth.log)
 
 # Cells per unit, each unit mapped as one module; for the synthesis record
-units: design.json $(RTL_FILES) flow/synth.tcl flow/setup.tcl
+units: $(STAMPS)/synth.stamp
 	@mkdir -p $(LOGS)
 	$(call run,RTL_FILES="$(RTL_FILES)" UNIT_COUNT=1 yosys -c flow/synth.tcl,$(LOGS)/1_synth_units.log)
 	@grep -E '^=== |[0-9] cells$$' $(BUILD)/reports/synth_units.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-		flow/pdn.tcl flow/scan.tcl constraints/pin_order.cfg
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.stamp
 	$(call run,$(OPENROAD) flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 
-$(BUILD)/3_place_global.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan.tcl $(SDC)
+$(BUILD)/3_place_global.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/global.stamp
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(LOGS)/3_place_global.log)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_place_global.odb flow/place.tcl $(SDC)
+$(BUILD)/3_place.odb: $(BUILD)/3_place_global.odb $(STAMPS)/place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,$(LOGS)/3_place.log)
 
 # Timing of each mode: setup at SS, hold at FF, ideal clocks
-$(LOGS)/3_global_report_%.log: $(BUILD)/3_place_global.odb flow/report.tcl $(SDC)
+$(LOGS)/3_global_report_%.log: $(BUILD)/3_place_global.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
-$(LOGS)/3_report_%.log: $(BUILD)/3_place.odb flow/report.tcl $(SDC)
+$(LOGS)/3_report_%.log: $(BUILD)/3_place.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
 # Picture of the placed layout for the run records
@@ -71,39 +119,39 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
 
 # The tree and repair in fast, then hold repair in shift, whose scan and reset paths fast does not time
-$(BUILD)/4_cts_fast.odb: $(BUILD)/3_place.odb flow/setup.tcl flow/cts.tcl $(SDC)
+$(BUILD)/4_cts_fast.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,$(LOGS)/4_cts.log)
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_cts_fast.odb flow/repair.tcl $(SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts_fast.odb $(STAMPS)/repair.stamp
 	$(call run,MODE=shift IN=4_cts_fast.odb OUT=4_cts.odb $(OPENROAD) flow/repair.tcl,$(LOGS)/4_repair_shift.log)
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(SDC)
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
 
 # ECO rounds in fast, then in shift, each on the parasitics that the mode's report of its input extracted.
 # Each passes the database on unchanged when nothing violates.
-$(BUILD)/5_eco_fast.odb: $(BUILD)/5_route.odb $(LOGS)/5_report_fast.log flow/eco.tcl $(SDC)
+$(BUILD)/5_eco_fast.odb: $(BUILD)/5_route.odb $(LOGS)/5_report_fast.log $(STAMPS)/eco.stamp
 	$(call run,MODE=fast IN=5_route.odb OUT=5_eco_fast.odb SPEF=$(BUILD)/reports/5_route_fast.spef \
 		$(OPENROAD) flow/eco.tcl,$(LOGS)/5_eco_fast.log)
 
-$(LOGS)/5_eco_fast_report_shift.log: $(BUILD)/5_eco_fast.odb flow/report.tcl $(SDC)
+$(LOGS)/5_eco_fast_report_shift.log: $(BUILD)/5_eco_fast.odb $(STAMPS)/report.stamp
 	$(call run,MODE=shift STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco_fast.odb $(LOGS)/5_eco_fast_report_shift.log flow/eco.tcl $(SDC)
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_fast.odb $(LOGS)/5_eco_fast_report_shift.log $(STAMPS)/eco.stamp
 	$(call run,MODE=shift IN=5_eco_fast.odb OUT=5_eco.odb SPEF=$(BUILD)/reports/5_eco_fast_shift.spef \
 		$(OPENROAD) flow/eco.tcl,$(LOGS)/5_eco_shift.log)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_eco.odb flow/finish.tcl
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_eco.odb $(STAMPS)/final.stamp
 	$(call run,$(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
 # KLayout reads the LEFs by paths relative to the DEF's folder, and a GDS streamed from elsewhere loses its
 # vias with only a warning. The SRAMs have no GDS in the kit, so their cells stay empty.
-$(BUILD)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAMPS)/gds.stamp
 	@mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt $(STAMPS)/gds.stamp
 	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(basename $@).part.gds \
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/6_gds.log)
@@ -111,13 +159,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt
 	mv $(basename $@).part.gds $@
 
 # Timing of each mode with propagated clocks: placement parasitics after the tree, extracted ones after routing
-$(LOGS)/4_report_%.log: $(BUILD)/4_cts.odb flow/report.tcl $(SDC)
+$(LOGS)/4_report_%.log: $(BUILD)/4_cts.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* STAGE=cts ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
-$(LOGS)/5_report_%.log: $(BUILD)/5_route.odb flow/report.tcl $(SDC)
+$(LOGS)/5_report_%.log: $(BUILD)/5_route.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
-$(LOGS)/6_report_%.log: $(BUILD)/6_final.odb flow/report.tcl $(SDC)
+$(LOGS)/6_report_%.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
 # Picture of the routed layout
@@ -143,21 +191,22 @@ ci:
 	bash tb/unit/bic_control_units.sh
 	python3 scripts/gen_twiddle_rom.py --check
 	python3 scripts/gen_fitter_roms.py --check
+	bash tests/stage_stamps.sh
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow
 
 # Project checks of the final layout, and the hand-off views
 .PHONY: check-clocks check-cells handoff
 
-check-clocks: $(BUILD)/6_final.odb scripts/check_clock_tree.tcl $(SDC)
+check-clocks: $(BUILD)/6_final.odb $(STAMPS)/check-clocks.stamp
 	$(call run,ODB=$< $(OPENROAD) scripts/check_clock_tree.tcl,$(LOGS)/check_clock_tree.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_clock_tree:' $(LOGS)/check_clock_tree.log
 
-check-cells: $(BUILD)/6_final.odb $(BUILD)/1_synth.v scripts/check_cells.tcl
+check-cells: $(BUILD)/6_final.odb $(BUILD)/1_synth.v $(STAMPS)/check-cells.stamp
 	$(call run,ODB=$< $(OPENROAD) scripts/check_cells.tcl,$(LOGS)/check_cells.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(LOGS)/check_cells.log
 
-handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/handoff.tcl $(SDC) constraints/pin_order.cfg
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(STAMPS)/handoff.stamp
 	$(call run,$(OPENROAD) flow/handoff.tcl,$(LOGS)/handoff.log)
 	@tail -15 $(LOGS)/handoff.log
 
@@ -176,7 +225,7 @@ sim-scan: $(NETLIST)
 sim-xstate: $(NETLIST)
 	NETLIST=$(NETLIST) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh xstate
 
-check-scan-hold: $(ODB)
+check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	@mkdir -p $(NETSIM)/sta
 	$(call run,ODB=$(ODB) FLOW_BUILD=$(NETSIM)/sta FLOW_THREADS=2 $(OPENROAD) scripts/check_scan_hold.tcl,$(NETSIM)/check_scan_hold.log)
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log

@@ -232,13 +232,15 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 
 # Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
 # checks. Every check runs even after a failure; the summary names what failed, and so does the exit status.
+# The whole run writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate
 .PHONY: signoff
 
 signoff: final
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
 		tail -4 $(LOGS)/$$check.out; \

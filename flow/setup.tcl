@@ -86,7 +86,7 @@ foreach flavour {L R SL} { lappend filler_masters FILLER_ASAP7_75t_$flavour FILL
 
 # OpenROAD session: threads, kit views and both corners
 proc open_session {} {
-    set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+    set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
     # The kit's Liberty has output pins with timing groups, which STA ignores
     suppress_message STA 1212
     define_corners {*}[dict keys $::corners]

@@ -301,7 +301,7 @@ Clocks, resets and modes
      - tester
      - every scan flop in shift, through the test logic at both roots
 
-The core clock is the output of ``bic_clock_mux``. It has one ICG for each source, an AND of ``scan_clk`` with ``scan_mode``, and an OR3 of the three, all instantiated as SLVT cells and placed beside the clock pins. The test enables of the two source ICGs are tied to 0, not to ``scan_en``, because in shift an ICG passes its clock whenever either input is high, and clk_a and clk_b would then mix with scan_clk on the tree. The select bit comes from the register file, and each side synchronizes it in two stages with a cross-coupled release, so a source is switched off on its own low phase and the other is switched on only after that. ``scan_mode`` forces both ICG enables off. ``reg_clk`` has a test mux of its own. No generated clock is created. In each mode case analysis leaves one clock on the tree, under its own name: the enable of the ICG that is not selected is held at 0, and ``scan_mode`` at 0 or 1. No case analysis holds an ICG's enable or test enable at 1, because OpenSTA then passes no rising edge and leaves the registers behind it untimed. The flow times shift with ``scan_en`` free, so shift hold is repaired, and only the sign-off shift mode holds ``scan_en`` at 1.
+The core clock is the output of ``bic_clock_mux``. It has one ICG for each source, then a NAND2 for each of clk_a (with ``scan_mode`` low), clk_b (with ``scan_mode`` low) and ``scan_clk`` (with ``scan_mode`` high), and a NAND3 of the three (``u_clock_or``), all instantiated as SLVT cells and placed beside the clock pins. Both NANDs rise slower than they fall, and in the inverting pair each source edge makes one rising and one falling output, so the mismatches largely cancel. An OR3 in their place (a NOR3 and an inverter inside) took 10 ps from every low phase at SS. The test enables of the two source ICGs are tied to 0, not to ``scan_en``, because in shift an ICG passes its clock whenever either input is high, and clk_a and clk_b would then mix with scan_clk on the tree. The select bit comes from the register file, and each side synchronizes it in two stages with a cross-coupled release, so a source is switched off on its own low phase and the other is switched on only after that. ``scan_mode`` forces both ICG enables off. ``reg_clk`` has a test mux of its own. No generated clock is created. In each mode case analysis leaves one clock on the tree, under its own name: the enable of the ICG that is not selected is held at 0, and ``scan_mode`` at 0 or 1. No case analysis holds an ICG's enable or test enable at 1, because OpenSTA then passes no rising edge and leaves the registers behind it untimed. The flow times shift with ``scan_en`` free, so shift hold is repaired, and only the sign-off shift mode holds ``scan_en`` at 1.
 
 The mux control flops are not scanned (they clock off the raw sources), and neither are the reset synchronizers, which ``scan_mode`` bypasses. Every other flop is an SDFH scan flop with a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 
@@ -329,7 +329,7 @@ The mux control flops are not scanned (they clock off the raw sources), and neit
      - scan_clk
      - ``scan_mode`` 1, ``scan_en`` 1
 
-``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. The switch simulation drives clk_a at 455/455 ps, because a 50% clk_a at exactly 1.1 GHz has 454.5 ps phases.
+``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. A 50% clk_a at exactly 1.1 GHz has phases of 454.5 ps, so the switch simulation drives clk_a at 455/455 ps (clk_b at 566 to 570 ps a phase, with a random phase at each switch) and measures every high and low pulse at the output of the mux (``u_clock_mux.u_clock_or``) and at one leaf flop's clock pin, on 1 ps steps with the SDF of the clock network. With no margin in the source, 455 ps is met only when the mux path and the tree take nothing from either phase within that 1 ps, at SS and at FF, and any rise and fall mismatch along the path fails it.
 
 Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
 
@@ -465,7 +465,7 @@ The macro row is 70.7 um of macros (8.36 + 8.36 + 6.08 + 16.72 + 16.72 + 6.08 + 
 Budgets
 -------
 
-- Clock insertion at SS is at most 350 ps from the clk_a and clk_b pins to every flop and macro. The root (pin wire, ICG and OR3 in SLVT) gets 70 ps and the tree 255 ps, which leaves 25 ps. An LVT root alone is about 73 ps before wire and an LVT tree at this size about 300 ps, so the root cells and the clock buffers are SLVT (about 1% of cells). The tree is built with clock wires estimated on M5, and the SRAM clock pins hang on the flop tree rather than a macro tree of their own. The two ICG paths are placed side by side so that clk_a and clk_b differ by less than 25 ps. Skew is 80 ps at most, and the registers on the ``in_*`` and ``out_*`` paths stay within 30 ps of the mean arrival, as the sign-off port check wants on ASAP7.
+- Clock insertion at SS is at most 350 ps from the clk_a and clk_b pins to every flop and macro. The root (pin wire, ICG, NAND2 and NAND3 in SLVT) gets 70 ps and the tree 255 ps, which leaves 25 ps. An LVT root alone is about 73 ps before wire and an LVT tree at this size about 300 ps, so the root cells and the clock buffers are SLVT (about 1% of cells). The tree is built with clock wires estimated on M5, and the SRAM clock pins hang on the flop tree rather than a macro tree of their own. The two ICG paths are placed side by side so that clk_a and clk_b differ by less than 25 ps. Skew is 80 ps at most, and the registers on the ``in_*`` and ``out_*`` paths stay within 30 ps of the mean arrival, as the sign-off port check wants on ASAP7.
 - Setup at 909 ps with 27 ps uncertainty and 5% OCV. The 16x16 multipliers take two pipeline stages plus the final adder.
 - SLVT is at most 25% of cells. The flops and the logic are synthesized LVT and RVT first, with LVT named first so the flops are LVT, and the repair may use SLVT. We aim at 20% so the last repairs have room.
 - Hold in shift at FF shares the functional tree, so the chains are stitched by location to keep each scan path short.

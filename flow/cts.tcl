@@ -21,7 +21,14 @@ foreach port $clock_port_names {
     set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $clock_port_names]}]
     set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $clock_port_names]}]
 }
+# The NAND2 stages between the source ICGs and the core NAND3 go with the root cells
 set roots [clock_root_insts]
+foreach name {u_clock_mux.u_pass_a u_clock_mux.u_pass_b} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "clock mux: no root cell $name" }
+    lappend roots $inst
+}
+set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
 set farthest 0.0
 foreach inst $roots {
     lassign [$inst getLocation] x y
@@ -62,10 +69,11 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 
-# Trees of SLVT buffers
+# Trees of SLVT buffers. BUFx12f rather than BUFx12, because a BUFx12 on a branch of the tree falls about
+# 2.5 ps slower than it rises at SS, which took 15 ps from the low phase by the leaves.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_SL \
-    -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -repair_clock_nets
 
@@ -101,7 +109,7 @@ foreach port {clk_a clk_b} {
     puts "Buffers taken off $port: [llength $buffers], [llength $flops] flops on a buffer of their own"
 }
 
-# The OR3 drives the wire to the tree's root buffers; a BUFx12 beside it takes that load
+# The mux's NAND3 drives the wire to the tree's root buffers; a BUFx12f beside it takes that load
 foreach inst $roots {
     if {[string match *u_clock_or [$inst getName]]} { set core_root $inst }
 }
@@ -109,10 +117,10 @@ foreach iterm [$core_root getITerms] {
     if {[$iterm isOutputSignal]} { set core_net [$iterm getNet] }
 }
 lassign [$core_root getLocation] x y
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$core_net getName]] -buffer_name clkbuf_core_root \
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$core_net getName]] -buffer_name clkbuf_core_root \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]]
 
-# Each SRAM gets a BUFx12 of its own beside its clock pins, fed from two levels above the nearest leaf buffer:
+# Each SRAM gets a BUFx12f of its own beside its clock pins, fed from two levels above the nearest leaf buffer:
 # the 25 fF of a clock pin would slow a shared leaf by 80 ps, and one level up still left the SRAMs 25 ps
 # behind the flops
 set sram_pins {}
@@ -157,7 +165,7 @@ dict for {name iterms} $sram_pins {
         lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
     }
     set buffer clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [string map {.u_macro {}} $name] _]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pins -buffer_name $buffer \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -buffer_name $buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     puts [format "SRAM clock %s on %s from %s; nearest leaf buffer %s, %.1f um" $name $buffer [$net getName] \
         [$nearest getName] [expr {$best / double($dbu)}]]

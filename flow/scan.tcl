@@ -176,7 +176,7 @@ proc stitch_chain {index chain} {
     if {[llength [$out getITerms]] == 0} { odb::dbNet_destroy $out }
 }
 
-# Root of a flop's clock, traced up through buffers, inverters and clock gates: the mux's OR3 for the
+# Root of a flop's clock, traced up through buffers, inverters and clock gates: the mux's NAND3 for the
 # core tree, its AO22 test mux for the register tree
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]

@@ -100,7 +100,7 @@ module bic_clock_mux (
     wire gate_enable_b = enable_b & ~scan_mode;
     wire gated_a;
     wire gated_b;
-    wire gated_scan;
+    wire scan_mode_n;
 
     ICGx1_ASAP7_75t_SL u_gate_a (
         .CLK(clk_a),
@@ -116,27 +116,45 @@ module bic_clock_mux (
         .GCLK(gated_b)
     );
 
-    AND2x2_ASAP7_75t_SL u_scan_and (
-        .A(scan_clk),
-        .B(scan_mode),
-        .Y(gated_scan)
-    );
-
-    OR3x1_ASAP7_75t_SL u_clock_or (
-        .A(gated_a),
-        .B(gated_b),
-        .C(gated_scan),
-        .Y(core_clk)
-    );
-
-    // Register clock test mux
-    wire scan_mode_n;
-
     INVx1_ASAP7_75t_SL u_reg_scan_inv (
         .A(scan_mode),
         .Y(scan_mode_n)
     );
 
+    // Core clock through a NAND2 and a NAND3 rather than an OR3, which took 10 ps from every low phase at SS.
+    // Both NANDs rise slower than they fall, and in the inverting pair each source edge makes one rising and
+    // one falling output, so the mismatches largely cancel. clk_a has no margin on its 454.5 ps phases, so it
+    // takes pin A of both NANDs, the pin with the smallest mismatch.
+    wire passed_a_n;
+    wire passed_b_n;
+    wire passed_scan_n;
+
+    NAND2x1_ASAP7_75t_SL u_pass_a (
+        .A(gated_a),
+        .B(scan_mode_n),
+        .Y(passed_a_n)
+    );
+
+    NAND2x1_ASAP7_75t_SL u_pass_b (
+        .A(gated_b),
+        .B(scan_mode_n),
+        .Y(passed_b_n)
+    );
+
+    NAND2x1_ASAP7_75t_SL u_scan_and (
+        .A(scan_clk),
+        .B(scan_mode),
+        .Y(passed_scan_n)
+    );
+
+    NAND3x2_ASAP7_75t_SL u_clock_or (
+        .A(passed_a_n),
+        .B(passed_b_n),
+        .C(passed_scan_n),
+        .Y(core_clk)
+    );
+
+    // Register clock test mux
     AO22x1_ASAP7_75t_SL u_reg_clock_mux (
         .A1(reg_clk),
         .A2(scan_mode_n),

@@ -160,7 +160,7 @@ if {$mode eq ""} {
     set block [ord::get_db_block]
     puts "Database [file normalize $odb]"
 
-    # Trees: the core clock from the mux's OR3, the register clock from its test mux
+    # Trees: the core clock from the mux's NAND3, the register clock from its test mux
     set core_tree [clock_tree u_clock_mux.u_clock_or]
     set register_tree [clock_tree u_clock_mux.u_reg_clock_mux]
     foreach {label tree root} [list core $core_tree u_clock_mux.u_clock_or register $register_tree u_clock_mux.u_reg_clock_mux] {

@@ -1,7 +1,7 @@
 // Clock switch simulation of the citron_bic netlist
 //
 // The select is written through the register port at random points against both sources,
-// and the core clock is watched at the OR3 of bic_clock_mux and at one leaf flop. A switch
+// and the core clock is watched at the output cell of bic_clock_mux and at one leaf flop. A switch
 // is timed from the reg_clk edge on which CLOCK_SELECT takes the write, which is the edge
 // that raises reg_ack, to the first core clock edge that the new source makes.
 `timescale 1ps/1ps
@@ -129,7 +129,7 @@ module clock_switch_tb;
         end
     endtask
 
-    // Pulse widths at the OR3 and at the leaf flop, overall and between switches, where only one
+    // Pulse widths at the mux output and at the leaf flop, overall and between switches, where only one
     // source runs and any shrink comes from the cells' rise and fall delays
     reg     monitor_on = 1'b0;
     reg     switching = 1'b0;
@@ -149,7 +149,7 @@ module clock_switch_tb;
         if (!monitor_on) begin
             core_edge = -1;
         end else if (core_clock !== 1'b0 && core_clock !== 1'b1) begin
-            fail("core clock unknown at the OR3");
+            fail("core clock unknown at the mux output");
         end else begin
             if (core_edge >= 0) begin
                 width = $time - core_edge;
@@ -157,7 +157,7 @@ module clock_switch_tb;
                 if (core_clock == 1'b1 && width < core_low) core_low = width;
                 if (!switching && core_clock == 1'b0 && width < core_high_steady) core_high_steady = width;
                 if (!switching && core_clock == 1'b1 && width < core_low_steady) core_low_steady = width;
-                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the OR3");
+                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the mux output");
             end
             core_edge = $time;
         end
@@ -303,7 +303,7 @@ module clock_switch_tb;
         read_status(1'b0);
 
         $display("switches %0d, limit %0d ps on every pulse", switches, MINIMUM_PULSE);
-        $display("OR3: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
+        $display("mux output: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  core_high, core_low, core_high_steady, core_low_steady);
         $display("leaf flop: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  leaf_high, leaf_low, leaf_high_steady, leaf_low_steady);

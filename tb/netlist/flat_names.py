@@ -7,7 +7,7 @@ underscores (u_clock_mux_u_gate_a), and the benches name cells that way.
 
 Icarus looks up every SDF entry among the 90,000 cells of the flat top, at about 30 ms an entry,
 so the whole SDF would take hours to annotate. The SDF is therefore cut to the clock network:
-the cells that carry a clock from the clock ports to the clock pins (the mux's ICGs, AND, OR3,
+the cells that carry a clock from the clock ports to the clock pins (the mux's ICGs, NANDs,
 AO22 and inverter, the tree's buffers and inverters and the clock gates), the wires between
 them, and the wire into the clock pin of one leaf flop. Every other cell keeps the unit delays
 of its model. Each kept path keeps its late value and its unconditional delay, since Icarus
@@ -24,7 +24,7 @@ from scan_chains import read_netlist  # noqa: E402
 CLOCK_PORTS = ("clk_a", "clk_b", "reg_clk", "scan_clk")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
-MUX_ROOTS = re.compile(r"^\\?u_clock_mux\.(u_gate_a|u_gate_b|u_scan_and|u_clock_or|u_reg_scan_inv|u_reg_clock_mux)$")
+MUX_ROOTS = re.compile(r"^\\?u_clock_mux\.(u_gate_a|u_gate_b|u_pass_a|u_pass_b|u_scan_and|u_clock_or|u_reg_scan_inv|u_reg_clock_mux)$")
 
 
 class Names:

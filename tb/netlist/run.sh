@@ -9,6 +9,8 @@ netlist=$(realpath -ms "${NETLIST:-$build/6_final.v}")
 odb=$(realpath -ms "${ODB:-$build/6_final.odb}")
 out=$(realpath -ms "${NETSIM_BUILD:-build/netsim}/$simulation")
 timing=${TIMING:-sdf}
+corner=${SDF_CORNER:-ss}
+leaf=${LEAF:-u_output.out_data[31]}
 limit=${SIM_TIMEOUT:-5400}
 
 fail() {
@@ -43,11 +45,11 @@ interconnect=
 if [ "$simulation" = clock_switch ] && [ "$timing" = sdf ]; then
     [ -f "$odb" ] || fail "no database $odb for the SDF (TIMING=unit runs on unit delays)"
     python3 tb/netlist/cell_models.py "$FLOW_HOME" "$out/cells.v" --unit-delays || fail "cell models not written"
-    FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" SDF="$out/netlist_ss.sdf" \
+    FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" SDF="$out/netlist_$corner.sdf" CORNER=$corner \
         openroad -no_init -exit -threads 1 tb/netlist/write_sdf.tcl > "$out/write_sdf.log" 2>&1 \
         || { tail -20 "$out/write_sdf.log"; fail "SDF not written (see $out/write_sdf.log)"; }
     tail -1 "$out/write_sdf.log"
-    python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" --sdf "$out/netlist_ss.sdf" "$out/netlist.sdf" \
+    python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" --sdf "$out/netlist_$corner.sdf" "$out/netlist.sdf" --leaf "$leaf" \
         || fail "netlist and SDF names not mapped"
     netlist_used=$out/netlist.v
     plusargs+=("+sdf=$out/netlist.sdf")
@@ -72,8 +74,12 @@ if [ "$simulation" = scan_shift ]; then
 fi
 
 # Compile and run; the kit's timing checks draw one warning each, which the log keeps out
+defines=()
+if [ "$simulation" = clock_switch ]; then
+    defines=(-DLEAF_FLOP=$(echo "$leaf" | sed 's/[^A-Za-z0-9_]/_/g') "-DLEAF_NAME=\"$leaf\"")
+fi
 rm -f "$out/sim.vvp"
-iverilog -g2005 -gspecify $interconnect -o "$out/sim.vvp" -s ${simulation}_tb \
+iverilog -g2005 -gspecify $interconnect "${defines[@]}" -o "$out/sim.vvp" -s ${simulation}_tb \
     tb/netlist/${simulation}_tb.v "$netlist_used" "$out/cells.v" "${models[@]}" 2>&1 \
     | grep -v 'Timing checks are not supported' > "$out/compile.log"
 [ -s "$out/sim.vvp" ] && ! grep -qi 'error' "$out/compile.log" || { tail -20 "$out/compile.log"; fail "compilation failed (see $out/compile.log)"; }

@@ -1,8 +1,10 @@
-# SDF at SS of a placed or routed database, for the netlist simulations; ODB in, SDF out
+# SDF at SS or FF of a placed or routed database, for the netlist simulations; ODB in, SDF out
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
 set odb $::env(ODB)
 set sdf $::env(SDF)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+if {![dict exists $corners $corner]} { error "write_sdf: no corner $corner" }
 if {![file exists $odb]} { error "write_sdf: no database $odb" }
 
 open_session
@@ -20,13 +22,13 @@ if {$spef eq ""} {
     set spef [lindex [lsort [glob -nocomplain [file dirname $odb]/reports/[file rootname [file tail $odb]]_*.spef]] 0]
 }
 if {$spef ne ""} {
-    read_spef -corner ss $spef
+    read_spef -corner $corner $spef
     set parasitics "SPEF $spef"
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef [file rootname $sdf].spef
-    read_spef -corner ss [file rootname $sdf].spef
+    read_spef -corner $corner [file rootname $sdf].spef
     set parasitics "extracted from the routing"
 } else {
     set_wire_parasitics
@@ -34,6 +36,6 @@ if {$spef ne ""} {
     set parasitics "placement estimate"
 }
 
-write_sdf -corner ss -divider / -no_timestamp -no_version $sdf.part
+write_sdf -corner $corner -divider / -no_timestamp -no_version $sdf.part
 file rename -force $sdf.part $sdf
-puts "write_sdf: [file tail $odb] at SS, parasitics $parasitics, [file tail $sdf] written"
+puts "write_sdf: [file tail $odb] at [dict get $corners $corner], parasitics $parasitics, [file tail $sdf] written"

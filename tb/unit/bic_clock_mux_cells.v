@@ -32,3 +32,11 @@ endmodule
 module AO22x1_ASAP7_75t_SL (input A1, input A2, input B1, input B2, output Y);
     assign Y = (A1 & A2) | (B1 & B2);
 endmodule
+
+module NAND2x1_ASAP7_75t_SL (input A, input B, output Y);
+    assign Y = ~(A & B);
+endmodule
+
+module NAND3x2_ASAP7_75t_SL (input A, input B, input C, output Y);
+    assign Y = ~(A & B & C);
+endmodule

@@ -53,10 +53,12 @@ gds_settings := DESIGN KIT_LEFS KIT_GDS
 check-clocks_inputs := $(FLOW_SETUP) scripts/check_clock_tree.tcl $(SDC)
 check-cells_inputs := $(FLOW_SETUP) scripts/check_cells.tcl
 check-scan-hold_inputs := $(FLOW_SETUP) scripts/check_scan_hold.tcl $(SDC)
-handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg
+handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg doc/integration.rst
+check-handoff_inputs := $(FLOW_SETUP) scripts/compare_views.tcl scripts/compare_views.py scripts/check_handoff.py \
+	scripts/read_views.tcl $(SDC)
 
 STAGES := synth floorplan global place report cts repair route eco final gds \
-	check-clocks check-cells check-scan-hold handoff
+	check-clocks check-cells check-scan-hold handoff check-handoff
 
 .PHONY: FORCE
 FORCE:
@@ -207,8 +209,36 @@ check-cells: $(BUILD)/6_final.odb $(BUILD)/1_synth.v $(STAMPS)/check-cells.stamp
 	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(LOGS)/check_cells.log
 
 handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(STAMPS)/handoff.stamp
+	@mkdir -p $(LOGS)
 	$(call run,$(OPENROAD) flow/handoff.tcl,$(LOGS)/handoff.log)
-	@tail -15 $(LOGS)/handoff.log
+	@tail -16 $(LOGS)/handoff.log
+
+# Checks of the hand-off views: the LEF against the GDS and the pin order, each Liberty view against the
+# block's own timing in a session of its mode and corner, and the netlist, SPEF and SDC read by OpenSTA
+# alone against the flow's report of each mode. make handoff empties the checks folder, so run it first,
+# in a make call of its own.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(foreach mode,fast slow,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+.PHONY: check-handoff
+
+$(HANDOFF)/citron_bic_%.lib:
+	@echo "no $@: make handoff writes it"; exit 1
+
+$(HANDOFF)/checks/%.txt: $(HANDOFF)/citron_bic_%.lib $(STAMPS)/check-handoff.stamp
+	@mkdir -p $(dir $@)
+	$(call run,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
+		scripts/compare_views.tcl,$(HANDOFF)/checks/$*.log)
+
+check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(LOGS)/6_report_fast.log \
+		$(LOGS)/6_report_slow.log $(STAMPS)/check-handoff.stamp
+	$(call run,$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF),$(HANDOFF)/checks/check_handoff.log)
+	@grep -E '^(PASS|FAIL|INFO) |^check_handoff:' $(HANDOFF)/checks/check_handoff.log
+	$(call run,python3 scripts/compare_views.py --sdc-folder $(HANDOFF) --table $(HANDOFF)/checks/compare_views.txt \
+		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/citron_bic_$(view).lib=$(HANDOFF)/checks/$(view).txt),$(HANDOFF)/checks/compare_views.log)
+	@tail -3 $(HANDOFF)/checks/compare_views.log
+	$(call run,MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
+	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
+	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
 
 # Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
 NETLIST ?= $(BUILD)/6_final.v

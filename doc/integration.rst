@@ -1,82 +1,325 @@
 Citron-BIC integration notes
 ============================
 
-The digitizer carries four copies of Citron-BIC, one per band, between the band downconverters and the band combiner. This note lists what the chip around the block must provide and what it gets. The ports and registers are specified in the interface specification, and the structure and clocking in the design plan.
+Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (909 ps, from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
+
+The block is not signed off. Figures without another source come from the first-pass layout, the one described in the record "First full pass: tree, routing, GDS and the whole sign-off", and from the views that ``make handoff`` built of it. They will be refreshed from the closing run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
 
-The block is one flat hard macro with its supply pins on M7 and no routing above M7. The chip's M8 straps should cross the M7 straps, since the static IR drop was judged with the feeds at those crossings. Samples enter on the west edge and leave on the east edge, so the four copies sit in a column between the downconverters on the west and the combiner on the east. The register port, clocks, resets and scan pins are on the south edge, with the clock pins in the middle of it. The pin order is the committed file constraints/pin_order.cfg.
+The macro has its supply pins on M7 and no routing above M7. Samples enter on the west edge and leave on the east edge, so the four copies sit in a column between the downconverters on the west and the combiner on the east. The register port, the clocks, the resets and the scan pins are on the south edge, with the clock pins in the middle of it. The pin order is the committed file constraints/pin_order.cfg, which the hand-off carries as pin_order.cfg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, west to east on the south edge and south to north on the sides (share of the edge)
+   * - west
+     - M4
+     - ``in_valid``, ``in_data[0:27]`` (15 to 55%)
+   * - east
+     - M4
+     - ``out_valid``, ``out_data[0:31]`` (15 to 55%)
+   * - south
+     - M5
+     - ``scan_in[0:13]``, ``scan_en``, ``scan_mode`` (2 to 20%), then ``rst_core_n``, ``reg_req``, ``reg_we``, ``reg_addr[0:9]``, ``reg_wdata[0:31]`` (21 to 46%), then ``clk_a``, ``clk_b``, ``scan_clk``, ``reg_clk`` (48 to 52%), then ``reg_ack``, ``reg_rdata[0:31]``, ``rst_reg_n``, ``scan_in[14:15]``, ``scan_out[14:15]`` (54 to 79%), then ``scan_out[0:13]`` (80 to 98%)
+   * - top
+     - M7
+     - ``VDD`` and ``VSS``, 16 vertical straps each, 0.544 um wide on a 10.8 um pitch, from y = 2.151 to 133.929 um
+
+The signal pins are stubs of 0.024 x 0.084 um at the die edge. The abstract blocks M1 to M7 over the whole area that the layout draws on, the pins' own layer included, so the chip's router must reach each pin from outside the edge. The blockage ends at y = 134.051 um, where the layout's shapes end, so the top 2.03 um of the die is open on every layer.
 
 Clocks
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``clk_a``
+     - 909 ps
+     - PLL A
+     - the core, through the mux
+   * - ``clk_b``
+     - 1136 ps
+     - PLL B, asynchronous to clk_a
+     - the core, through the mux
+   * - ``reg_clk``
+     - 8 ns
+     - asynchronous
+     - the register port and the register file
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every scan flop in shift, through the test logic at both roots
+
 clk_a and clk_b come straight from PLL A and PLL B and must reach the four copies balanced, because the port budgets count from the mean clock arrival inside the block and the combiner aligns the bands with one fixed delay. The block's insertion delay from each clock pin to its registers is at most 350 ps at SS, and clk_a and clk_b are within 25 ps of each other, so the neighbours on the same PLL outputs can be balanced to it. reg_clk and scan_clk need no balancing against the core clocks.
 
-The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays, and the difference of the means is printed beside it. Skew is the largest minus the smallest of the same arrivals. scripts/check_clock_tree.tcl measures all three.
+The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 293.8 ps from clk_a, 299.0 ps from clk_b, a balance of 5.2 ps and a skew of 36.0 ps.
+
+The Liberty views carry the tree as seen from the pin, without a driver and without derates, at every corner. The figures below are their ``max_clock_tree_path`` for the rising edge, each source taken in the mode in which it drives the core.
+
+.. list-table:: Latest rising clock edge at a register, from the pin (ps)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS
+     - TT
+     - FF
+   * - ``clk_a``
+     - fast
+     - 256.6
+     - 200.9
+     - 170.1
+   * - ``clk_b``
+     - slow
+     - 257.7
+     - 201.9
+     - 171.0
+   * - ``reg_clk``
+     - fast and slow
+     - 231.4
+     - 173.7
+     - 144.2
+
+The views' ``min_clock_tree_path`` of clk_a and clk_b (9 to 17 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 10 to 19 ps.
+
+Clock switch
+------------
+
+``bic_clock_mux`` has one ICG for each source, an AND of ``scan_clk`` with ``scan_mode``, and an OR3 of the three, all in SLVT beside the clock pins. The select bit is CONTROL.CLOCK_SELECT (0 for clk_a, 1 for clk_b). Each side synchronizes it in two stages with a cross-coupled release, so a source is stopped on its own low phase and the other is started only after that. Those synchronizers run on the sources themselves, so both sources must keep running through a switch.
+
+A switch is made as follows, in all four copies together:
+
+1. The downconverters hold ``in_valid`` low in every band.
+2. The host writes CONTROL with the new CLOCK_SELECT and the FIT_ENABLE that it wants to keep.
+3. The host reads STATUS in every copy until SWITCHING is 0, CLOCK_ACTIVE shows the new source and READY is 1.
+4. The downconverters raise ``in_valid`` in all four bands in the same cycle, and the pilot generator restarts so that every pilot has phase zero at that sample.
+
+The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,493 ps (5.71 clk_b cycles). Its shortest pulse was 446 ps low at the mux's OR3 and 426 ps low at a leaf flop, under the 455 ps limit, because the OR3 and the tree buffers fall slower than they rise. With unit delays the same netlist gave 455 ps and 5.49 cycles. The record "Netlist simulations and the scan-input hold check" gives the run, and the miss stays open.
 
 Resets and start-up
 -------------------
 
-At power-on both resets must be asserted together for at least 40 ns with all three functional clocks running. The core clock then runs on clk_a. The block reports STATUS.READY once its core holds the configuration.
+.. list-table::
+   :header-rows: 1
 
-The four bands must start on the same sample. The downconverters hold ``in_valid`` low in all four bands from before a core reset or a clock switch until every copy reads STATUS.READY as 1, and then raise it in all four in the same cycle. The first valid sample is sample 0 of the new run in every band. The pilot generator must also restart so that every pilot has phase zero at that sample, because the lock-in takes sample 0 as its phase reference.
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n`` alone
+     - 20 ns
+     - the core, its configuration copy and its sticky status bits, while the register port keeps working
+   * - ``rst_reg_n`` alone
+     - 32 ns
+     - the register file and the register port, while the core keeps running
+   * - both together
+     - 40 ns, with clk_a, clk_b and reg_clk running
+     - everything, the clock select and the mux included, which then settles on clk_a
 
-Configuration
+Both resets are active low, asserted asynchronously and released on their own domain's clock. At power-on both must be asserted together, with all three functional clocks running, since the mux's own reset needs both. The interface specification sets no order for their release, and the block holds its core reset until the mux reports the selected source running. After the core reset ends, the core takes a full copy of the configuration from the register side and then sets STATUS.READY (a few reg_clk cycles). The register domain leaves its reset on the second rising edge of reg_clk after ``rst_reg_n`` rises.
+
+The four bands must start on the same sample. ``in_valid`` must be low in every band from before a core reset or a clock switch until every copy reads STATUS.READY as 1. The downconverters then raise it in all four bands in the same cycle, and that sample is sample 0 of the new run in every band. The pilot generator must restart so that every pilot has phase zero at that sample, because the lock-in takes sample 0 as its phase reference. After reset the host writes the eight pilot bins in ascending order of signed bin, then PILOT_LEVEL, INTEGRATION and FIT_ENABLE.
+
+Register port
 -------------
 
-After reset the host writes the eight pilot bins in ascending order of signed bin, PILOT_LEVEL, INTEGRATION and then FIT_ENABLE. A clock switch to clk_b is a single write of CONTROL.CLOCK_SELECT, followed by the same start-up sequence of the sample ports.
+The register port runs on reg_clk alone and never waits on the core clock. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, which is high for one reg_clk cycle and carries ``reg_rdata`` for a read. A transfer takes at least two cycles. The register map is in the interface specification (Citron-BIC interface, Register port).
+
+Port timing
+-----------
+
+Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. On the first-pass layout the core reference register's latency at SS is 260.7 ps late and 225.4 ps early in fast, and the register port's is 236.5 ps late and 201.0 ps early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``in_data``, ``in_valid``
+     - core clock
+     - 40% of the period (363.6 ps fast, 454.4 ps slow) / 0
+     -
+   * - ``out_data``, ``out_valid``
+     - core clock
+     -
+     - 45% of the period (409.1 ps fast, 511.2 ps slow) / 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - 3.2 ns / 0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     -
+     - 3.2 ns / 0
+
+The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. On the first-pass layout the flow's timing with extracted parasitics gave a worst setup slack at SS of +17.3 ps in fast and +237.5 ps in slow, and a worst hold slack at FF of +5.7 ps in both. Paths through the SRAMs are estimates.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 98.9 mW in mode fast on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power. That figure is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The IR drop of the first-pass layout is 5.88% on VDD and 6.12% on VSS, worst at ``u_ifft.u_delay32``, against 3%. The macro grid has been changed since, and a trial on a copy of the placed database gave 1.98% and 1.80% (the record "Static IR drop", section Trial). That grid has not been through a whole run.
 
 Test
 ----
 
-scan_mode and scan_en are 0 in functional use. In test, scan_mode = 1 routes scan_clk to both clock trees and bypasses the reset synchronizers, and the 16 chains shift at up to 100 MHz on scan_in and scan_out. The chains invert, since the kit's scan flop has only an inverted output.
+``scan_mode`` and ``scan_en`` are 0 in functional use. In test, ``scan_mode`` = 1 routes scan_clk to both clock trees and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts the 16 chains at up to 100 MHz from ``scan_in`` to ``scan_out``. Each scan flop has only an inverted output, so a chain inverts when it holds an odd number of inversions. The tracer of the netlist simulations gives each chain's length and polarity, and on the first-pass netlist it gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tree
+     - flops
+     - inverting
+   * - 0 to 13 (``scan_in[0:13]``, ``scan_out[0:13]``)
+     - core
+     - 714 to 716
+     - 4, 6 and 13
+   * - 14 and 15 (``scan_in[14:15]``, ``scan_out[14:15]``)
+     - register
+     - 490 and 499
+     - 15
+
+A shift pattern is run as follows:
+
+1. Hold ``scan_mode`` at 1 for the whole test, and ``rst_core_n`` and ``rst_reg_n`` high.
+2. Set ``scan_en`` to 1 and run scan_clk at 10 ns or slower. clk_a, clk_b and reg_clk may keep running, since ``scan_mode`` keeps them off both trees.
+3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
+4. Shift at least 716 cycles to load or unload every chain.
+
+The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity. Every one of the 10,990 scan inputs has a timed hold check in shift at FF, the worst at +5.7 ps. The sign-off times shift with ``scan_en`` held at 1. The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns (+418.4 ps setup at SS, +4.6 ps hold at FF), but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
+
+Figures and the runs that gave them
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - run
+   * - throughput, mean spacing of output blocks
+     - 128 cycles
+     - the bench's workload on the RTL, record "Bench and mutation check on the whole RTL", section Bench
+   * - input-to-output latency, worst sample
+     - 336 core cycles (at most 350)
+     - same run
+   * - clock switch, 200 switches
+     - longest 5.71 clk_b cycles, shortest pulse 446 ps (455 ps needed)
+     - netlist simulation with SDF at SS, record "Netlist simulations and the scan-input hold check"
+   * - insertion delay, balance and skew at SS
+     - 293.8 and 299.0 ps, 5.2 ps, 36.0 ps
+     - ``make check-clocks``, record "First full pass: tree, routing, GDS and the whole sign-off", section Project checks
+   * - setup at SS and hold at FF, extracted parasitics
+     - fast +17.3 / +5.7 ps, slow +237.5 / +5.7 ps, shift +418.4 / +4.6 ps
+     - ``make final``, same record, section Stages
+   * - scan shift
+     - 16 of 16 chains
+     - netlist simulation, record "Netlist simulations and the scan-input hold check"
+   * - sign-off
+     - SIGNOFF FAIL on electrical, clocks, ir and drc
+     - ``signoff run``, record "First full pass: tree, routing, GDS and the whole sign-off", section Sign-off
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into handoff/ under the flow's build folder (build/flow by default), all for the top cell ``citron_bic``.
+``make handoff`` writes the views of the final layout into handoff/ under the flow's build folder (build/flow by default), all for the top cell ``citron_bic``, and ``make check-handoff`` then checks them.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - view
-     - modes
-     - corners
    * - citron_bic.gds
      - layout, a copy of the final GDS
-     -
-     -
    * - citron_bic.lef
-     - abstract with the pins on M4 and M5, the M7 supply pins, and every used layer up to M7 blocked
-     -
-     -
+     - abstract: the die, the signal pins on M4 and M5, the M7 supply pins, and M1 to M7 blocked
    * - citron_bic.v
      - final netlist, without taps, fill and decap
-     -
-     -
    * - citron_bic.spef
-     - parasitics of the routed wires, extracted with the kit's RCX rules
-     -
-     - SS, TT, FF
+     - parasitics of the routed wires, extracted with the kit's rules, for SS, TT and FF
    * - citron_bic_fast.sdc, citron_bic_slow.sdc
-     - constraints of the functional modes
-     - fast, slow
-     -
+     - constraints of the functional modes, resolved on the final layout, with a header of reasons
    * - citron_bic_MODE_CORNER.lib
-     - Liberty timing model, for example citron_bic_fast_ss.lib
-     - fast, slow
-     - ss, tt, ff
+     - Liberty timing model of mode fast or slow at ss, tt or ff, for example citron_bic_fast_ss.lib
    * - pin_order.cfg
      - pin order of the floorplan
-     -
-     -
+   * - citron_bic_integration.rst
+     - these notes
 
-The corners are those of the kit's Liberty: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The kit's extraction rules hold one process corner, so the one SPEF serves all three. Scan shift has no view, since it is timed only on the flat block.
+The kit's extraction rules hold one process corner, so the one SPEF serves all three corners. Scan shift has no Liberty view, since it is timed only on the flat block.
 
-The SDC files are written by the timer after it has read the mode's constraints on the final layout, so they are plain SDC with every object resolved, and they need neither our Tcl procedures nor the sign-off command's port-budget script. The input and output delays name the register nearest the mean clock arrival as their reference pin.
+Each SDC is the timer's own copy of the mode's constraints after it has read them on the final layout, so it is plain SDC with every object resolved, and it needs neither our Tcl procedures nor the sign-off command's port-budget script. The timer drops comments, so a header in front gives the clocks, the budgets with their reference registers and latencies at SS, TT and FF, the drivers and loads, the uncertainty and derates, and every case analysis and exception with its place in the sources and its reason. The reasons are the comments above each command in the sources, and the build stops on a command that has none.
 
-Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells, because the timer counts a driving cell into every arc from its pin (about 18 ps at SS on the clock pins) and the chip times its own drivers into our pins. The input arcs are therefore characterized with ideal transitions at the pins. The clock arcs carry the propagated tree (min_clock_tree_path and max_clock_tree_path), so the chip can balance its clock to the block's insertion delay at each corner. Their max_clock_tree_path at SS is about 30 ps below the insertion delay of the Clocks section, which also counts the pin's driving cell and the late derate.
+Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-Some figures rest on estimates. The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
+We checked the views as follows. Every figure comes from the first-pass layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - run on it
+     - result
+     - not run
+   * - GDS and LEF
+     - ``make check-handoff``: the LEF's die, its 179 signal pins (layer, edge, order and span along the edge) and 32 supply straps against the GDS and pin_order.cfg, and every drawn shape of M1 to M7 under the LEF's obstruction or a pin
+     - every check passed
+     - pin access by a chip router
+   * - GDS
+     - the sign-off's DRC (sampled windows) and LVS, on the same GDS
+     - LVS passed, DRC found 85 V1.S.3 markers
+     - DRC of the whole die
+   * - Liberty
+     - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates
+     - all 312 figures that the views hold within 1.02 ps, against a tolerance of 2 ps
+     - the other ports' arcs, and the views read in a chip-level timer
+   * - netlist, SPEF and SDC
+     - ``make check-handoff``: OpenSTA alone reads the netlist, the SPEF and each mode's SDC with the kit's Liberty, and its worst slacks are held to the flow's report of the same database within 1 ps
+     - worst setup at SS and hold at FF equal to the flow's, +17.3 and +5.7 ps in fast, +237.5 and +5.7 ps in slow
+     - a comparison with the sign-off's own extraction
+   * - netlist
+     - the scan chain tracer
+     - 16 chains, 10,990 scan flops, as in the flow's netlist
+     - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
+
+The comparison of the Liberty views shows what they leave out. Without derates the views' setup and hold checks are 15 to 40 ps short of the block's derated figures at SS (9 to 23 ps at FF), and their clock-to-output is 19 to 27 ps short (11 to 15 ps at FF). The block's earliest output comes up to 126 ps before the view's clock-to-output at SS at ``reg_ack``, and 14 to 17 ps before it at the other outputs. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and the margins of the table below on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
+
+.. list-table:: Largest difference of a view from the block (ps)
+   :header-rows: 1
+
+   * - corner
+     - figures the views hold, no derates
+     - the same, against the derated block
+     - earliest output before the view's clock-to-output
+   * - SS
+     - 1.0
+     - 40.1
+     - 125.7
+   * - TT
+     - 0.8
+     - 28.8
+     - 78.0
+   * - FF
+     - 0.6
+     - 22.6
+     - 53.2
+
+The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
+
+Open items for the chip
+-----------------------
+
+- The block is not signed off. Its last whole sign-off run failed on electrical, clocks, ir and drc. The tree stage has since mended the clock items and the worst slews, and a clean run of that stage still had 61 slews of up to 377 ps at SS.
+- The static IR drop of the first-pass layout is twice the 3% limit. The changed macro grid has not been through a whole run.
+- The clock switch's shortest low pulse is 446 ps at the mux and 426 ps at a leaf, against 455 ps.
+- The Liberty views hold nominal delays and one clock-to-output arc, as described above.

@@ -240,6 +240,12 @@ check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(
 	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
 	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
 
+# The kit's DRC deck over the whole die, in tiles, against the rules that the stock gcd breaks (runs/drc_die.rst).
+# It takes about 75 minutes on two cores and is not part of make signoff.
+.PHONY: check-drc-die
+check-drc-die: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/check_drc_die.py --out $(BUILD)/drc --name die --threads 2 $<
+
 # Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
 NETLIST ?= $(BUILD)/6_final.v
 ODB ?= $(BUILD)/6_final.odb

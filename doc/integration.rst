@@ -3,7 +3,7 @@ Citron-BIC integration notes
 
 Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (909 ps, from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
 
-The block is not signed off. Figures without another source come from the first-pass layout, the one described in the record "First full pass: tree, routing, GDS and the whole sign-off", and from the views that ``make handoff`` built of it. They will be refreshed from the closing run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
+The sign-off command passes the block, and one target of the specification is missed (see Open items for the chip). Figures that name the closing run come from the clean ``make signoff`` of commit c1ad91e, described in the record "Closure to SIGNOFF PASS". Figures without another source come from the first-pass layout, the one described in the record "First full pass: tree, routing, GDS and the whole sign-off", and from the views that ``make handoff`` built of it, and were not refreshed for this release. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
@@ -214,20 +214,20 @@ Figures and the runs that gave them
      - 336 core cycles (at most 350)
      - same run
    * - clock switch, 200 switches
-     - longest 5.71 clk_b cycles, shortest pulse 446 ps (455 ps needed)
-     - netlist simulation with SDF at SS, record "Netlist simulations and the scan-input hold check"
+     - longest 5.66 clk_b cycles, shortest pulse 453 ps at the mux output and 447 ps at a leaf (455 ps needed)
+     - ``make sim-clock-switch`` with SDF at SS on the closing layout, record "Closure to SIGNOFF PASS", section Clock switch pulse
    * - insertion delay, balance and skew at SS
-     - 293.8 and 299.0 ps, 5.2 ps, 36.0 ps
-     - ``make check-clocks``, record "First full pass: tree, routing, GDS and the whole sign-off", section Project checks
+     - 284.3 and 287.0 ps, 2.7 ps, 33.4 ps
+     - ``make check-clocks`` on the closing layout (clean ``make signoff`` of c1ad91e)
    * - setup at SS and hold at FF, extracted parasitics
-     - fast +17.3 / +5.7 ps, slow +237.5 / +5.7 ps, shift +418.4 / +4.6 ps
-     - ``make final``, same record, section Stages
+     - fast +10.2 / +9.0 ps, slow +230.4 / +9.0 ps, shift +396.1 / +3.3 ps
+     - ``signoff run`` of the closing layout, record "Closure to SIGNOFF PASS", section Timing
    * - scan shift
      - 16 of 16 chains
      - netlist simulation, record "Netlist simulations and the scan-input hold check"
    * - sign-off
-     - SIGNOFF FAIL on electrical, clocks, ir and drc
-     - ``signoff run``, record "First full pass: tree, routing, GDS and the whole sign-off", section Sign-off
+     - SIGNOFF PASS, 28 checks
+     - clean ``make signoff`` of c1ad91e, record "Closure to SIGNOFF PASS"
 
 Hand-off views
 --------------
@@ -316,10 +316,35 @@ The comparison of the Liberty views shows what they leave out. Without derates t
 
 The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
 
+Known risks
+-----------
+
+The specification names four risks. Each is answered below with a figure of the closing layout (clean ``make signoff`` of c1ad91e) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - figure
+     - run
+   * - the mux spends part of the 350 ps insertion budget
+     - clk_a reaches the ICG output at 33 ps, the NAND2 output at 49 ps and the mux output at 70 ps at SS with the derates, of an insertion of 284.3 ps at most
+     - sign-off's setup report of fast at SS, ``make check-clocks``
+   * - scan-shift hold at FF shares the tree
+     - shift hold at FF +3.3 ps, every one of the 10,990 scan inputs timed, worst +4.7 ps; the layout has 5,724 hold buffers, of which 4,385 of 5,890 served only scan inputs in the first pass
+     - ``signoff run``, ``make check-scan-hold``, the design plan (Size)
+   * - the 16-bit complex multipliers close at 909 ps under the SLVT cap
+     - fast setup +10.2 ps at SS, worst path in the FFT's W8 twiddle multiplier, with 5.5% SLVT cells against 25%
+     - ``signoff run``, ``make check-cells``
+   * - the delay-line SRAMs sit inside the butterfly loops
+     - every setup and hold path passes, and the macros' own period checks keep 752 ps of slack in fast; these paths are estimates, since the macros have typical views only
+     - ``signoff run`` (slack)
+   * - the latency bound is fixed
+     - 336 of 350 core cycles
+     - the bench's workload run in ``signoff run``
+
 Open items for the chip
 -----------------------
 
-- The block is not signed off. Its last whole sign-off run failed on electrical, clocks, ir and drc. The tree stage has since mended the clock items and the worst slews, and a clean run of that stage still had 61 slews of up to 377 ps at SS.
-- The static IR drop of the first-pass layout is twice the 3% limit. The changed macro grid has not been through a whole run.
-- The clock switch's shortest low pulse is 446 ps at the mux and 426 ps at a leaf, against 455 ps.
+- The sign-off command passes the block (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output and 447 ps at a leaf, against 455 ps.
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

@@ -74,8 +74,13 @@ The V1.S.3 markers were at the end cuts of the grid's M1-to-M5 via stacks, whose
 cut. The flow now gives them 6 nm after pdngen and again before fill (runs/drc.rst). The sign-off checks 51 of the
 die's 252 windows. The kit's deck over the whole die of the clean run of 2616232, which has the same grid, found no
 V1.S.3 marker, and 16 rules in all, every one of them a rule that the sign-off counts as broken by stock blocks too
-(runs/drc_die.rst). Against the stock design gcd built by the stock flow, ten of those rules are extra. Their causes
-are given in that record. The whole-die run was not repeated on the closing GDS.
+(runs/drc_die.rst). Against the stock design gcd alone, built by the stock flow, ten of those rules are extra, and
+our own whole-die check, whose stock list is gcd's, fails on them. Four lie inside kit cells that gcd does not use
+(the same markers come from each cell alone), three are router wires and pads against rules that the technology LEF
+does not give the router, and V6.M7.AUX.2 is the via-array rule of the M7 straps, the class that gcd breaks on V4
+and V5. M4.S.3 and M4.S.4 (45 and 13 markers) pair the M4 pad of our grid's M1 to M5 stack with a router pad on
+the next track, so they are our grid's doing, as V1.S.3 was. No fix for them was tried. The whole-die run was not
+repeated on the closing GDS, which has the same grid.
 
 Clocks
 ------
@@ -112,5 +117,15 @@ builder balanced at a few ps more insertion.
 Clock switch pulse
 ------------------
 
-The project's clock switch simulation still fails its 455 ps limit. The two attempts and their figures are in
-runs/clock_switch.rst, and the closing layout's figures in runs/netlist_sims.rst. It stays in signoff/pending.
+The project's clock switch simulation still fails its 455 ps limit. The two attempts, judged at the clock-tree
+stage, are in runs/clock_switch.rst. On the routed closing layout, with the clock network's SDF at SS, the 200-switch
+run (``make sim-clock-switch``, leaf ``u_output.out_data[31]``) gave:
+
+.. code-block:: text
+
+   mux output: shortest high pulse 453 ps, shortest low pulse 457 ps (between switches 453 and 457 ps)
+   leaf flop: shortest high pulse 463 ps, shortest low pulse 447 ps (between switches 463 and 447 ps)
+   longest switch 6434 ps, 5.66 clk_b cycles from the acknowledging reg_clk edge (limit 8)
+
+The first pass gave 464 / 446 ps at the mux output and 484 / 426 ps at the same leaf, and the clean run of 2616232
+465 / 445 and 487 / 423 ps. The row stays in signoff/pending. The FF run of the routed layout was not made.

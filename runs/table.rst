@@ -379,6 +379,56 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone /var/cache/citron_bic/clean_build3
+     - 2026-12-25 05:27 to 07:24
+     - 2616232
+     - GDS, the whole sign-off and the project's checks: SIGNOFF FAIL, 25 passed, electrical open (58 pins over, 371.9 ps), ir, drc and clocks failing only on stale pending rows; clock switch failed (445 ps at the mux output, 423 ps at a leaf), the other project checks passed
+     - +16.5 / +236.7 / +400.3 ps
+     - 0
+     - +4.7 ps (shift at FF)
+     - 0
+     - 0 router violations; sign-off drc: 0 beyond 14 stock rules in 51 windows
+     - 13,952 um2, 62%; sign-off's cell area 12,186.7 um2, 87,380 placed cells
+   * - *Clock switch pulse width*, attempts 1 and 2; build/flow and build/flow2 of a separate checkout
+     - 2026-12-25 05:40 to 07:00
+     - working tree of 2616232 with the NAND root, then the BUFx12f tree
+     - clock tree stage, netlist simulations at SS and FF
+     - after repair +0.2 ps (attempt 1), -0.7 ps (attempt 2), fast at SS, placement estimates
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME
+     - 2026-12-25 07:27 to 07:47
+     - c1ad91e
+     - CI passed in 19 min 23 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone /var/cache/citron_bic/close_build
+     - 2026-12-25 07:05 to 09:10
+     - c1ad91e
+     - GDS, the whole sign-off and the project's checks: **SIGNOFF PASS**, 28 passed; clock switch failed (see the record), the other project checks passed
+     - +10.2 / +230.4 / +396.1 ps
+     - 0
+     - +1.9 ps (shift at SS); +9.0 / +9.0 / +3.3 ps at FF
+     - 0
+     - 0 router violations; sign-off drc: 0 beyond 15 stock rules in 51 windows
+     - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
+   * - restart of the closing build from a fresh clone of d7de907 (``make -n final``, then ``make handoff`` and ``make check-handoff``)
+     - 2026-12-25 09:00
+     - d7de907
+     - every flow stage skipped: ``make -n final`` ran only the stamp checks and ``make -q final`` exited 0, since no stage's inputs differ from c1ad91e; ``make handoff`` ran the hand-off alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

@@ -262,7 +262,7 @@ Each SDC is the timer's own copy of the mode's constraints after it has read the
 
 Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-We checked the views as follows. Every figure comes from the first-pass layout.
+We checked the views as follows. The views were built by ``make handoff`` from the closing layout (the clean ``make signoff`` of commit c1ad91e), in a fresh clone of a later commit whose flow inputs equal c1ad91e's, so no stage was rebuilt, and every figure below comes from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -277,42 +277,22 @@ We checked the views as follows. Every figure comes from the first-pass layout.
      - pin access by a chip router
    * - GDS
      - the sign-off's DRC (sampled windows) and LVS, on the same GDS
-     - LVS passed, DRC found 85 V1.S.3 markers
-     - DRC of the whole die
+     - LVS passed, DRC passed (20,465 markers in 15 rules that stock blocks break too, in 51 of 252 windows)
+     - DRC of the whole die of this GDS (the whole die of the same grid is in the record "Whole-die DRC with the kit's deck")
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates
-     - all 312 figures that the views hold within 1.02 ps, against a tolerance of 2 ps
+     - all 384 figures within 1.08 ps of the block, against a tolerance of 2 ps
      - the other ports' arcs, and the views read in a chip-level timer
    * - netlist, SPEF and SDC
      - ``make check-handoff``: OpenSTA alone reads the netlist, the SPEF and each mode's SDC with the kit's Liberty, and its worst slacks are held to the flow's report of the same database within 1 ps
-     - worst setup at SS and hold at FF equal to the flow's, +17.3 and +5.7 ps in fast, +237.5 and +5.7 ps in slow
+     - worst setup at SS and hold at FF equal to the flow's, +10.2 and +9.0 ps in fast, +230.4 and +9.0 ps in slow
      - a comparison with the sign-off's own extraction
    * - netlist
      - the scan chain tracer
      - 16 chains, 10,990 scan flops, as in the flow's netlist
      - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
 
-The comparison of the Liberty views shows what they leave out. Without derates the views' setup and hold checks are 15 to 40 ps short of the block's derated figures at SS (9 to 23 ps at FF), and their clock-to-output is 19 to 27 ps short (11 to 15 ps at FF). The block's earliest output comes up to 126 ps before the view's clock-to-output at SS at ``reg_ack``, and 14 to 17 ps before it at the other outputs. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and the margins of the table below on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
-
-.. list-table:: Largest difference of a view from the block (ps)
-   :header-rows: 1
-
-   * - corner
-     - figures the views hold, no derates
-     - the same, against the derated block
-     - earliest output before the view's clock-to-output
-   * - SS
-     - 1.0
-     - 40.1
-     - 125.7
-   * - TT
-     - 0.8
-     - 28.8
-     - 78.0
-   * - FF
-     - 0.6
-     - 22.6
-     - 53.2
+The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 37.3 ps short of the block's derated figures, and the block's earliest output comes up to 63.2 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
 
 The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
 

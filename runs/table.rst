@@ -410,7 +410,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone /var/cache/citron_bic/close_build
-     - 2026-12-25 07:05 to 09:10
+     - 2026-12-25 07:05 to 08:49
      - c1ad91e
      - GDS, the whole sign-off and the project's checks: **SIGNOFF PASS**, 28 passed; clock switch failed (see the record), the other project checks passed
      - +10.2 / +230.4 / +396.1 ps
@@ -419,10 +419,10 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - 0
      - 0 router violations; sign-off drc: 0 beyond 15 stock rules in 51 windows
      - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
-   * - restart of the closing build from a fresh clone of d7de907 (``make -n final``, then ``make handoff`` and ``make check-handoff``)
-     - 2026-12-25 09:00
+   * - *Hand-off views of the closing layout*: restart of the closing build from a fresh clone of d7de907 (``make -n final``, then ``make handoff`` and ``make check-handoff``)
+     - 2026-12-25 08:31 to 08:54
      - d7de907
-     - every flow stage skipped: ``make -n final`` ran only the stamp checks and ``make -q final`` exited 0, since no stage's inputs differ from c1ad91e; ``make handoff`` ran the hand-off alone
+     - every flow stage skipped: ``make -n final`` ran only the stamp checks and ``make -q final`` exited 0, since no stage's inputs differ from c1ad91e; ``make handoff`` ran the hand-off alone, and ``make check-handoff`` passed
      - -
      - -
      - -

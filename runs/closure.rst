@@ -109,10 +109,15 @@ Timing
      - +9.0 / +9.0 / +3.3 ps
 
 The worst hold of all is +1.9 ps, in shift at SS (``scan_in[15]`` to ``u_regs.hold_bins[9]/SI``). Neither ECO round
-of the closing run found anything to repair. Fast setup lost 7.1 ps against the first pass. Its worst path moved to
-the W8 twiddle multiplier of the FFT (``u_fft.u_cmul_8.odd`` to ``u_fft.u_cmul_8.imag_sum_q[17]``), and we did not
-trace how much of the loss comes from the slew margin's buffers and how much from the new clock root, which the tree
-builder balanced at a few ps more insertion.
+of the closing run found anything to repair. Fast setup lost 7.1 ps against the first pass and 6.3 ps against the
+clean run of 2616232. Its worst path moved to the W8 twiddle multiplier of the FFT (``u_fft.u_cmul_8.odd`` to
+``u_fft.u_cmul_8.imag_sum_q[17]``). We timed that path on both routed databases in fast at SS with their own
+extracted parasitics. It had +30.0 ps in the clean run of 2616232 and has +10.2 ps now. The data path takes 21.8 ps
+more (808.7 against 830.5 ps), because the select ``odd`` now reaches its loads through one BUFx10 into an OR3x1 that
+takes 152 ps, where the earlier placement had a BUFx10 and a BUFx12f ahead of it. The clock costs 8 ps more, since
+the BUFx12f tree brings the capture flop 26 ps earlier and the launch flop only 18 ps earlier than before. The
+earlier worst path (``u_ifft.u_stage_5.data_out[17]`` to ``u_ifft.u_cmul_128.imag_carry_q[19]``) went from +16.5 to
++25.7 ps. Neither change was repaired after the fact, since the slack is positive in every mode and corner.
 
 Clock switch pulse
 ------------------

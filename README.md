@@ -49,7 +49,7 @@ Figures come from the clean `make signoff` of commit c1ad91e (a fresh clone with
 
 - The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is now a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f, which took that leaf from 426 to 447 ps at SS. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
 - Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but ten of them are not broken by the stock design gcd, and two (M4.S.3 and M4.S.4, 58 markers) come from our grid's M4 via pads beside router pads on the next track. No fix for them was tried (runs/drc_die.rst), and `make check-drc-die`, whose stock list is gcd's, fails.
-- Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. The worst path moved to the FFT's W8 twiddle multiplier, and the cause of the loss was not traced.
+- Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. On the new worst path (the FFT's W8 twiddle multiplier), the placement's buffering of one select costs 22 ps more and the faster BUFx12f tree 8 ps more skew than in the previous clean run (runs/closure.rst, Timing).
 - Two mutants survive the bench, one judged equivalent and one that the interface specification does not tell apart (runs/bench_mutants.rst).
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
 

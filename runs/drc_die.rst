@@ -33,7 +33,7 @@ Stock baseline
 We built the platform's gcd with the stock flow (``make -C $FLOW_HOME DESIGN_CONFIG=.../asap7/gcd/config.mk
 WORK_HOME=<build>/gcd NUM_CORES=2``, 2 minutes 18 seconds, nothing written under FLOW_HOME), then ran the platform's
 ``drc`` target on its 6_final.gds under ``taskset -c 0,1`` (33 seconds) and the script on the same GDS (22 seconds,
-one tile). gcd is 8.57 x 8.57 um with 694 cells, all of the R library. Both runs found the same seven rules, which
+one tile). gcd is 8.57 x 8.57 um with 694 instances, fill and taps included, all from the R library. Both runs found the same seven rules, which
 form the script's stock list.
 
 .. list-table::
@@ -162,13 +162,100 @@ It ends in ``FAIL check_drc_die`` with ten rules beyond gcd's::
      - the grid's M6 to M7 arrays (via6_7_544_288_4_7_78_78), 28 cuts of 32 nm under a 544 nm M7 strap, in all 800
        arrays
 
-V1.S.3 is gone, and V1.S.4 stays near the 2,279 that the V1.S.3 record predicted for the end caps.
+V1.S.3 is gone. V1.S.4, at 2,284, is close to the 2,279 that the V1.S.3 record counted on its trial copy with the
+end caps.
 
 First-pass layout before the end caps
 -------------------------------------
 
-The run on the first-pass layout (before the end caps) had not finished when this record was written, so it gives
-no figures here.
+The layout is that of the clean ``make signoff`` in the first-pass record (commit c0eeaef, before the SRAM grid
+and the V1 end caps). Its run was stopped once after 14 tiles and resumed with ``--resume``. The 28 remaining tiles
+took 2,818 seconds, and the whole run about 84 minutes, a little over the other because we paused one tile job at a
+time while tracing markers. It fails with eleven rules beyond gcd's, the ten above and V1.S.3::
+
+    V1.S.3                        298  NOT STOCK
+    check_drc_die: 97806 markers in 17 of 258 rules, report build/drc/first_pass.lyrdb
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - first pass
+     - main with end caps
+     - stock
+   * - GATE.ACTIVE.S.4
+     - 9
+     - 9
+     - no
+   * - LIG.LISD.S.7
+     - 1,608
+     - 1,608
+     - no
+   * - LIG.S.4-5
+     - 10,981
+     - 10,981
+     - yes
+   * - LIG.SDT.S.8
+     - 14
+     - 14
+     - no
+   * - M1.S.2
+     - 11,744
+     - 11,747
+     - yes
+   * - M1.S.6
+     - 351
+     - 352
+     - no
+   * - M4.S.3
+     - 36
+     - 45
+     - no
+   * - M4.S.4
+     - 8
+     - 13
+     - no
+   * - M4.S.5
+     - 686
+     - 594
+     - no
+   * - M5.S.5
+     - 12
+     - 14
+     - no
+   * - V0.S.1
+     - 423
+     - 423
+     - no
+   * - V1.S.3
+     - 298
+     - 0
+     - no
+   * - V1.S.4
+     - 2,307
+     - 2,284
+     - yes
+   * - V2.M3.AUX.2
+     - 14,038
+     - 14,038
+     - yes
+   * - V4.M5.AUX.2
+     - 29,484
+     - 32,288
+     - yes
+   * - V5.M6.AUX.2
+     - 3,407
+     - 3,859
+     - yes
+   * - V6.M7.AUX.2
+     - 22,400
+     - 22,400
+     - no
+
+Every V1.S.3 marker pairs an end cut of the grid's via1_2_120_18_1_3_36_36 with another V1, as the V1.S.3 record
+found on the earlier layout. 213 are router VIA12 cuts and 85 are the V1 drawn inside SDFHx1 and SDFHx2. The other
+rules have the same causes on both layouts, given below. Both layouts hold the same special cells, so the cell
+rules match exactly. The stock V4 and V5 counts rose on main with its closer M5 straps over the SRAMs.
 
 Causes
 ------
@@ -178,12 +265,12 @@ We traced each marker to the shapes it touches in the GDS. Four groups came out.
 The kit's own cells. GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8 and V0.S.1 lie wholly inside AO211x2, TIEHIx1,
 TIELOx1, DFFASRHQNx1 and ICGx1. Each of these cells, taken alone from the kit's GDS and run through the script, gives
 exactly the same markers (the R versions too), and the counts match the placements exactly. gcd simply uses none of
-these cells. The flow cannot mend them. The tie cells count most, because the tree stage clones them.
+these cells. The flow cannot mend them. The 402 tie cells give most of the markers.
 
 The router against the deck's rules. M1.S.6, M4.S.5 and M5.S.5 come from routed wires and via pads that meet the
-technology LEF but not the deck's corner and parallel-run rules, which the router never sees. AOI21x1 and OAI21x1
-alone are clean, so M1.S.6 needs the router's pad. This is the class of gcd's M1.S.2 at larger scale, and gcd's small
-route has few M4 and M5 stubs.
+technology LEF but not the deck. The LEF asks 18 nm of M1 corner spacing where the deck asks 20 nm, and it has no
+minimum parallel run on M4 or M5 at all. AOI21x1 and OAI21x1 alone are clean, so M1.S.6 needs the router's pad. This
+is the class of gcd's M1.S.2 at a larger scale, and gcd's small route has few M4 and M5 stubs.
 
 The grid's M4 pads. M4.S.3 and M4.S.4 pair the 104 nm M4 pad of the M1 to M5 stack with a router VIA34 pad that ends
 on the next track within 40 nm. This is our grid's doing, as V1.S.3 was.
@@ -224,6 +311,8 @@ Bad inputs
      - ``FAIL ... rules beyond a stock block's: V1.S.3`` (1 marker)
    * - the same with 6 nm of M2
      - PASS, no marker
+   * - the first-pass layout
+     - ``FAIL ... rules beyond a stock block's: ... V1.S.3, V6.M7.AUX.2`` (298 V1.S.3)
    * - a report that is missing, cut short, or lacking V9.AUX.1
      - ``FAIL ... no report``, ``unreadable report``, ``1 rules of the deck absent``
    * - a deck job killed mid-run
@@ -235,9 +324,11 @@ Not checked
 -----------
 
 The stock list rests on gcd alone, a tiny block with one library and no macros, so the check fails on rules that a
-larger stock block may well break. Sign-off's own stock list is wider: on the first-pass layout it judged 20,506
-markers in 14 rules as stock and failed only on V1.S.3. ACTIVE.LUP.1 sees 2 um of context in a tile instead of 30 um.
-As the deck codes it, it flags only an active with no tap anywhere in its grown region, so it found nothing here.
+larger stock block may well break. Sign-off's own stock list is wider. In 51 windows of the first-pass layout it
+judged 20,506 markers in 14 rules as stock and failed only on V1.S.3. ACTIVE.LUP.1 sees 2 um of context in a tile
+instead of 30 um. As the deck codes it, it flags only an active with no tap anywhere in its grown region, so it found
+nothing on the die, though it gave two markers on each lone cell of the cell runs. The tiled counts were held against
+the platform's own ``drc`` target only on gcd, where the rules agree. On the die the untiled run never finished.
 The deck reports LIG.S.2 under the name LISD.S.2, so a LISD.S.2 marker may be either rule. The deck's grid section,
 density, antenna and the SRAMs' inside (they have no layout) were not checked, and neither was LVS. The proposals
 above were not tried on any layout.

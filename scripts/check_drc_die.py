@@ -70,8 +70,8 @@ def make_tiles(gds, folder, size, halo):
     rows = max(1, math.ceil(die.height() / size))
     layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()]
 
-    # Each tile is flattened: in deep mode the deck's 30 um latch-up sizing runs for hours on the whole
-    # hierarchy, while a flat tile takes minutes.
+    # Tiles are flattened. On the whole hierarchy in deep mode, one step of the deck's 30 um latch-up rule
+    # alone ran for over 17 minutes, while a flat tile of 29 um takes about 5 minutes for the whole deck.
     tiles = []
     for row in range(rows):
         for column in range(columns):

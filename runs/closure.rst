@@ -79,8 +79,8 @@ our own whole-die check, whose stock list is gcd's, fails on them. Four lie insi
 (the same markers come from each cell alone), three are router wires and pads against rules that the technology LEF
 does not give the router, and V6.M7.AUX.2 is the via-array rule of the M7 straps, the class that gcd breaks on V4
 and V5. M4.S.3 and M4.S.4 (45 and 13 markers) pair the M4 pad of our grid's M1 to M5 stack with a router pad on
-the next track, so they are our grid's doing, as V1.S.3 was. No fix for them was tried. The whole-die run was not
-repeated on the closing GDS, which has the same grid.
+the next track, so they are our grid's doing, as V1.S.3 was. No fix for them was tried. On the closing GDS the same check found no V1.S.3 marker, the same ten rules and
+one marker of M1.S.4-5, also a rule that the sign-off counts as stock (runs/drc_die.rst, Closing layout).
 
 Clocks
 ------

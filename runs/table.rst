@@ -429,6 +429,26 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, niced beside the release run
+     - 2026-12-25 09:13 to 09:38
+     - 6ef494b
+     - CI passed in 24 min 55 s (19 min 23 s on a machine without other runs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Release 1.0*; make_signoff.log, build/flow/logs, build/signoff/citron_bic and build/signoff/release of the clean clone /var/cache/citron_bic/release_build
+     - 2026-12-25 08:40 to 10:59
+     - 20f8bdb
+     - GDS, the whole sign-off (SIGNOFF PASS, 28 passed), ``signoff run --release`` (SIGNOFF PASS, 29 passed) and the project's checks: clock switch failed at 453 / 447 ps, the others passed; every figure equal to the closing run's
+     - +10.2 / +230.4 / +396.1 ps
+     - 0
+     - +1.9 ps (shift at SS); +9.0 / +9.0 / +3.3 ps at FF
+     - 0
+     - 0 router violations; sign-off drc: 0 beyond 15 stock rules in 51 windows
+     - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

@@ -10,13 +10,13 @@ The picture is the routed and filled layout of the closing run (macros grey alon
 
 ## Release 1.0
 
-Release 1.0 is **not signed off in full**. `signoff run` passes every check (SIGNOFF PASS), but the specification's clock switch limit is missed, at 453 ps against 455 ps at the mux output and 447 ps at a leaf flop, because the mux and the clock tree still stretch one phase of clk_a and shrink the other by a few ps and clk_a's own 454.5 ps phases leave no margin (runs/clock_switch.rst, runs/closure.rst).
+Release 1.0 is commit 20f8bdb (tag `release-1.0`). Its clean `make signoff` reproduced the closing run's figures exactly, and `signoff run --release` ran on the same layout (runs/release.rst). The release is **not signed off in full**. `signoff run` passes every check (SIGNOFF PASS), but the specification's clock switch limit is missed, at 453 ps against 455 ps at the mux output and 447 ps at a leaf flop, because the mux and the clock tree still stretch one phase of clk_a and shrink the other by a few ps and clk_a's own 454.5 ps phases leave no margin (runs/clock_switch.rst, runs/closure.rst).
 
 The release holds the frozen RTL with the NAND root of the clock mux, the flow from synthesis to GDS (`make final`), the constraints of the modes fast, slow and shift, the sign-off configuration with its pending list, and the scripts that build and check the hand-off views (`make handoff`, `make check-handoff`): GDS, abstract LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, the SDC of each functional mode with the reasons of its exceptions, the pin order and the integration notes (doc/integration.rst). None of the views is committed.
 
 ## Targets
 
-Figures come from the clean `make signoff` of commit c1ad91e (a fresh clone with an empty build folder, flow on 8 threads). The sign-off figures are in runs/signoff.csv, written by that run, and the closure is described in runs/closure.rst.
+Figures come from the clean `make signoff` of commit c1ad91e (a fresh clone with an empty build folder, flow on 8 threads), and the release run of 20f8bdb gave the same figures. The sign-off figures are in runs/signoff.csv, written by that run, and the closure is described in runs/closure.rst.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -42,13 +42,13 @@ Figures come from the clean `make signoff` of commit c1ad91e (a fresh clone with
 | coverage of lines and branches | 90% | 94.8% and 91.8% | `signoff run` (coverage), runs/coverage.rst |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 (M2 to M7) | `make route`, `signoff run` (routing) |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,465 markers in 15 rules that stock blocks break too, in the 51 windows sampled; the whole die of the same grid shows only such rules | `signoff run` (drc, lvs), runs/drc_die.rst |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,465 markers in 15 rules that stock blocks break too, in the 51 windows sampled; the whole die shows only such rules and no V1.S.3 | `signoff run` (drc, lvs), runs/drc_die.rst |
 | all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff` |
 
 ## Open
 
 - The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is now a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f, which took that leaf from 426 to 447 ps at SS. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but ten of them are not broken by the stock design gcd, and two (M4.S.3 and M4.S.4, 58 markers) come from our grid's M4 via pads beside router pads on the next track. No fix for them was tried (runs/drc_die.rst), and `make check-drc-die`, whose stock list is gcd's, fails.
+- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but ten of them are not broken by the stock design gcd, and two (M4.S.3 and M4.S.4, 56 markers) come from our grid's M4 via pads beside router pads on the next track. No fix for them was tried (runs/drc_die.rst), and `make check-drc-die`, whose stock list is gcd's, fails.
 - Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. On the new worst path (the FFT's W8 twiddle multiplier), the placement's buffering of one select costs 22 ps more and the faster BUFx12f tree 8 ps more skew than in the previous clean run (runs/closure.rst, Timing).
 - Two mutants survive the bench, one judged equivalent and one that the interface specification does not tell apart (runs/bench_mutants.rst).
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).

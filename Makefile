@@ -56,8 +56,14 @@ check-scan-hold_inputs := $(FLOW_SETUP) scripts/check_scan_hold.tcl $(SDC)
 handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg doc/integration.rst
 check-handoff_inputs := $(FLOW_SETUP) scripts/compare_views.tcl scripts/compare_views.py scripts/check_handoff.py \
 	scripts/read_views.tcl $(SDC)
+eco1-find_inputs := eco/m4_pads_find.py
+eco1-apply_inputs := eco/m4_pads_apply.py
+eco1-final_inputs := $(FLOW_SETUP) eco/finish.tcl
+eco1-gds_inputs := flow/gds_vias.py
+eco1-gds_settings := $(gds_settings)
 
 STAGES := synth floorplan global place report cts repair route eco final gds \
+	eco1-find eco1-apply eco1-final eco1-gds \
 	check-clocks check-cells check-scan-hold handoff check-handoff
 
 .PHONY: FORCE
@@ -105,7 +111,7 @@ image: $(BUILD)/3_place.odb
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place.png
 
 # Back end: clock tree, routing, ECO and the final layout
-.PHONY: cts route eco final image-route
+.PHONY: cts route route-eco final image-route
 
 DESIGN := citron_bic
 PYTHON_EXE ?= python3
@@ -117,7 +123,7 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 cts: $(BUILD)/4_cts.odb $(foreach mode,$(MODES),$(LOGS)/4_report_$(mode).log)
 route: $(BUILD)/5_route.odb $(foreach mode,$(MODES),$(LOGS)/5_report_$(mode).log)
-eco: $(BUILD)/5_eco.odb
+route-eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
 
 # The tree and repair in fast, then hold repair in shift, whose scan and reset paths fast does not time
@@ -174,6 +180,52 @@ $(LOGS)/6_report_%.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 image-route: $(BUILD)/6_final.def
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/6_final.def runs/route.png
 
+# Metal-only ECO of release 1.0 (runs/eco1.rst): a copy of the final database in its own folder, where the
+# grid stacks whose M4 pad ends within 40 nm of a routed tip get one V3 and one V4 cut under a shorter pad.
+# The stacks are found on the 1.0 GDS, which holds the router's patches that the database's paths lack.
+ECO := $(patsubst %/,%,$(dir $(BUILD)))/eco1
+.PHONY: eco eco-reports
+
+eco: $(ECO)/6_final.odb $(ECO)/6_final.gds eco-reports
+
+$(ECO)/m4_pads.txt: $(BUILD)/6_final.gds $(STAMPS)/eco1-find.stamp
+	@mkdir -p $(ECO)/logs
+	$(call run,$(PYTHON_EXE) eco/m4_pads_find.py $< $@,$(ECO)/logs/m4_pads_find.log)
+	@cat $(ECO)/logs/m4_pads_find.log
+
+$(ECO)/6_pads.odb: $(BUILD)/6_final.odb $(ECO)/m4_pads.txt $(STAMPS)/eco1-apply.stamp
+	$(call run,openroad -python -exit eco/m4_pads_apply.py $< $(ECO)/m4_pads.txt $@,$(ECO)/logs/m4_pads_apply.log)
+	@grep '^m4_pads_apply:' $(ECO)/logs/m4_pads_apply.log
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/6_pads.odb $(STAMPS)/eco1-final.stamp
+	@mkdir -p $(ECO)/reports
+	$(call run,FLOW_BUILD=$(ECO) $(OPENROAD) eco/finish.tcl,$(ECO)/logs/6_finish.log)
+
+$(ECO)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAMPS)/eco1-gds.stamp
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(ECO)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO)/objects/klayout.lyt $(STAMPS)/eco1-gds.stamp
+	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(basename $@).part.gds \
+		-rd tech_file=$(ECO)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(ECO)/logs/6_gds.log)
+	$(call run,$(PYTHON_EXE) flow/gds_vias.py $(basename $@).part.gds $(ECO)/6_final.def,$(ECO)/logs/6_gds_vias.log)
+	mv $(basename $@).part.gds $@
+
+# Timing of each mode on the ECO's extracted parasitics, which also writes its SPEF to reports/
+eco-reports: $(foreach mode,$(MODES),$(ECO)/logs/6_report_$(mode).log)
+
+$(ECO)/logs/6_report_%.log: $(ECO)/6_final.odb $(STAMPS)/report.stamp
+	$(call run,FLOW_BUILD=$(ECO) MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
+# The kit's deck over the whole die of the ECO's GDS, one tile a core, against the counts of the 1.0 layout
+DRC_THREADS ?= $(shell nproc)
+.PHONY: check-drc-eco
+check-drc-eco: $(ECO)/6_final.gds
+	$(PYTHON_EXE) scripts/check_drc_die.py --out $(ECO)/drc --name die --threads $(DRC_THREADS) \
+		--against eco/drc_release_1_0.csv --zero M4.S.3,M4.S.4 --counts $(ECO)/drc/counts.csv $<
+
 # CI: the flow to global placement, its log and floorplan checks, and the early sign-off
 ci-flow: global
 	python3 scripts/check_flow_log.py global $(LOGS)
@@ -186,7 +238,7 @@ clean:
 	rm -rf $(BUILD)
 
 # The test command of the README: the model, the control units' benches, the function checks of
-# the sign-off and the flow through global placement
+# the sign-off, the ECO level's configuration and the flow through global placement
 .PHONY: ci
 ci:
 	python3 model/check_model.py
@@ -195,29 +247,38 @@ ci:
 	python3 scripts/gen_fitter_roms.py --check
 	bash tests/stage_stamps.sh
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+	signoff validate signoff/citron_bic_eco1.toml
 	$(MAKE) ci-flow
 
 # Project checks of the final layout, and the hand-off views
 .PHONY: check-clocks check-cells handoff
 
-check-clocks: $(BUILD)/6_final.odb $(STAMPS)/check-clocks.stamp
-	$(call run,ODB=$< $(OPENROAD) scripts/check_clock_tree.tcl,$(LOGS)/check_clock_tree.log)
-	@grep -E '^(PASS|FAIL|INFO) |^check_clock_tree:' $(LOGS)/check_clock_tree.log
+# The project's checks read the ECO's final database and netlist unless ODB and NETLIST name others
+ODB ?= $(ECO)/6_final.odb
+NETLIST ?= $(ECO)/6_final.v
+CHECK_LOGS := $(patsubst %/,%,$(dir $(ODB)))/logs
 
-check-cells: $(BUILD)/6_final.odb $(BUILD)/1_synth.v $(STAMPS)/check-cells.stamp
-	$(call run,ODB=$< $(OPENROAD) scripts/check_cells.tcl,$(LOGS)/check_cells.log)
-	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(LOGS)/check_cells.log
+check-clocks: $(ODB) $(STAMPS)/check-clocks.stamp
+	@mkdir -p $(CHECK_LOGS)
+	$(call run,FLOW_BUILD=$(dir $(ODB)) ODB=$< $(OPENROAD) scripts/check_clock_tree.tcl,$(CHECK_LOGS)/check_clock_tree.log)
+	@grep -E '^(PASS|FAIL|INFO) |^check_clock_tree:' $(CHECK_LOGS)/check_clock_tree.log
 
-handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(STAMPS)/handoff.stamp
-	@mkdir -p $(LOGS)
-	$(call run,$(OPENROAD) flow/handoff.tcl,$(LOGS)/handoff.log)
-	@tail -16 $(LOGS)/handoff.log
+check-cells: $(ODB) $(BUILD)/1_synth.v $(STAMPS)/check-cells.stamp
+	@mkdir -p $(CHECK_LOGS)
+	$(call run,ODB=$< SYNTH=$(BUILD)/1_synth.v $(OPENROAD) scripts/check_cells.tcl,$(CHECK_LOGS)/check_cells.log)
+	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(CHECK_LOGS)/check_cells.log
+
+# The views come from the ECO's database, in its folder
+handoff: $(ECO)/6_final.odb $(ECO)/6_final.gds $(STAMPS)/handoff.stamp
+	@mkdir -p $(ECO)/logs
+	$(call run,FLOW_BUILD=$(ECO) $(OPENROAD) flow/handoff.tcl,$(ECO)/logs/handoff.log)
+	@tail -16 $(ECO)/logs/handoff.log
 
 # Checks of the hand-off views: the LEF against the GDS and the pin order, each Liberty view against the
 # block's own timing in a session of its mode and corner, and the netlist, SPEF and SDC read by OpenSTA
 # alone against the flow's report of each mode. make handoff empties the checks folder, so run it first,
 # in a make call of its own.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(ECO)/handoff
 HANDOFF_VIEWS := $(foreach mode,fast slow,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 .PHONY: check-handoff
 
@@ -226,18 +287,18 @@ $(HANDOFF)/citron_bic_%.lib:
 
 $(HANDOFF)/checks/%.txt: $(HANDOFF)/citron_bic_%.lib $(STAMPS)/check-handoff.stamp
 	@mkdir -p $(dir $@)
-	$(call run,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
+	$(call run,FLOW_BUILD=$(ECO) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
 		scripts/compare_views.tcl,$(HANDOFF)/checks/$*.log)
 
-check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(LOGS)/6_report_fast.log \
-		$(LOGS)/6_report_slow.log $(STAMPS)/check-handoff.stamp
+check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(ECO)/logs/6_report_fast.log \
+		$(ECO)/logs/6_report_slow.log $(STAMPS)/check-handoff.stamp
 	$(call run,$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF),$(HANDOFF)/checks/check_handoff.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_handoff:' $(HANDOFF)/checks/check_handoff.log
 	$(call run,python3 scripts/compare_views.py --sdc-folder $(HANDOFF) --table $(HANDOFF)/checks/compare_views.txt \
 		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/citron_bic_$(view).lib=$(HANDOFF)/checks/$(view).txt),$(HANDOFF)/checks/compare_views.log)
 	@tail -3 $(HANDOFF)/checks/compare_views.log
-	$(call run,MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
-	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
+	$(call run,FLOW_BUILD=$(ECO) MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
+	$(call run,FLOW_BUILD=$(ECO) MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
 	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
 
 # The kit's DRC deck over the whole die, in tiles, against the rules that the stock gcd breaks (runs/drc_die.rst).
@@ -247,8 +308,6 @@ check-drc-die: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/check_drc_die.py --out $(BUILD)/drc --name die --threads 2 $<
 
 # Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
-NETLIST ?= $(BUILD)/6_final.v
-ODB ?= $(BUILD)/6_final.odb
 NETSIM := build/netsim
 .PHONY: sim-clock-switch sim-scan sim-xstate check-scan-hold
 
@@ -266,20 +325,23 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	$(call run,ODB=$(ODB) FLOW_BUILD=$(NETSIM)/sta FLOW_THREADS=2 $(OPENROAD) scripts/check_scan_hold.tcl,$(NETSIM)/check_scan_hold.log)
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
 
-# Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
-# checks. Every check runs even after a failure; the summary names what failed, and so does the exit status.
-# The whole run writes its figures to runs/signoff.csv
+# Whole sign-off: the sign-off command on the 1.0 layout and on the ECO's, in every mode and corner, then the
+# project's own checks on the ECO's database and the whole-die DRC comparison. Every check runs even after a
+# failure; the summary names what failed, and so does the exit status. Both levels write their figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate
+PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate check-drc-eco
 .PHONY: signoff
 
-signoff: final
-	@mkdir -p $(LOGS)
+signoff: final eco
+	@mkdir -p $(LOGS) $(ECO)/logs
 	@failed=""; \
 	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	signoff run signoff/citron_bic_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO) $(SIGNOFF_FLAGS) 2>&1 \
+		| tee $(ECO)/logs/signoff.log || failed="$$failed signoff-eco1"; \
 	for check in $(PROJECT_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
-		tail -4 $(LOGS)/$$check.out; \
+		$(MAKE) --no-print-directory $$check > $(ECO)/logs/$$check.out 2>&1 || failed="$$failed $$check"; \
+		tail -4 $(ECO)/logs/$$check.out; \
 	done; \
 	echo "project checks: $(PROJECT_CHECKS)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \

@@ -14,11 +14,11 @@ of main with an empty build folder and the flow on 8 threads:
      - verdict
    * - clean run of the fixes to the tree stage, the crossing list, the SRAM straps and the V1 end-caps
      - 2616232
-     - /var/cache/citron_bic/clean_build3
+     - the build of the clean run of 2616232
      - SIGNOFF FAIL, 25 passed; electrical open; ir, drc and clocks failed only on their stale pending rows
    * - closing run, with the slew repair and the clock mux's NAND root and BUFx12f tree
      - c1ad91e
-     - /var/cache/citron_bic/close_build
+     - the closing build
      - **SIGNOFF PASS**, 28 passed
 
 The closing run's figures are in runs/signoff.csv (written by that run with ``--record``), its worst paths in

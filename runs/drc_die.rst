@@ -341,7 +341,7 @@ minutes on two cores beside other runs. It has no V1.S.3 marker. It fails on the
 2616232 and on one more, M1.S.4-5 with a single marker, which we did not trace. Every rule it found is one that the
 sign-off counts as broken by stock blocks too::
 
-    check_drc_die: 100796 markers in 17 of 258 rules, report /var/cache/citron_bic/build/lead/drc_close/die.lyrdb
+    check_drc_die: 100796 markers in 17 of 258 rules, report <DRC folder of the closing layout>/die.lyrdb
     FAIL check_drc_die: rules beyond a stock block's: GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.4-5, M1.S.6,
     M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V6.M7.AUX.2
 

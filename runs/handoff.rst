@@ -9,7 +9,7 @@ records, so every stage stamp matched. ``make -n final`` printed the stamp check
 
 .. code-block:: text
 
-   HANDOFF done: 14 views in /var/cache/citron_bic/close_build/flow/handoff
+   HANDOFF done: 14 views in <closing build>/flow/handoff
    PASS size: LEF 174.420 x 136.080 um, GDS die (0,0;174.42,136.08)
    PASS pins: 179 signal pins on their edge's layer, alike in LEF and GDS
    PASS order: every edge in the listed order, every group within its span

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 20f8bdb (tag ``release-1.0``). ``make signoff`` ran once from a fresh clone of that commit with
-an empty build folder (/var/cache/citron_bic/release_build, flow on 8 threads, 08:40 to 10:59 UTC), and
+an empty build folder (the release build, flow on 8 threads, 08:40 to 10:59 UTC), and
 ``signoff run signoff/citron_bic.toml --release`` ran on the same layout afterwards.
 
 .. code-block:: text

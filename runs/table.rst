@@ -379,7 +379,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone /var/cache/citron_bic/clean_build3
+   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone of 2616232
      - 2026-12-25 05:27 to 07:24
      - 2616232
      - GDS, the whole sign-off and the project's checks: SIGNOFF FAIL, 25 passed, electrical open (58 pins over, 371.9 ps), ir, drc and clocks failing only on stale pending rows; clock switch failed (445 ps at the mux output, 423 ps at a leaf), the other project checks passed
@@ -409,7 +409,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone /var/cache/citron_bic/close_build
+   * - *Closure to SIGNOFF PASS*; make_signoff.log, build/flow/logs and build/signoff/citron_bic of the clean clone that made the closing build
      - 2026-12-25 07:05 to 08:49
      - c1ad91e
      - GDS, the whole sign-off and the project's checks: **SIGNOFF PASS**, 28 passed; clock switch failed (see the record), the other project checks passed
@@ -439,7 +439,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-   * - *Release 1.0*; make_signoff.log, build/flow/logs, build/signoff/citron_bic and build/signoff/release of the clean clone /var/cache/citron_bic/release_build
+   * - *Release 1.0*; make_signoff.log, build/flow/logs, build/signoff/citron_bic and build/signoff/release of the clean clone that made the release build
      - 2026-12-25 08:40 to 10:59
      - 20f8bdb
      - GDS, the whole sign-off (SIGNOFF PASS, 28 passed), ``signoff run --release`` (SIGNOFF PASS, 29 passed) and the project's checks: clock switch failed at 453 / 447 ps, the others passed; every figure equal to the closing run's

@@ -58,7 +58,7 @@ def deck_rules(deck):
 
 
 # Tiles
-def make_tiles(gds, folder, size, halo):
+def make_tiles(gds, folder, size, halo, points=None):
     layout = db.Layout()
     layout.read(str(gds))
     tops = layout.top_cells()
@@ -72,21 +72,28 @@ def make_tiles(gds, folder, size, halo):
 
     # Tiles are flattened. On the whole hierarchy in deep mode, one step of the deck's 30 um latch-up rule
     # alone ran for over 17 minutes, while a flat tile of 29 um takes about 5 minutes for the whole deck.
+    # Windows centred on given points replace the tiles. Each keeps its own markers, so a marker in two
+    # windows counts twice.
+    if points:
+        places = [(index, 0, db.DBox(x - size / 2, y - size / 2, x + size / 2, y + size / 2))
+                  for index, (x, y) in enumerate(points)]
+    else:
+        places = [(column, row, db.DBox(die.left + column * size, die.bottom + row * size,
+                                         min(die.right, die.left + (column + 1) * size),
+                                         min(die.top, die.bottom + (row + 1) * size)))
+                  for row in range(rows) for column in range(columns)]
     tiles = []
-    for row in range(rows):
-        for column in range(columns):
-            core = db.DBox(die.left + column * size, die.bottom + row * size,
-                           min(die.right, die.left + (column + 1) * size), min(die.top, die.bottom + (row + 1) * size))
-            window = core.enlarged(halo, halo).to_itype(layout.dbu)
-            tile = db.Layout()
-            tile.dbu = layout.dbu
-            cell = tile.create_cell(top.name)
-            for index, info in layers:
-                region = db.Region(top.begin_shapes_rec_touching(index, window)) & db.Region(window)
-                cell.shapes(tile.layer(info)).insert(region)
-            name = f"tile_{column}_{row}"
-            tile.write(str(folder / f"{name}.gds"))
-            tiles.append({"name": name, "column": column, "row": row})
+    for column, row, core in places:
+        window = core.enlarged(halo, halo).to_itype(layout.dbu)
+        tile = db.Layout()
+        tile.dbu = layout.dbu
+        cell = tile.create_cell(top.name)
+        for index, info in layers:
+            region = db.Region(top.begin_shapes_rec_touching(index, window)) & db.Region(window)
+            cell.shapes(tile.layer(info)).insert(region)
+        name = f"tile_{column}_{row}"
+        tile.write(str(folder / f"{name}.gds"))
+        tiles.append({"name": name, "column": column, "row": row, "core": core})
     return top.name, die, columns, rows, tiles
 
 
@@ -152,7 +159,7 @@ def value_box(value):
     return None
 
 
-def merge_reports(top, die, columns, rows, tiles, folder, size, expected, report):
+def merge_reports(top, die, columns, rows, tiles, folder, size, expected, report, windows):
     merged = rdb.ReportDatabase("ASAP7 DRC runset, whole die in tiles")
     merged.top_cell_name = top
     cell = merged.create_cell(top)
@@ -188,10 +195,14 @@ def merge_reports(top, die, columns, rows, tiles, folder, size, expected, report
             for other in boxes[1:]:
                 box += other
             centre = box.center()
-            column = min(columns - 1, max(0, math.floor((centre.x - die.left) / size)))
-            row = min(rows - 1, max(0, math.floor((centre.y - die.bottom) / size)))
-            if (column, row) != (tile["column"], tile["row"]):
-                continue
+            if windows:
+                if not tile["core"].contains(centre):
+                    continue
+            else:
+                column = min(columns - 1, max(0, math.floor((centre.x - die.left) / size)))
+                row = min(rows - 1, max(0, math.floor((centre.y - die.bottom) / size)))
+                if (column, row) != (tile["column"], tile["row"]):
+                    continue
             copy = merged.create_item(cell.rdb_id(), categories[names[item.category_id()]].rdb_id())
             for value in item.each_value():
                 copy.add_value(value)
@@ -232,6 +243,50 @@ def read_report(path):
     return counts
 
 
+def read_counts(path, expected):
+    if not path.is_file():
+        raise CheckError(f"no counts at {path}")
+    counts = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#") or line == "rule,markers":
+            continue
+        rule, _, number = line.partition(",")
+        if not number.strip().isdigit() or rule in counts:
+            raise CheckError(f"unreadable line in {path}: {line!r}")
+        counts[rule] = int(number)
+    missing = sorted(expected - set(counts))
+    if missing:
+        raise CheckError(f"{len(missing)} rules of the deck absent from {path}, first {missing[0]}")
+    return counts
+
+
+def compare(counts, before, zero, report):
+    """Fails where a rule gains a marker against the earlier layout, or a rule of the zero list has one."""
+    for rule in zero:
+        if rule not in counts:
+            raise CheckError(f"rule {rule} is not in the deck's report")
+    failed = []
+    print(f"{'rule':<24} {'before':>8} {'after':>8}")
+    for rule in sorted(set(counts) | set(before)):
+        old, new = before.get(rule, 0), counts.get(rule, 0)
+        if not old and not new:
+            continue
+        note = ""
+        if new > old:
+            note = "GAINED"
+            failed.append(f"{rule} gained {new - old}")
+        if rule in zero and new:
+            note = (note + " NOT ZERO").strip()
+            failed.append(f"{rule} has {new}")
+        print(f"{rule:<24} {old:>8} {new:>8}  {note}")
+    print(f"check_drc_die: {sum(counts.values())} markers against {sum(before.values())} before, report {report}")
+    if failed:
+        print(f"FAIL check_drc_die: {', '.join(failed)}")
+        return 1
+    print(f"PASS check_drc_die: no rule gained a marker, and {', '.join(zero) or 'no rule'} at zero")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", type=Path, nargs="?", help="final layout")
@@ -243,6 +298,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=2 * 3600, help="seconds for every tile together")
     parser.add_argument("--resume", action="store_true", help="keep the finished tiles of an earlier run")
     parser.add_argument("--report-only", action="store_true", help="judge the existing whole-die report again")
+    parser.add_argument("--points", type=Path, help="windows of --tile um centred on these points (x y in um, "
+                        "one a line) in place of the tiles")
+    parser.add_argument("--counts", type=Path, help="write the markers of every rule to this file")
+    parser.add_argument("--against", type=Path, help="markers of every rule on an earlier layout: fail where a "
+                        "rule gains a marker, in place of the stock list")
+    parser.add_argument("--zero", default="", help="with --against, rules that must have no marker (comma list)")
     args = parser.parse_args()
 
     report = args.out / f"{args.name}.lyrdb"
@@ -263,8 +324,20 @@ def main():
             report.unlink(missing_ok=True)
 
             # Tile reports are reused only for the same GDS file and the same tiles.
+            points = None
+            if args.points:
+                if not args.points.is_file():
+                    raise CheckError(f"no points at {args.points}")
+                try:
+                    points = [tuple(float(value) for value in line.split()[:2])
+                              for line in args.points.read_text().splitlines() if line.strip()]
+                except ValueError:
+                    raise CheckError(f"unreadable points in {args.points}")
+                if not points or any(len(point) != 2 for point in points):
+                    raise CheckError(f"no points in {args.points}")
             status = args.gds.stat()
-            source = f"{args.gds.resolve()} {status.st_size} {status.st_mtime_ns} {args.tile:g} {args.halo:g}\n"
+            source = f"{args.gds.resolve()} {status.st_size} {status.st_mtime_ns} {args.tile:g} {args.halo:g} " \
+                     f"{points}\n"
             stamp = folder / "source.txt"
             resume = args.resume and stamp.is_file() and stamp.read_text() == source
             if not resume:
@@ -272,18 +345,29 @@ def main():
                     old.unlink()
                 stamp.write_text(source)
             start = time.monotonic()
-            top, die, columns, rows, tiles = make_tiles(args.gds, folder, args.tile, args.halo)
+            top, die, columns, rows, tiles = make_tiles(args.gds, folder, args.tile, args.halo, points)
             split = time.monotonic() - start
             cores = sorted(os.sched_getaffinity(0))[:args.threads]
             run_tiles(tiles, folder, deck, cores, args.timeout, resume)
-            merge_reports(top, die, columns, rows, tiles, folder, args.tile, expected, report)
-            print(f"check_drc_die: {top}, {die.width():.2f} x {die.height():.2f} um in {columns} x {rows} tiles of "
+            merge_reports(top, die, columns, rows, tiles, folder, args.tile, expected, report, bool(points))
+            where = f"{len(tiles)} windows" if points else f"{columns} x {rows} tiles"
+            print(f"check_drc_die: {top}, {die.width():.2f} x {die.height():.2f} um in {where} of "
                   f"{args.tile:g} um with {args.halo:g} um of halo, {time.monotonic() - start:.0f} s "
                   f"({split:.0f} s to cut) on {len(cores)} cores")
         counts = read_report(report)
         missing = sorted(expected - set(counts))
         if missing:
             raise CheckError(f"{len(missing)} rules of the deck absent from {report}, first {missing[0]}")
+        if args.counts:
+            with open(args.counts, "w") as table:
+                table.write(f"# markers per rule of the kit's deck, written by scripts/check_drc_die.py --counts\n")
+                table.write(f"# from {report.name} of {args.gds.name if args.gds else 'an earlier run'}\n")
+                table.write("rule,markers\n")
+                for rule in sorted(counts):
+                    table.write(f"{rule},{counts[rule]}\n")
+        if args.against:
+            return compare(counts, read_counts(args.against, expected), [r for r in args.zero.split(",") if r],
+                           report)
     except CheckError as error:
         print(f"FAIL check_drc_die: {error}")
         return 1

@@ -303,6 +303,7 @@ def main():
     parser.add_argument("--counts", type=Path, help="write the markers of every rule to this file")
     parser.add_argument("--against", type=Path, help="markers of every rule on an earlier layout: fail where a "
                         "rule gains a marker, in place of the stock list")
+    parser.add_argument("--label", help="what the layout is, for the header of --counts")
     parser.add_argument("--zero", default="", help="with --against, rules that must have no marker (comma list)")
     args = parser.parse_args()
 
@@ -361,7 +362,8 @@ def main():
         if args.counts:
             with open(args.counts, "w") as table:
                 table.write(f"# markers per rule of the kit's deck, written by scripts/check_drc_die.py --counts\n")
-                table.write(f"# from {report.name} of {args.gds.name if args.gds else 'an earlier run'}\n")
+                table.write(f"# {args.label or (args.gds.name if args.gds else report.name)}, whole die in tiles of "
+                            f"{args.tile:g} um with {args.halo:g} um of halo\n")
                 table.write("rule,markers\n")
                 for rule in sorted(counts):
                     table.write(f"{rule},{counts[rule]}\n")

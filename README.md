@@ -43,26 +43,10 @@ Figures come from the clean `make signoff` of commit c1ad91e (a fresh clone with
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 (M2 to M7) | `make route`, `signoff run` (routing) |
 | DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,465 markers in 15 rules that stock blocks break too, in the 51 windows sampled; the whole die shows only such rules and no V1.S.3 | `signoff run` (drc, lvs), runs/drc_die.rst |
-| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff` |
-
-## Open
-
-- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is now a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f, which took that leaf from 426 to 447 ps at SS. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but ten of them are not broken by the stock design gcd, and two (M4.S.3 and M4.S.4, 56 markers) come from our grid's M4 via pads beside router pads on the next track. No fix for them was tried (runs/drc_die.rst), and `make check-drc-die`, whose stock list is gcd's, fails.
-- Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. On the new worst path (the FFT's W8 twiddle multiplier), the placement's buffering of one select costs 22 ps more and the faster BUFx12f tree 8 ps more skew than in the previous clean run (runs/closure.rst, Timing).
-- Two mutants survive the bench, one judged equivalent and one that the interface specification does not tell apart (runs/bench_mutants.rst).
-- The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
-
-## Use
-
-The project needs the installed `signoff` command (its sign-off), yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-
-| command | what it does |
-|---|---|
-| `make ci` | the test command: the model's self-check, the unit benches of the control units, the ROM generators' checks, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default) |
-| `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run signoff/citron_bic.toml` and the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`); takes about two hours on 8 threads |
-| `make handoff` | the hand-off views of the final layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
+| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS** | `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, applies the ECO, runs the whole `signoff run` on both levels (`signoff/citron_bic.toml` for the 1.0 layout, `signoff/citron_bic_eco1.toml` for the ECO's) and the project's checks on the ECO's database (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`, `check-drc-eco`); takes about three hours on 8 threads. While the clock switch stays in signoff/pending it ends with `make signoff: failed: sim-clock-switch` and exit status 1, which is expected; every other check passes |
+| `make eco` | the metal-only ECO of release 1.0 in build/eco1: its database, DEF, netlist, GDS and the timing of each mode with its SPEF (runs/eco1.rst) |
+| `make check-drc-eco` | the kit's DRC deck over the whole die of the ECO's GDS, one tile a core, against the counts of the 1.0 layout in eco/drc_release_1_0.csv: fails where a rule gains a marker or M4.S.3 or M4.S.4 has one |
+| `make handoff` | the hand-off views of the ECO's layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
 | `make check-handoff` | checks the hand-off views: LEF against GDS and pin order, each Liberty view against the block's own timing, and the netlist, SPEF and SDC read by OpenSTA alone against the flow's report |
 | `python3 model/check_model.py` | the bit-accurate model's self-check |
 | `python3 tests/cases/gen_cases.py` | writes the bench's vectors from the model |

@@ -3,7 +3,9 @@ Citron-BIC integration notes
 
 Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (909 ps, from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
 
-The sign-off command passes the block, and one target of the specification is missed (see Open items for the chip). Figures that name the closing run come from the clean ``make signoff`` of commit c1ad91e, described in the record "Closure to SIGNOFF PASS". Figures without another source come from the first-pass layout, the one described in the record "First full pass: tree, routing, GDS and the whole sign-off", and from the views that ``make handoff`` built of it, and were not refreshed for this release. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
+The hand-off is the layout of release 1.1. It is the layout of release 1.0 after a metal-only ECO, in which 26 of the grid's 14,038 M1 to M5 stacks lost one V3 and one V4 cut and part of their M4 pad, so that the kit's DRC deck finds no M4 tip-to-tip marker on the whole die. No cell and no signal wire changed. The sign-off command passes both layouts, and one target of the specification is missed (see Open items for the chip).
+
+Every figure below comes from the release run of 1.1, the clean ``make signoff`` described in the record "Releases", section Release 1.1, or from the views that ``make handoff`` built of its layout, unless the text names another run. Timing, clock, scan and power figures are the same on the 1.0 layout, since the ECO touched no signal net, and that run measured them again on the ECO's database. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
@@ -60,7 +62,7 @@ Clocks
 
 clk_a and clk_b come straight from PLL A and PLL B and must reach the four copies balanced, because the port budgets count from the mean clock arrival inside the block and the combiner aligns the bands with one fixed delay. The block's insertion delay from each clock pin to its registers is at most 350 ps at SS, and clk_a and clk_b are within 25 ps of each other, so the neighbours on the same PLL outputs can be balanced to it. reg_clk and scan_clk need no balancing against the core clocks.
 
-The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 293.8 ps from clk_a, 299.0 ps from clk_b, a balance of 5.2 ps and a skew of 36.0 ps.
+The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 284.3 ps from clk_a, 287.0 ps from clk_b, a balance of 2.7 ps and a skew of 33.4 ps.
 
 The Liberty views carry the tree as seen from the pin, without a driver and without derates, at every corner. The figures below are their ``max_clock_tree_path`` for the rising edge, each source taken in the mode in which it drives the core.
 
@@ -74,26 +76,26 @@ The Liberty views carry the tree as seen from the pin, without a driver and with
      - FF
    * - ``clk_a``
      - fast
-     - 256.6
-     - 200.9
-     - 170.1
+     - 253.4
+     - 191.4
+     - 163.6
    * - ``clk_b``
      - slow
-     - 257.7
-     - 201.9
-     - 171.0
+     - 255.4
+     - 193.0
+     - 165.1
    * - ``reg_clk``
      - fast and slow
-     - 231.4
-     - 173.7
-     - 144.2
+     - 230.0
+     - 174.1
+     - 145.8
 
-The views' ``min_clock_tree_path`` of clk_a and clk_b (9 to 17 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 10 to 19 ps.
+The views' ``min_clock_tree_path`` of clk_a and clk_b (17 to 26 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 19 to 28 ps.
 
 Clock switch
 ------------
 
-``bic_clock_mux`` has one ICG for each source, an AND of ``scan_clk`` with ``scan_mode``, and an OR3 of the three, all in SLVT beside the clock pins. The select bit is CONTROL.CLOCK_SELECT (0 for clk_a, 1 for clk_b). Each side synchronizes it in two stages with a cross-coupled release, so a source is stopped on its own low phase and the other is started only after that. Those synchronizers run on the sources themselves, so both sources must keep running through a switch.
+``bic_clock_mux`` has one ICG for each source, each followed by a NAND2, a NAND2 of ``scan_clk`` with ``scan_mode``, and a NAND3 that combines the three, all in SLVT beside the clock pins. The select bit is CONTROL.CLOCK_SELECT (0 for clk_a, 1 for clk_b). Each side synchronizes it in two stages with a cross-coupled release, so a source is stopped on its own low phase and the other is started only after that. Those synchronizers run on the sources themselves, so both sources must keep running through a switch.
 
 A switch is made as follows, in all four copies together:
 
@@ -102,7 +104,7 @@ A switch is made as follows, in all four copies together:
 3. The host reads STATUS in every copy until SWITCHING is 0, CLOCK_ACTIVE shows the new source and READY is 1.
 4. The downconverters raise ``in_valid`` in all four bands in the same cycle, and the pilot generator restarts so that every pilot has phase zero at that sample.
 
-The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,493 ps (5.71 clk_b cycles). Its shortest pulse was 446 ps low at the mux's OR3 and 426 ps low at a leaf flop, under the 455 ps limit, because the OR3 and the tree buffers fall slower than they rise. With unit delays the same netlist gave 455 ps and 5.49 cycles. The record "Netlist simulations and the scan-input hold check" gives the run, and the miss stays open.
+The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,434 ps (5.66 clk_b cycles). Its shortest pulse was 453 ps high at the mux output and 447 ps low at the leaf flop ``u_output.out_data[31]``, under the 455 ps limit. The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own 454.5 ps phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
 
 Resets and start-up
 -------------------
@@ -135,7 +137,7 @@ The register port runs on reg_clk alone and never waits on the core clock. The h
 Port timing
 -----------
 
-Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. On the first-pass layout the core reference register's latency at SS is 260.7 ps late and 225.4 ps early in fast, and the register port's is 236.5 ps late and 201.0 ps early.
+Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 250.3 ps late and 204.4 ps early in fast, and the register port's is 229.2 ps late and 190.7 ps early, with the derates and no driver at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -161,17 +163,17 @@ Every budget counts from the clock's arrival at a reference register inside the 
      -
      - 3.2 ns / 0
 
-The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. On the first-pass layout the flow's timing with extracted parasitics gave a worst setup slack at SS of +17.3 ps in fast and +237.5 ps in slow, and a worst hold slack at FF of +5.7 ps in both. Paths through the SRAMs are estimates.
+The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +10.2 ps in fast and +230.4 ps in slow, and a worst hold slack at FF of +9.0 ps in both. Paths through the SRAMs are estimates.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 98.9 mW in mode fast on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power. That figure is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The IR drop of the first-pass layout is 5.88% on VDD and 6.12% on VSS, worst at ``u_ifft.u_delay32``, against 3%. The macro grid has been changed since, and a trial on a copy of the placed database gave 1.98% and 1.80% (the record "Static IR drop", section Trial). That grid has not been through a whole run.
+``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 98.9 mW in mode fast on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power. That figure is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.24% on VDD and 2.43% on VSS, worst at the macros of ``u_ifft.u_delay32``, against 3%. The ECO took one V3 and one V4 cut out of 26 VDD stacks, and the drop came out the same on both layouts to four figures.
 
 Test
 ----
 
-``scan_mode`` and ``scan_en`` are 0 in functional use. In test, ``scan_mode`` = 1 routes scan_clk to both clock trees and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts the 16 chains at up to 100 MHz from ``scan_in`` to ``scan_out``. Each scan flop has only an inverted output, so a chain inverts when it holds an odd number of inversions. The tracer of the netlist simulations gives each chain's length and polarity, and on the first-pass netlist it gave the figures below.
+``scan_mode`` and ``scan_en`` are 0 in functional use. In test, ``scan_mode`` = 1 routes scan_clk to both clock trees and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts the 16 chains at up to 100 MHz from ``scan_in`` to ``scan_out``. Each scan flop has only an inverted output, so a chain inverts when it holds an odd number of inversions. The tracer of the netlist simulations gives each chain's length and polarity, and on the final netlist it gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,7 @@ A shift pattern is run as follows:
 3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
 4. Shift at least 716 cycles to load or unload every chain.
 
-The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity. Every one of the 10,990 scan inputs has a timed hold check in shift at FF, the worst at +5.7 ps. The sign-off times shift with ``scan_en`` held at 1. The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns (+418.4 ps setup at SS, +4.6 ps hold at FF), but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
+The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity. Every one of the 10,990 scan inputs has a timed hold check in shift at FF, the worst at +4.7 ps. The sign-off times shift with ``scan_en`` held at 1. The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns (+393.2 ps setup at SS, +4.7 ps hold at FF), but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
 
 Figures and the runs that gave them
 -----------------------------------
@@ -209,30 +211,33 @@ Figures and the runs that gave them
      - run
    * - throughput, mean spacing of output blocks
      - 128 cycles
-     - the bench's workload on the RTL, record "Bench and mutation check on the whole RTL", section Bench
+     - the bench's workload on the RTL in ``signoff run``
    * - input-to-output latency, worst sample
      - 336 core cycles (at most 350)
      - same run
    * - clock switch, 200 switches
      - longest 5.66 clk_b cycles, shortest pulse 453 ps at the mux output and 447 ps at a leaf (455 ps needed)
-     - ``make sim-clock-switch`` with SDF at SS on the closing layout, record "Closure to SIGNOFF PASS", section Clock switch pulse
+     - ``make sim-clock-switch`` with SDF at SS, record "Clock switch pulse width"
    * - insertion delay, balance and skew at SS
      - 284.3 and 287.0 ps, 2.7 ps, 33.4 ps
-     - ``make check-clocks`` on the closing layout (clean ``make signoff`` of c1ad91e)
+     - ``make check-clocks``
    * - setup at SS and hold at FF, extracted parasitics
      - fast +10.2 / +9.0 ps, slow +230.4 / +9.0 ps, shift +396.1 / +3.3 ps
-     - ``signoff run`` of the closing layout, record "Closure to SIGNOFF PASS", section Timing
+     - ``signoff run`` of both levels, equal to 0.001 ps, record "Metal-only ECO of release 1.0: the grid's M4 pads"
    * - scan shift
      - 16 of 16 chains
-     - netlist simulation, record "Netlist simulations and the scan-input hold check"
+     - ``make sim-scan``, record "Netlist simulations and the scan-input hold check"
+   * - DRC over the whole die
+     - M4.S.3 and M4.S.4 at 0 (42 and 14 on 1.0), no rule with more markers than on 1.0
+     - ``make check-drc-eco``, record "Metal-only ECO of release 1.0: the grid's M4 pads"
    * - sign-off
-     - SIGNOFF PASS, 28 checks
-     - clean ``make signoff`` of c1ad91e, record "Closure to SIGNOFF PASS"
+     - SIGNOFF PASS at both levels, 28 and 29 checks
+     - ``make signoff``, record "Releases", section Release 1.1
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into handoff/ under the flow's build folder (build/flow by default), all for the top cell ``citron_bic``, and ``make check-handoff`` then checks them.
+``make handoff`` writes the views of the ECO's layout into handoff/ under the ECO's build folder (build/eco1 by default), all for the top cell ``citron_bic``, and ``make check-handoff`` then checks them.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +267,7 @@ Each SDC is the timer's own copy of the mode's constraints after it has read the
 
 Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-We checked the views as follows. The views were built by ``make handoff`` from the closing layout (the clean ``make signoff`` of commit c1ad91e), in a fresh clone of a later commit whose flow inputs equal c1ad91e's, so no stage was rebuilt, and every figure below comes from that layout.
+We checked the views as follows. They were built by ``make handoff`` from the ECO's layout of the release run of 1.1, in the build folder of that run, and every figure below comes from them.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +281,9 @@ We checked the views as follows. The views were built by ``make handoff`` from t
      - every check passed
      - pin access by a chip router
    * - GDS
-     - the sign-off's DRC (sampled windows) and LVS, on the same GDS
-     - LVS passed, DRC passed (20,465 markers in 15 rules that stock blocks break too, in 51 of 252 windows)
-     - DRC of the whole die of this GDS (the whole die of the same grid is in the record "Whole-die DRC with the kit's deck")
+     - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-eco``, the kit's deck over the whole die against the 1.0 layout
+     - LVS passed, DRC passed (20,454 markers in 13 rules that stock blocks break too, in 51 of 252 windows); on the whole die no rule gained a marker and M4.S.3 and M4.S.4 have none
+     - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates
      - all 384 figures within 1.08 ps of the block, against a tolerance of 2 ps
@@ -299,7 +304,7 @@ The SRAM macros have typical views only, which are used at every corner and dera
 Known risks
 -----------
 
-The specification names four risks. Each is answered below with a figure of the closing layout (clean ``make signoff`` of c1ad91e) unless the row says otherwise.
+The specification names four risks. Each is answered below with a figure of the release run of 1.1 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -326,5 +331,5 @@ The specification names four risks. Each is answered below with a figure of the 
 Open items for the chip
 -----------------------
 
-- The sign-off command passes the block (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output and 447 ps at a leaf, against 455 ps.
+- The sign-off command passes the block at both levels (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output and 447 ps at a leaf, against 455 ps.
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

@@ -1,5 +1,58 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1ebae1b. It is release 1.0 with the metal-only ECO of runs/eco1.rst, and its RTL, constraints
+and flow are those of 1.0. ``make signoff`` ran once from a fresh clone of that commit with an empty build folder (the
+release build of 1.1, flow on 8 threads, 14:55 to 17:29 UTC). It built the 1.0 database, applied the ECO, ran the
+sign-off on both levels and ran the project's checks on the ECO's database. ``make handoff`` and ``make
+check-handoff`` built and checked the views from the ECO's database in the same folder, beside the project's checks
+(16:49 to 17:07), and ``signoff run signoff/citron_bic_eco1.toml --release`` ran on the same layout at the end (17:31
+to 17:45), its record check against the rows that the run had just written.
+
+.. code-block:: text
+
+   make signoff                  SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff                  SIGNOFF PASS citron_bic_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff run (eco1) --release  SIGNOFF PASS citron_bic_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The flow inputs of 1ebae1b equal those of 20f8bdb, and the 1.0 layout of this run gave the figures of release 1.0
+again: runs/signoff.csv, which both levels wrote with ``--record``, kept its rows for ``citron_bic`` unchanged and
+gained equal ones for ``citron_bic_eco1``. Both netlists are equal byte for byte, and the stacks that the ECO changed
+are the 26 of the trial.
+
+The project's checks of the release run, on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clocks``
+     - passes: insertion 284.3 / 287.0 ps, balance 2.7 ps, skew 33.4 ps
+   * - ``make check-cells``
+     - passes: SLVT 5.5%, start utilization 54.0%, core aspect 1.291
+   * - ``make check-scan-hold``
+     - passes: 10,990 of 10,990 scan inputs timed, worst +4.7 ps
+   * - ``make sim-clock-switch``
+     - fails: 453 ps high at the mux output and 447 ps low at the leaf ``u_output.out_data[31]`` against 455 ps; longest switch 5.66 clk_b cycles (8 allowed); the figures of 1.0
+   * - ``make sim-scan``
+     - passes: 16 of 16 chains (714 to 716 flops on the core tree, 490 and 499 on the register tree)
+   * - ``make sim-xstate``
+     - passes: no control output unknown after reset, ID 0x0B1C0128
+   * - ``make check-drc-eco``
+     - passes: the whole die in 42 tiles on 15 cores (752 s), M4.S.3 42 to 0, M4.S.4 14 to 0, V4.M5.AUX.2 32,288 to 32,262, every other rule equal to 1.0
+   * - ``make handoff``, ``make check-handoff``
+     - pass: 14 views from the ECO's database; LEF against GDS and pin order (20 checks), 384 Liberty figures within 1.08 ps of the block, and OpenSTA alone on the netlist, SPEF and SDC equal to the flow's slacks (fast +10.2 / +9.0 ps, slow +230.4 / +9.0 ps); the Liberty views equal those of the trial ECO build
+
+``make signoff`` took 2 h 34 min and ended with ``make signoff: failed:  sim-clock-switch`` and exit status 2 from make, as the README says it will while that row is listed. The design is therefore not signed off in full, as for 1.0: the sign-off command passes
+at both levels, and so does its release bar, but the clock switch's pulse limit, the project's own check (row
+``clock_switch_pulse`` of signoff/pending), fails at 453 ps against 455 ps.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 20f8bdb (tag ``release-1.0``). ``make signoff`` ran once from a fresh clone of that commit with
 an empty build folder (the release build, flow on 8 threads, 08:40 to 10:59 UTC), and

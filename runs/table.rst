@@ -439,7 +439,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-   * - *Release 1.0*; make_signoff.log, build/flow/logs, build/signoff/citron_bic and build/signoff/release of the clean clone that made the release build
+   * - *Releases*, Release 1.0; make_signoff.log, build/flow/logs, build/signoff/citron_bic and build/signoff/release of the clean clone that made the release build
      - 2026-12-25 08:40 to 10:59
      - 20f8bdb
      - GDS, the whole sign-off (SIGNOFF PASS, 28 passed), ``signoff run --release`` (SIGNOFF PASS, 29 passed) and the project's checks: clock switch failed at 453 / 447 ps, the others passed; every figure equal to the closing run's
@@ -448,6 +448,86 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - +1.9 ps (shift at SS); +9.0 / +9.0 / +3.3 ps at FF
      - 0
      - 0 router violations; sign-off drc: 0 beyond 15 stock rules in 51 windows
+     - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, Trial on windows; build/eco1 of the project's build folder on the release build of 1.0
+     - 2026-12-25 13:57 to 14:03
+     - working tree of 205dd6c
+     - ECO on the 1.0 database, GDS, the deck on 26 windows of 4 um round the changed stacks, 1.0 and ECO side by side
+     - -
+     - -
+     - -
+     - -
+     - windows: M4.S.3 42 to 0, M4.S.4 12 to 0, V4.M5.AUX.2 780 to 754, the other 11 rules equal
+     - -
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, Sign-off of the ECO; build/signoff/eco1_dev
+     - 2026-12-25 14:08 to 14:27
+     - working tree of 205dd6c
+     - whole sign-off of the ECO: SIGNOFF FAIL, 28 passed, failed frozen (the ECO's layers listed as kept) and record (no rows yet)
+     - +10.2 / +230.4 / +396.1 ps
+     - 0
+     - +1.9 ps (shift at SS); +9.0 / +9.0 / +3.3 ps at FF
+     - -
+     - sign-off drc: 0 beyond 13 stock rules in 51 windows (20,454 markers)
+     - sign-off's cell area 12,188.2 um2; cells added, removed and moved 0
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, Sign-off of the ECO; build/signoff/eco1_frozen
+     - 2026-12-25 14:17 to 14:23
+     - working tree of 205dd6c
+     - ``--only frozen`` with every layer but M3 to M5 and their vias kept: 16 of 16 items passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, Whole die; build/drc_release
+     - 2026-12-25 14:24 to 14:48
+     - 1ebae1b (working tree)
+     - the deck over the whole die of the 1.0 GDS, 42 tiles on 8 cores: FAIL, M4.S.3 has 42, M4.S.4 has 14; counts equal to the closing layout's; written to eco/drc_release_1_0.csv
+     - -
+     - -
+     - -
+     - -
+     - 100,796 markers in 17 rules
+     - -
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, Whole die; build/eco1/drc
+     - 2026-12-25 14:55 to 15:25
+     - 1ebae1b
+     - ``make check-drc-eco`` on the ECO's GDS, 42 tiles on 6 cores: PASS, no rule gained a marker, M4.S.3 and M4.S.4 at 0
+     - -
+     - -
+     - -
+     - -
+     - 100,714 markers in 15 rules
+     - -
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*, project checks and hand-off of the trial ECO build; build/eco1 of the project's build folder
+     - 2026-12-25 14:08 to 14:50
+     - working tree of 205dd6c
+     - check-clocks, check-cells, check-scan-hold, sim-scan and sim-xstate passed, sim-clock-switch failed at 453 / 447 ps; make handoff and make check-handoff passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, niced beside the release run of 1.1
+     - 2026-12-25 15:30 to 15:52
+     - 1ebae1b
+     - CI passed in 1,267 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.1; make_signoff.log, build/flow/logs, build/eco1/logs and build/signoff of the clean clone that made the release build of 1.1
+     - 2026-12-25 14:55 to 17:29
+     - 1ebae1b
+     - GDS of 1.0, the ECO, the whole sign-off of both levels (SIGNOFF PASS, 28 and 29 passed), the project's checks on the ECO's database (clock switch failed at 453 / 447 ps, the others passed) and the whole-die DRC comparison (passed); then make handoff and make check-handoff beside the checks (passed), and signoff run --release on the ECO (SIGNOFF PASS, 30 passed, 17:31 to 17:45)
+     - +10.2 / +230.4 / +396.1 ps
+     - 0
+     - +1.9 ps (shift at SS); +9.0 / +9.0 / +3.3 ps at FF
+     - 0
+     - 0 router violations; sign-off drc: 0 beyond 13 stock rules in 51 windows; whole die 100,714 markers, M4.S.3 and M4.S.4 at 0
      - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
@@ -486,3 +566,7 @@ Runs that decided something
      - the macro grid's M5 straps go to a 1.8 um pitch
    * - *V1.S.3 markers*
      - the grid's M1 to M2 vias get 6 nm M2 end-caps
+   * - *Metal-only ECO of release 1.0: the grid's M4 pads*
+     - the 26 grid stacks beside a router tip get one V3 and one V4 cut under a shorter M4 pad, as a metal-only ECO on the 1.0 database; [frozen] lists the layers that the ECO leaves alone
+   * - *Releases*, Release 1.1
+     - release 1.1 is commit 1ebae1b, with the hand-off views from the ECO's database

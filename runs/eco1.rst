@@ -76,6 +76,16 @@ eco/finish.tcl checks both supply grids again and writes the database, DEF and n
 it does for 1.0. No cell and no signal wire changed, so no net was routed again. The new pad at (99.852, 44.010) runs
 from 99.825 to 99.909 um, 40 nm from the router's tip.
 
+.. figure:: eco1_stack_before.png
+
+   The stack at (99.852, 44.010) on the 1.0 GDS: M4 blue, M3 grey, V4 green (over V3), the router's VIA34 red.
+
+.. figure:: eco1_stack_after.png
+
+   The same stack on the ECO's GDS, with the east cut and the shorter pad.
+
+eco/stack_picture.py drew both from the two GDS files of the release run of 1.1.
+
 Trial on windows
 ----------------
 

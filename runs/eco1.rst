@@ -84,7 +84,7 @@ from 99.825 to 99.909 um, 40 nm from the router's tip.
 
    The same stack on the ECO's GDS, with the east cut and the shorter pad.
 
-eco/stack_picture.py drew both from the two GDS files of the release run of 1.1.
+eco/stack_picture.py drew them from the GDS of release 1.0 and the ECO's GDS of the release run of 1.1.
 
 Trial on windows
 ----------------

@@ -529,6 +529,16 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - 0
      - 0 router violations; sign-off drc: 0 beyond 13 stock rules in 51 windows; whole die 100,714 markers, M4.S.3 and M4.S.4 at 0
      - 13,954 um2, 62%; sign-off's cell area 12,188.2 um2, 87,056 placed cells
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on an idle machine
+     - 2026-12-25 17:52 to 18:10
+     - 076b50f
+     - CI passed in 1,076 s, ``signoff validate signoff/citron_bic_eco1.toml`` included
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

@@ -31,12 +31,24 @@ module bic_cmul8 #(
 
     reg [3:0] use_term;
     reg [3:0] negate_term;
-    reg       odd;
+    reg       odd_real;
+    reg       odd_imag;
 
     always @(posedge clk) begin
         use_term <= {own_next, cross_next, cross_next, own_next};
         negate_term <= {both_next, INVERSE != 0, INVERSE == 0, both_next};
-        odd <= odd_next;
+    end
+
+    // One scale select for each half: a single flop drove 73 loads and set the
+    // worst path. The keep stops synthesis from merging the two copies.
+    (* keep *)
+    always @(posedge clk) begin
+        odd_real <= odd_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        odd_imag <= odd_next;
     end
 
     wire [PRODUCT-1:0] real_own = {PRODUCT{use_term[3]}} & (in_re ^ {PRODUCT{negate_term[3]}});
@@ -49,18 +61,20 @@ module bic_cmul8 #(
     // Rows, 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, or 2^14 alone
     // An inverted term owes its scale once, which goes into the last row with
     // the rounding half.
-    wire [PRODUCT-1:0] scale_mask = {PRODUCT{odd}};
-    wire [PRODUCT-1:0] real_own_lead = odd ? real_own << 13 : real_own << 14;
-    wire [PRODUCT-1:0] real_cross_lead = odd ? real_cross << 13 : real_cross << 14;
-    wire [PRODUCT-1:0] imag_own_lead = odd ? imag_own << 13 : imag_own << 14;
-    wire [PRODUCT-1:0] imag_cross_lead = odd ? imag_cross << 13 : imag_cross << 14;
-    wire [PRODUCT-1:0] real_own_scaled = real_own & scale_mask;
-    wire [PRODUCT-1:0] real_cross_scaled = real_cross & scale_mask;
-    wire [PRODUCT-1:0] imag_own_scaled = imag_own & scale_mask;
-    wire [PRODUCT-1:0] imag_cross_scaled = imag_cross & scale_mask;
-    wire [15:0]        owed_scale = odd ? 16'd11585 : 16'd16384;
-    wire [16:0]        real_owed = (real_negated[1] ? {owed_scale, 1'b0} : 17'd0) + (real_negated[0] ? {1'b0, owed_scale} : 17'd0) + 17'd8192;
-    wire [16:0]        imag_owed = (imag_negated[1] ? {owed_scale, 1'b0} : 17'd0) + (imag_negated[0] ? {1'b0, owed_scale} : 17'd0) + 17'd8192;
+    wire [PRODUCT-1:0] real_mask = {PRODUCT{odd_real}};
+    wire [PRODUCT-1:0] imag_mask = {PRODUCT{odd_imag}};
+    wire [PRODUCT-1:0] real_own_lead = odd_real ? real_own << 13 : real_own << 14;
+    wire [PRODUCT-1:0] real_cross_lead = odd_real ? real_cross << 13 : real_cross << 14;
+    wire [PRODUCT-1:0] imag_own_lead = odd_imag ? imag_own << 13 : imag_own << 14;
+    wire [PRODUCT-1:0] imag_cross_lead = odd_imag ? imag_cross << 13 : imag_cross << 14;
+    wire [PRODUCT-1:0] real_own_scaled = real_own & real_mask;
+    wire [PRODUCT-1:0] real_cross_scaled = real_cross & real_mask;
+    wire [PRODUCT-1:0] imag_own_scaled = imag_own & imag_mask;
+    wire [PRODUCT-1:0] imag_cross_scaled = imag_cross & imag_mask;
+    wire [15:0]        real_scale = odd_real ? 16'd11585 : 16'd16384;
+    wire [15:0]        imag_scale = odd_imag ? 16'd11585 : 16'd16384;
+    wire [16:0]        real_owed = (real_negated[1] ? {real_scale, 1'b0} : 17'd0) + (real_negated[0] ? {1'b0, real_scale} : 17'd0) + 17'd8192;
+    wire [16:0]        imag_owed = (imag_negated[1] ? {imag_scale, 1'b0} : 17'd0) + (imag_negated[0] ? {1'b0, imag_scale} : 17'd0) + 17'd8192;
     wire [PRODUCT-1:0] real_last = {{(PRODUCT-17){1'b0}}, real_owed};
     wire [PRODUCT-1:0] imag_last = {{(PRODUCT-17){1'b0}}, imag_owed};
 

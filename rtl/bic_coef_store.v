@@ -6,6 +6,7 @@
 module bic_coef_store (
     input         clk,
     input         reset,
+    input         scan_en,
     input  [6:0]  coef_address,
     output [31:0] coef_data,
     output        coef_unity,
@@ -49,6 +50,7 @@ module bic_coef_store (
 
     bic_sram_sp128x64 u_bank0 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(read_bank == 1'b0 ? 1'b1 : idle_enable),
         .write(read_bank == 1'b0 ? 1'b0 : idle_write),
         .address(read_bank == 1'b0 ? coef_address : idle_address),
@@ -58,6 +60,7 @@ module bic_coef_store (
 
     bic_sram_sp128x64 u_bank1 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(read_bank == 1'b1 ? 1'b1 : idle_enable),
         .write(read_bank == 1'b1 ? 1'b0 : idle_write),
         .address(read_bank == 1'b1 ? coef_address : idle_address),

@@ -67,6 +67,28 @@ module bic_fitter (
         pilot_bins <= channel_bins;
     end
 
+    // Data path clock. Its registers change only while a fit runs, on the edge
+    // that accepts a start, in reset, and for a few cycles after the fit or the
+    // reset ends, while the window pass's tags and the multiplier's feedback from
+    // product_0 to a_1 settle (six cycles at most); the tail covers eight.
+    reg  [3:0] tail;
+    wire       datapath_active = busy | accept | reset;
+    wire       datapath_clk;
+
+    always @(posedge clk) begin
+        if (datapath_active)
+            tail <= 4'd8;
+        else if (tail != 4'd0)
+            tail <= tail - 4'd1;
+    end
+
+    bic_clock_gate u_datapath_gate (
+        .clk(clk),
+        .enable(datapath_active | (tail != 4'd0)),
+        .test_enable(scan_en),
+        .gated_clk(datapath_clk)
+    );
+
     // Sequencer
     wire in_channels = (phase == CHANNELS);
     wire in_spread = (phase == SPREAD);
@@ -123,7 +145,7 @@ module bic_fitter (
     // Step 1: integral scaled by 2^-L and saturated to 18 bits, I then Q
     reg [39:0] selected;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         selected <= (step == 8'd0) ? integral_i[40 * channel +: 40] : integral_q[40 * channel +: 40];
     end
 
@@ -134,7 +156,7 @@ module bic_fitter (
 
     reg [17:0] mean_real;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (in_channels && step == 8'd1)
             mean_real <= mean;
     end
@@ -150,7 +172,7 @@ module bic_fitter (
     wire        rotate_start = in_spread & (step == 8'd0);
 
     bic_cordic u_cordic (
-        .clk(clk),
+        .clk(datapath_clk),
         .reset(reset),
         .start(vector_start | rotate_start),
         .rotate(in_spread),
@@ -170,7 +192,7 @@ module bic_fitter (
     assign {magnitude, magnitude_fraction_unused} = cordic_x + 24'sd8;
 
     bic_divider u_divider (
-        .clk(clk),
+        .clk(datapath_clk),
         .start(in_channels && step == 8'd36),
         .pilot_level(level),
         .magnitude(magnitude),
@@ -183,7 +205,7 @@ module bic_fitter (
     // Only the vectoring angle is read, modulo 2^16
     wire angle_sign_unused = cordic_z[16];
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (in_channels && step == 8'd36)
             correction[channel] <= -cordic_z[15:0];
         if (in_channels && step == CHANNEL_LAST)
@@ -209,7 +231,7 @@ module bic_fitter (
     reg [7:0] above_held;
     reg       below_held;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         above_held <= above;
         below_held <= below_first;
     end
@@ -235,7 +257,7 @@ module bic_fitter (
     reg [6:0] span_offset;
     reg [6:0] span_width;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (in_spread && step == 8'd1) begin
             span_channel <= low_channel;
             span_offset <= interpolate ? bin - low_bin : 7'd0;
@@ -253,7 +275,7 @@ module bic_fitter (
         .value(reciprocal_value)
     );
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         reciprocal <= reciprocal_value;
     end
 
@@ -267,7 +289,7 @@ module bic_fitter (
     reg  [15:0] gain_step;
     reg  [15:0] phase_step;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         gain_step <= {1'b0, gain[next_channel]} - {1'b0, gain[span_channel]};
         phase_step <= correction[next_channel] - correction[span_channel];
     end
@@ -299,7 +321,7 @@ module bic_fitter (
     end
 
     bic_fitter_multiplier u_multiplier (
-        .clk(clk),
+        .clk(datapath_clk),
         .a_0(a_0),
         .b_0(b_0),
         .a_1(a_1),
@@ -325,7 +347,7 @@ module bic_fitter (
     reg [15:0] phase_change;
     reg [15:0] phase_interpolated;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (in_spread && step == 8'd9) begin
             gain_change <= gain_rounded;
             phase_change <= phase_rounded;
@@ -359,7 +381,7 @@ module bic_fitter (
     reg       window_first;
     reg       window_last;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         window_issue <= ~reset & window_read;
         window_index <= folded;
         window_diagonal <= (read_bin == bin);
@@ -377,7 +399,7 @@ module bic_fitter (
     // The bank's coefficient half is only ever written here
     wire [31:0] coefficient_unused = fit_rdata[31:0];
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (window_issue && window_diagonal)
             diagonal <= fit_rdata[63:32];
     end
@@ -387,7 +409,7 @@ module bic_fitter (
     reg [2:0] sum_first;
     reg [2:0] sum_last;
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         sum_valid <= reset ? 3'd0 : {sum_valid[1:0], window_issue};
         sum_first <= {sum_first[1:0], window_first};
         sum_last <= {sum_last[1:0], window_last};
@@ -403,7 +425,7 @@ module bic_fitter (
     wire [35:0] next_real = (sum_first[2] ? 36'd65536 : sum_real) + {{3{product_0[32]}}, product_0};
     wire [35:0] next_imag = (sum_first[2] ? 36'd65536 : sum_imag) + {{3{product_1[32]}}, product_1};
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (sum_valid[2]) begin
             sum_real <= next_real;
             sum_imag <= next_imag;
@@ -423,7 +445,7 @@ module bic_fitter (
     wire real_fits = (real_rounded[18:15] == {4{real_rounded[15]}});
     wire imag_fits = (imag_rounded[18:15] == {4{imag_rounded[15]}});
 
-    always @(posedge clk) begin
+    always @(posedge datapath_clk) begin
         if (sum_done) begin
             window_real <= real_fits ? real_rounded[15:0] : {real_rounded[18], {15{~real_rounded[18]}}};
             window_imag <= imag_fits ? imag_rounded[15:0] : {imag_rounded[18], {15{~imag_rounded[18]}}};

@@ -8,6 +8,7 @@
 module bic_framer (
     input             clk,
     input             reset,
+    input             scan_en,
     input      [27:0] in_data,
     input             in_valid,
     input             accept,
@@ -81,6 +82,7 @@ module bic_framer (
 
     bic_sram_tp128x64 #(.WIDTH(56)) u_buffer (
         .clk(clk),
+        .scan_en(scan_en),
         .read_enable(read_enable),
         .read_address(read_sample[7:1]),
         .read_data(read_data),

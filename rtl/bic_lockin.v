@@ -6,6 +6,7 @@
 module bic_lockin (
     input              clk,
     input              reset,
+    input              scan_en,
     input      [31:0]  bin_data,
     input              bin_valid,
     input              bin_first,
@@ -46,9 +47,21 @@ module bic_lockin (
             run_start <= flush | (run_start & ~(bin_first & bin_valid));
             update_waiting <= (update_waiting | config_update) & ~bin_first;
         end
-        phase_held <= phase_now;
-        bins_held <= bins_now;
-        length_held <= length_now;
+    end
+
+    wire settings_clk;
+
+    bic_clock_gate u_settings_gate (
+        .clk(clk),
+        .enable(bin_first),
+        .test_enable(scan_en),
+        .gated_clk(settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
+        phase_held <= block_phase;
+        bins_held <= channel_bins;
+        length_held <= integration;
     end
 
     // Channel match
@@ -94,6 +107,8 @@ module bic_lockin (
 
     bic_lockin_derotator u_derotator (
         .clk(clk),
+        .reset(reset),
+        .scan_en(scan_en),
         .load(|match_now),
         .bin_data(bin_data),
         .bin_index(bin_index),
@@ -158,12 +173,18 @@ module bic_lockin (
         for (channel = 0; channel < 8; channel = channel + 1) begin : integrator
             reg [39:0] integral_i;
             reg [39:0] integral_q;
+            wire       integral_clk;
 
-            always @(posedge clk) begin
-                if (add_match[channel]) begin
-                    integral_i <= sum_i;
-                    integral_q <= sum_q;
-                end
+            bic_clock_gate u_gate (
+                .clk(clk),
+                .enable(add_match[channel]),
+                .test_enable(scan_en),
+                .gated_clk(integral_clk)
+            );
+
+            always @(posedge integral_clk) begin
+                integral_i <= sum_i;
+                integral_q <= sum_q;
             end
 
             assign integrals_i[40 * channel +: 40] = integral_i;
@@ -180,12 +201,22 @@ module bic_lockin (
         period_end <= ~reset & snapshot;
     end
 
-    // Snapshot of the period that just ended
-    always @(posedge clk) begin
+    // Snapshot of the period that just ended. Its clock also runs in reset, since
+    // the snapshot must read zero after a core reset.
+    wire snapshot_clk;
+
+    bic_clock_gate u_snapshot_gate (
+        .clk(clk),
+        .enable(reset | snapshot),
+        .test_enable(scan_en),
+        .gated_clk(snapshot_clk)
+    );
+
+    always @(posedge snapshot_clk) begin
         if (reset) begin
             result_i <= 320'd0;
             result_q <= 320'd0;
-        end else if (snapshot) begin
+        end else begin
             result_i <= integrals_i;
             result_q <= integrals_q;
         end

@@ -2,9 +2,12 @@
 // block_phase mod 128, 17 bits a component, six cycles after the bin. The
 // twiddle comes from a quarter cosine table folded by quadrant, and the product
 // is summed as Baugh-Wooley rows in a two-stage carry-save tree. The input
-// register loads only for watched bins, so the rest stays quiet.
+// register is clocked only for watched bins, and each later stage only in the
+// cycle that the watched bin reaches it, so the pipeline is idle in between.
 module bic_lockin_derotator (
     input             clk,
+    input             reset,
+    input             scan_en,
     input             load,
     input      [31:0] bin_data,
     input      [6:0]  bin_index,
@@ -35,24 +38,79 @@ module bic_lockin_derotator (
 
     localparam MIDDLE_ROWS = level_rows(FIRST_LEVELS);
 
-    // Input register, loaded only for watched bins
+    // Stage clocks. A stage's registers can change only in the cycle after the
+    // stage ahead of it loaded, so each stage is clocked by the load delayed to it.
+    // The reset opens every stage, which keeps them as a free clock would leave them.
+    reg  [6:2] load_delay;
+    wire       input_clk;
+    wire       stage_2_clk;
+    wire       stage_3_clk;
+    wire       stage_4_clk;
+    wire       stage_5_clk;
+    wire       stage_6_clk;
+
+    always @(posedge clk) begin
+        load_delay <= {load_delay[5:2], load};
+    end
+
+    bic_clock_gate u_input_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(input_clk)
+    );
+
+    bic_clock_gate u_stage_2_gate (
+        .clk(clk),
+        .enable(reset | load_delay[2]),
+        .test_enable(scan_en),
+        .gated_clk(stage_2_clk)
+    );
+
+    bic_clock_gate u_stage_3_gate (
+        .clk(clk),
+        .enable(reset | load_delay[3]),
+        .test_enable(scan_en),
+        .gated_clk(stage_3_clk)
+    );
+
+    bic_clock_gate u_stage_4_gate (
+        .clk(clk),
+        .enable(reset | load_delay[4]),
+        .test_enable(scan_en),
+        .gated_clk(stage_4_clk)
+    );
+
+    bic_clock_gate u_stage_5_gate (
+        .clk(clk),
+        .enable(reset | load_delay[5]),
+        .test_enable(scan_en),
+        .gated_clk(stage_5_clk)
+    );
+
+    bic_clock_gate u_stage_6_gate (
+        .clk(clk),
+        .enable(reset | load_delay[6]),
+        .test_enable(scan_en),
+        .gated_clk(stage_6_clk)
+    );
+
+    // Input register, for watched bins
     reg [31:0] data_1;
     reg [6:0]  index_1;
     reg [6:0]  phase_1;
 
-    always @(posedge clk) begin
-        if (load) begin
-            data_1 <= bin_data;
-            index_1 <= bin_index;
-            phase_1 <= block_phase;
-        end
+    always @(posedge input_clk) begin
+        data_1 <= bin_data;
+        index_1 <= bin_index;
+        phase_1 <= block_phase;
     end
 
     // Rotation index
     reg [31:0] data_2;
     reg [6:0]  rotation_2;
 
-    always @(posedge clk) begin
+    always @(posedge stage_2_clk) begin
         data_2 <= data_1;
         rotation_2 <= index_1 * phase_1;
     end
@@ -83,7 +141,7 @@ module bic_lockin_derotator (
     reg signed [15:0] w_imag_negated;
     reg        [31:0] data_3;
 
-    always @(posedge clk) begin
+    always @(posedge stage_3_clk) begin
         data_3 <= data_2;
         case (rotation_2[6:5])
             2'd0: begin
@@ -166,7 +224,7 @@ module bic_lockin_derotator (
             end
 
             for (index = 0; index < MIDDLE_ROWS; index = index + 1) begin : middle_register
-                always @(posedge clk) begin
+                always @(posedge stage_4_clk) begin
                     middle[index] <= first_tree[FIRST_LEVELS * ROWS + index];
                 end
                 assign second_tree[index] = middle[index];
@@ -202,10 +260,13 @@ module bic_lockin_derotator (
             wire [17:0] result_wide = {sum_high, 1'b1} + {carry_high, carry_low};
             wire        unused_result = result_wide[0];
 
-            always @(posedge clk) begin
+            always @(posedge stage_5_clk) begin
                 sum_high <= sum_row[30:14];
                 carry_high <= carry_row[30:14];
                 carry_low <= low_carry;
+            end
+
+            always @(posedge stage_6_clk) begin
                 result <= result_wide[17:1];
             end
         end

@@ -2,6 +2,7 @@
 module bic_output (
     input             clk,
     input             reset,
+    input             scan_en,
     input      [31:0] sample_data,
     input             sample_valid,
     input             sample_first,
@@ -32,15 +33,30 @@ module bic_output (
         end
     end
 
-    // Output register, zero outside kept samples
-    always @(posedge clk) begin
-        if (reset) begin
+    // Output register, zero outside kept samples. The data register is clocked for
+    // kept samples, the cycle after the last one and the reset, which are every edge
+    // on which it can change; out_valid stays on the free clock.
+    wire data_clk;
+
+    bic_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(reset | keep | out_valid),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        if (reset)
             out_data <= 32'd0;
-            out_valid <= 1'b0;
-        end else begin
+        else
             out_data <= keep ? sample_data : 32'd0;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            out_valid <= 1'b0;
+        else
             out_valid <= keep;
-        end
     end
 
 endmodule

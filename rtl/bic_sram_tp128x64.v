@@ -3,6 +3,7 @@ module bic_sram_tp128x64 #(
     parameter WIDTH = 64
 ) (
     input              clk,
+    input              scan_en,
     input              read_enable,
     input  [6:0]       read_address,
     output [WIDTH-1:0] read_data,
@@ -30,12 +31,30 @@ module bic_sram_tp128x64 #(
 
     assign read_data = macro_read_data[WIDTH-1:0];
 
+    // Each port's clock stops while the port is idle
+    wire read_clk;
+    wire write_clk;
+
+    bic_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_enable),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    bic_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(write_enable),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
     fakeregfile_128x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (macro_read_data),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (macro_write_data),

@@ -96,6 +96,7 @@ module citron_bic (
     bic_framer u_framer (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .in_data(in_data),
         .in_valid(in_valid),
         .accept(accept),
@@ -198,6 +199,7 @@ module citron_bic (
     bic_coef_store u_coef (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .coef_address(coef_address),
         .coef_data(coef_data),
         .coef_unity(coef_unity),
@@ -232,6 +234,7 @@ module citron_bic (
     bic_lockin u_lockin (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .bin_data(bin_data),
         .bin_valid(bin_valid),
         .bin_first(bin_first),
@@ -288,6 +291,7 @@ module citron_bic (
     bic_output u_output (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .sample_data(sample_data),
         .sample_valid(sample_valid),
         .sample_first(sample_first),

@@ -73,3 +73,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 gated_by = ["u_regs.u_switching_sync.stage_2", "u_reset_core.released", "u_reset_reg.released", "u_reset_power.released", "u_clock_mux.u_reset_a.released", "u_clock_mux.u_reset_b.released"]
 reason = "asynchronous reset pins, released through the two stages of bic_reset_sync in each domain; the release of the core reset waits for the clock mux to settle"
+
+# Power on the workload in mode fast, with the clock gating of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"

@@ -1,0 +1,389 @@
+Power of release 1.1 and the clock gating estimate
+==================================================
+
+Release 1.1 draws 98.93 mW on the bench's workload (``+test=workload``) in mode fast at TT. That is the sign-off's
+power check in the release build of 1.1 (the clean ``make signoff`` of commit 1ebae1b): OpenSTA on the routed layout
+with its TT SPEF, the activity of every pin annotated from a netlist simulation of the workload (100% of 295,868
+pins, 15,222 ns at 909 ps a cycle), and 2 mW added to each of the seven SRAM macros. The figures below divide that
+result by kind, by unit and by the groups that release 1.2 puts behind clock gates, and estimate what the gates save.
+
+Power by kind
+-------------
+
+The first table holds the figures of the sign-off report. Internal, switching and leakage power come from the
+instances alone, and the 14.00 mW added to the macros appears only in the macro row and the total.
+
+.. list-table:: Release 1.1, workload in mode fast at TT
+   :header-rows: 1
+
+   * - figure
+     - mW
+   * - total
+     - 98.93
+   * - internal
+     - 68.85
+   * - switching
+     - 15.03
+   * - leakage
+     - 1.04
+   * - clock network (tree buffers, dummy loads, ICGs, mux cells)
+     - 14.18
+   * - flops
+     - 17.65
+   * - logic
+     - 16.60
+   * - macros (36.49 from the kit's views, 14.00 added)
+     - 50.49
+   * - pads
+     - 0.00
+
+The macros are half the total. The kit's SRAM views charge 1.345 pJ on every edge of every clock pin, enabled or
+not, which is 2.959 mW a pin at 2.2 edges a ns. The 12 clock pins take 35.51 mW of the 36.49, the leakage 0.90 mW
+and the data pins the rest. The FFT and inverse FFT delay lines alone take 23.67 mW on their eight pins.
+
+Power by unit
+-------------
+
+Flops, macros and tie cells keep hierarchical names in the netlist (``u_lockin.result_i[3]``), so they go to their
+unit by name. The other cells were attributed through the connectivity of 6_final.odb of the same run, which
+scripts/power_nets.py writes out (every instance with power in the sign-off table sits on a net there):
+
+- Clock network cells were found by walking from the four clock ports through buffers, inverters, the mux cells and
+  ICGs down to the clock pins of flops and macros. That walk finds 2,572 cells and 11,022 clock pins, and the cells
+  sum to 14.181 mW, the report's clock figure. Each cell's power is split equally over the clock pins below it, and
+  a dummy load that the tree builder hung on a net counts with the buffer that drives it.
+- Logic cells with flat names (``_070959_``, placement, hold and port buffers) follow what their outputs drive,
+  through other flat cells, down to named flops, macros or ports. A cell that drives two units is split by its
+  loads. No loop was met, and no cell with power was left without a load.
+- Three flops with flat names (``_138305_`` to ``_138307_``) are copies of ``u_fitter.span_channel`` made by repair.
+  They share their D nets with those flops and are counted with them.
+
+.. list-table:: Release 1.1 by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - logic
+     - clock tree
+     - macros
+     - total
+   * - ``u_framer``
+     - 0.34
+     - 0.25
+     - 0.33
+     - 8.06
+     - 8.98
+   * - ``u_fft``
+     - 5.61
+     - 6.89
+     - 3.66
+     - 16.12
+     - 32.28
+   * - ``u_binmul``
+     - 1.01
+     - 1.23
+     - 0.83
+     - 0.00
+     - 3.08
+   * - ``u_coef``
+     - 0.01
+     - 0.02
+     - 0.05
+     - 10.18
+     - 10.26
+   * - ``u_lockin``
+     - 2.69
+     - 0.11
+     - 3.31
+     - 0.00
+     - 6.10
+   * - ``u_fitter``
+     - 1.56
+     - 0.02
+     - 1.81
+     - 0.00
+     - 3.38
+   * - ``u_ifft``
+     - 6.20
+     - 7.97
+     - 3.89
+     - 16.13
+     - 34.19
+   * - ``u_output``
+     - 0.08
+     - 0.01
+     - 0.05
+     - 0.00
+     - 0.14
+   * - ``u_regs``
+     - 0.11
+     - 0.02
+     - 0.22
+     - 0.00
+     - 0.35
+   * - ``u_clock_mux``
+     - 0.02
+     - 0.00
+     - 0.01
+     - 0.00
+     - 0.03
+   * - reset synchronizers and the top level's block phase queue
+     - 0.03
+     - 0.00
+     - 0.03
+     - 0.00
+     - 0.05
+   * - port buffers (``out_*`` and ``reg_*``)
+     - 0.00
+     - 0.08
+     - 0.00
+     - 0.00
+     - 0.08
+   * - clock cells with no clock pin below them
+     - 0.00
+     - 0.00
+     - 0.005
+     - 0.00
+     - 0.005
+   * - total
+     - 17.65
+     - 16.60
+     - 14.18
+     - 50.49
+     - 98.93
+
+The transforms take two thirds of the total, and their macros half of their own. The lock-in and the fitter draw
+little logic power on this workload because their data paths are quiet, yet their flops and clock tree still take
+9.37 mW. The workload never starts a fit (``u_fitter.busy`` stays 0 throughout) and leaves all eight lock-in channels
+on bin 0.
+
+Clock gating groups
+-------------------
+
+Each group of the clock gating plan (design plan, Clock gating) was looked up in the same tables. The power of a
+group is the internal power of its flops, or 2.959 mW for an SRAM clock pin. Its clock tree share is the part of the
+buffer that drives each of its clock pins directly (the leaf share). The path share, which adds every buffer above,
+is about a quarter larger on the flop groups, but those buffers will still drive the ICG in 1.2. The enable's duty is the
+share of the workload's time for which the enable is high, from the activity file.
+
+.. list-table:: Groups on the workload of release 1.1
+   :header-rows: 1
+
+   * - group
+     - flops or pins
+     - power (mW)
+     - clock tree, leaf / path (mW)
+     - enable's duty
+     - saving (mW)
+   * - coefficient bank 0
+     - ``clk``
+     - 2.959
+     - 0.022 / 0.022
+     - 68.63%
+     - 0.94
+   * - coefficient bank 1
+     - ``clk``
+     - 2.959
+     - 0.021 / 0.022
+     - 32.14%
+     - 2.02
+   * - input buffer write port
+     - ``wclk``
+     - 2.959
+     - 0.017 / 0.017
+     - 35.54%
+     - 1.92
+   * - input buffer read port
+     - ``rclk``
+     - 2.959
+     - 0.017 / 0.017
+     - 94.59%
+     - 0.16
+   * - lock-in integrators (8 gates)
+     - 640
+     - 0.809
+     - 0.831 / 1.009
+     - 0.73% each
+     - 1.63
+   * - lock-in snapshot
+     - 640
+     - 0.809
+     - 0.853 / 1.032
+     - 1.45%
+     - 1.64
+   * - lock-in block settings
+     - 67
+     - 0.092
+     - 0.093 / 0.117
+     - 0.77%
+     - 0.18
+   * - derotator input register
+     - 46
+     - 0.060
+     - 0.053 / 0.068
+     - 0.73%
+     - 0.11
+   * - derotator stage 2
+     - 39
+     - 0.050
+     - 0.044 / 0.056
+     - 1.45%
+     - 0.09
+   * - derotator stage 3
+     - 94
+     - 0.126
+     - 0.119 / 0.149
+     - 1.45%
+     - 0.24
+   * - derotator stage 4
+     - 256
+     - 0.347
+     - 0.340 / 0.417
+     - 1.45%
+     - 0.68
+   * - derotator stage 5
+     - 70
+     - 0.093
+     - 0.092 / 0.112
+     - 1.45%
+     - 0.18
+   * - derotator stage 6
+     - 34
+     - 0.045
+     - 0.041 / 0.051
+     - 1.45%
+     - 0.09
+   * - fitter data path
+     - 1,097
+     - 1.518
+     - 1.379 / 1.740
+     - 0.71%
+     - 2.88
+   * - output data
+     - 32
+     - 0.059
+     - 0.029 / 0.037
+     - 72.54%
+     - 0.02
+   * - total
+     - 3,015 flops, 4 pins
+     - 15.845
+     - 3.951 / 4.867
+     -
+     - 12.78
+
+Stage 3 includes the 15 ``near_value`` flops into which synthesis moved part of the twiddle register. The fitter's
+group is every fitter flop but ``busy``, ``phase``, ``step``, ``count``, ``fit_start``, ``fit_done`` and the 716
+capture registers, with the three copies of ``span_channel`` above.
+
+Where the enable is a net of 1.1 its duty was read directly: the banks' ``ce_in`` and the input buffer's ``wen_in``
+and ``ren_in``. The other enables were built from the flops that make them. The duty of a flop's D pin is that of its
+output a cycle later, so the D pins were read:
+
+- The core reset is high while ``u_reset_core.released`` is low, 0.71% of the time.
+- ``add_match[N]`` is the output of ``u_lockin.match_delay[5][N]``, 0.73% for each channel.
+- The snapshot enable is the core reset or ``u_lockin.snapshot``, 0.71% + 0.73%.
+- ``bin_first`` is the output of the FFT's tag flop ``u_fft.u_tags.out_first`` through two buffers, one cycle in
+  every slot (0.77%).
+- ``load`` is the OR of the eight channels' matches (the D pins of ``u_lockin.match_delay[0]``). The channel bins
+  stayed at 0 through the workload (every ``u_lockin.bins_held`` flop is constant), so the eight matches coincide and
+  ``load`` has one channel's duty. Stage K takes ``match_delay[K-1]``, which is ``load`` delayed by K-1 cycles, plus
+  the core reset.
+- The fitter's ``busy`` and ``fit_start`` (``accept`` a cycle later) are 0 throughout, and ``busy`` never falls, so
+  the data path's enable is the core reset alone.
+- The output enable is ``keep`` (the D pin of ``out_valid``, 71.09%), plus the cycle after each run of kept samples
+  (the falling edges of ``out_valid``, 0.74% of cycles), plus the core reset.
+
+The terms of an enable are added. That is exact where they never coincide, as for the snapshot (it is masked by the
+reset), and an upper bound on the duty otherwise, so it errs towards a smaller saving.
+
+Expected saving
+---------------
+
+The saving of a group is its power and its leaf share of the clock tree times the share of edges that its gate
+removes (one minus the enable's duty). The new cells cost a little: 22 ICGs at 0.38 uW each (the power of
+``u_fitter.u_capture_gate.u_icg`` in this run) and a BUFx12f in front of each of the four gated SRAM pins at the
+tree's mean BUFx12f power times the pin's duty, 0.03 mW in all.
+
+.. list-table:: Expected power of release 1.2 on the workload
+   :header-rows: 1
+
+   * - item
+     - mW
+   * - release 1.1
+     - 98.93
+   * - SRAM clock pins (4 gates)
+     - -5.04
+   * - lock-in (16 gates)
+     - -4.84
+   * - fitter data path
+     - -2.88
+   * - output data
+     - -0.02
+   * - new ICGs and SRAM clock buffers
+     - +0.03
+   * - expected for 1.2
+     - 86.18
+   * - goal
+     - at most 90.0
+
+The estimate is 3.82 mW under the goal. Much of that margin rests on the workload. The fitter's 2.88 mW is saved
+because the workload never runs a fit, and on a workload with fits its data path runs for about 22,100 cycles a fit,
+so that saving shrinks accordingly. Without it the estimate is 89.06 mW, 0.94 mW under the goal. With the channels on
+eight distinct bins, ``load`` would be high up to 5.9% of the time, and the derotator's saving would drop by about
+0.07 mW.
+
+The estimate leaves out what the gating changes in the logic. The hold muxes in front of the gated flops go away in
+1.2, and their power and the power of the logic behind the flops are not counted, which makes the estimate
+conservative. The internal power of a flop also holds the energy of its output transitions, which occur only on
+enabled edges, so multiplying it by the gated-off share overstates the flop part slightly (at most the group's
+switching share on low-duty groups). The tree of 1.2 will be rebuilt around the ICGs, and only the leaf buffers of
+1.1 are assumed to stop behind them. The sign-off's activity comes from a simulation without cell delays, so glitch
+power is left out of both releases alike.
+
+Scripts
+-------
+
+scripts/power_nets.py writes the driver and loads of every signal net of a database. scripts/power_groups.py reads
+the sign-off folder (report.json, power/instances.tsv, activity/activity.tcl) with those nets and prints every table
+of this record. Here ``RELEASE`` is the build folder of the release build of 1.1:
+
+.. code-block:: text
+
+   openroad -python -exit scripts/power_nets.py RELEASE/flow/6_final.odb build/power/nets_1_1.tsv
+   python3 scripts/power_groups.py RELEASE/signoff/citron_bic build/power/nets_1_1.tsv --json build/power/groups_1_1.json
+
+.. code-block:: text
+
+   Clock network: 2572 cells, 14.181 mW, 11022 clock pins, 0 clock loads on other pins; leaf shares 11.310 mW, path shares 14.118 mW
+   Workload: 909.0 ps a cycle, core reset asserted 0.7120% of the time, channel bins [0, 0, 0, 0, 0, 0, 0, 0]
+   snapshot                     640    0    0.809   0.000   0.853   1.032  0.0145         -   1.638  0.000
+   fitter data path            1097    0    1.518   0.000   1.379   1.740  0.0071         -   2.877  0.000
+   Expected with the gating: 98.925 - 12.777 + 0.032 = 86.180 mW
+
+The script stops with an error where its inputs do not agree: where the instances do not sum to the report's total
+with the macros' addition, where an instance with power is on no net, where a clock pin of a group is not on the
+tree, where a pin it needs has no activity, or where ``busy`` falls in the workload and no length for the fitter's
+drain is given (``--fitter-drain``). It was run once on each of three bad inputs, and each run ended with exit
+status 1:
+
+.. code-block:: text
+
+   instances.tsv without u_lockin.result_i[3]      power_groups: clock load u_lockin.result_i[3]/CLK is not in the power table
+   activity.tcl without u_lockin.snapshot.D        power_groups: no activity for u_lockin.snapshot.D
+   the first 999 nets only                         power_groups: 82752 instances with power are on no net, e.g. ['_070960_', '_070961_', '_070963_']
+
+For 1.2 the same two commands run on its release build. Where a group's ICG exists, the script also prints the duty
+of its ``ENA`` pin (the "gate duty" column, a dash for 1.1).
+
+Not checked
+-----------
+
+The split of the tree by clock pins is an equal share per pin, not by pin capacitance. The 2 mW added to each macro
+is a sign-off setting, not a measurement, and no gate changes it. Power was not computed at SS or FF, nor in slow
+mode, nor on any workload but the bench's.
+
+Release 1.2
+-----------
+
+The figures of release 1.2 will come from its release run, with the two commands above on its own build folder.

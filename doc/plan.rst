@@ -333,6 +333,105 @@ The mux control flops are not scanned (they clock off the raw sources), and neit
 
 Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
 
+Clock gating
+------------
+
+Release 1.1 draws 98.93 mW on the bench's workload in mode fast at TT, and release 1.2 must draw at most 90.0 mW on the same workload. Half of the 98.93 mW is in the macros, where the kit's views charge 1.345 pJ on every edge of every SRAM clock pin whether the macro is enabled or not, and much of the rest is the clock of flops that hold their value most of the time. Release 1.2 therefore gates the clocks of those flops and of four SRAM clock pins. Each gate is a ``bic_clock_gate`` (``u_icg``, an ICGx1 with CLK, ENA, SE on ``scan_en`` and GCLK). The ICG replaces the group's load enable, so no hold mux is left behind it. Every port and register keeps its release 1.1 behaviour cycle for cycle, which means that each enable is high on every edge on which a flop of its group changes in 1.1.
+
+A group is gated when it has at least 8 flops or is a macro clock pin, and its enable is low in a good share of the workload's cycles. The duties and savings below are measured on the workload of release 1.1, and the saving of a group is its flops' internal power or its SRAM pin's power, plus its share of the leaf clock buffers, times the share of edges that the gate removes (the record *Power of release 1.1 and the clock gating estimate*, section Clock gating groups).
+
+.. list-table:: Clock gates of release 1.2
+   :header-rows: 1
+
+   * - group
+     - gate instance
+     - enable
+     - behind the gate
+     - enable's duty
+     - saving (mW)
+   * - coefficient bank 0 and bank 1
+     - ``u_coef.u_bank0.u_gate.u_icg``, ``u_coef.u_bank1.u_gate.u_icg``
+     - the bank's ``ce_in`` (1 for the bank being read, else ``fit_write``, ``fit_read`` or ``host_write``)
+     - pin ``clk`` of ``u_coef.u_bankN.u_macro`` (fakeram7_128x64)
+     - 68.6% and 32.1%
+     - 0.94 and 2.02
+   * - input buffer write port
+     - ``u_framer.u_buffer.u_write_gate.u_icg``
+     - the buffer's write enable (``hold_valid`` and ``odd_next``)
+     - pin ``wclk`` of ``u_framer.u_buffer.u_macro`` (fakeregfile_128x64)
+     - 35.5%
+     - 1.92
+   * - input buffer read port
+     - ``u_framer.u_buffer.u_read_gate.u_icg``
+     - the buffer's read enable (``live`` and not ``zero_region``)
+     - pin ``rclk`` of ``u_framer.u_buffer.u_macro``
+     - 94.6%
+     - 0.16
+   * - lock-in integrators, one gate a channel
+     - ``u_lockin.integrator[N].u_gate.u_icg`` (N = 0 to 7)
+     - ``add_match[N]``, the channel's match at the derotator's output
+     - ``integral_i`` and ``integral_q`` of channel N (80 flops)
+     - 0.73% each
+     - 1.63 for the eight
+   * - lock-in snapshot
+     - ``u_lockin.u_snapshot_gate.u_icg``
+     - core reset or ``snapshot`` (the end of a period)
+     - ``result_i``, ``result_q`` (640 flops)
+     - 1.45%
+     - 1.64
+   * - lock-in block settings
+     - ``u_lockin.u_settings_gate.u_icg``
+     - ``bin_first``
+     - ``phase_held``, ``bins_held``, ``length_held`` (67 flops)
+     - 0.77%
+     - 0.18
+   * - derotator input register
+     - ``u_lockin.u_derotator.u_input_gate.u_icg``
+     - ``load`` (a watched bin in the stream)
+     - ``data_1``, ``index_1``, ``phase_1`` (46 flops)
+     - 0.73%
+     - 0.11
+   * - derotator stages 2 to 6
+     - ``u_lockin.u_derotator.stage_gate[K].u_icg``
+     - ``load`` delayed by K-1 cycles, or core reset
+     - the pipeline registers of stage K (39, 94, 256, 70 and 34 flops)
+     - 1.45% each
+     - 1.28 for the five
+   * - fitter data path
+     - ``u_fitter.u_datapath_gate.u_icg``
+     - ``busy``, ``accept`` (start while idle), core reset, or the cycles after ``busy`` falls in which the data path still moves
+     - every fitter flop except ``busy``, ``phase``, ``step``, ``count``, ``fit_start``, ``fit_done`` and the capture registers behind ``u_fitter.u_capture_gate`` (1,097 flops)
+     - 0.71%
+     - 2.88
+   * - output data
+     - ``u_output.u_data_gate.u_icg``
+     - core reset, ``keep`` (a kept sample) or ``out_valid`` (the cycle after the last kept sample)
+     - ``out_data`` (32 flops); ``out_valid`` stays on the ungated clock
+     - 72.5%
+     - 0.02
+
+The gates of 1.1 stay as they are: the two source ICGs of ``u_clock_mux`` (``u_gate_a``, ``u_gate_b``), ``u_regs.u_holding_gate``, ``u_result_gate``, ``u_received_gate``, ``u_active_gate`` and ``u_fitter.u_capture_gate``.
+
+With the 22 new gates and their SRAM clock buffers (about 0.03 mW), the workload is expected to draw 86.2 mW. The workload never starts a fit and keeps every lock-in channel on bin 0, so the fitter's saving holds for this workload only. On a workload that runs fits the fitter's gate is open for about 22,100 cycles a fit, and without its 2.88 mW the estimate is 89.1 mW.
+
+The duty of each enable is taken from the sign-off's activity file of the workload. Where the enable is not a net of 1.1 it is built from the flops that make it. For example, ``add_match[N]`` is the output of ``u_lockin.match_delay[5][N]``, and ``load`` delayed by K-1 cycles is the output of ``match_delay[K-2]``.
+
+Test mode. Every new gate has its test enable on ``scan_en``, so in shift each ICG passes scan_clk to its flops and the scan chains shift through the gated groups as through the rest. Only the two source ICGs of the mux keep their test enable tied to 0.
+
+Reset. The flops are reset synchronously, so a flop behind a closed gate does not see its reset. Every gated group with a reset value (the snapshot, the fitter data path and the output data) therefore has the synchronized core reset in its enable, and the derotator stages 2 to 6 have it as well. A group whose flops have no reset value in 1.1 needs no reset term (design review, case 17).
+
+Fitter. ``busy``, the start and ``fit_done`` stay on the ungated clock. The data path's enable is ``busy``, ``accept`` or the core reset, so the edge that accepts a start reaches the flops that load on it, and ``fit_done`` returns to 0 on the edge after it rises (design review, case 18).
+
+Derotator. The input register and each stage behind it have a gate of their own, and stage K opens on ``load`` delayed by K-1 cycles, so a watched bin moves down the pipeline in step with its match tag (``match_delay``), which stays on the ungated clock. Each integrator is enabled by its own channel's match at the derotator's output (design review, case 19).
+
+Output. ``out_valid`` stays on the ungated clock, and the gate of ``out_data`` is also open on the cycle after the last kept sample and in reset, so that ``out_data`` returns to zero in the gap between blocks as in 1.1 (design review, case 20).
+
+Clock tree. Each ICG is a sink of the tree above it, and the flops behind it are balanced with the ungated flops, within the skew and insertion budgets (see Budgets). An ICGx1 cannot drive an SRAM clock pin of about 25 fF at the tree's slew, so each SRAM gate drives its pin through a BUFx12f of the tree's kind and takes its clock at the macro's feed point (the net two levels above the nearest leaf buffer) or above it (design review, case 21).
+
+Timing. Each ICG's ENA and SE have setup and hold checks against its CLK pin, from the arcs of the kit's ICG. They are timed in every mode, setup at SS and hold at FF, like any flop input. No case analysis holds an enable or a test enable of the new gates.
+
+The FFT and inverse FFT delay lines stay ungated, although their eight clock pins draw 23.7 mW. They are read and written in every cycle while blocks flow, and their read and write enables were 1 throughout the workload of 1.1, so a gate would be open whenever data moves and would save nothing on the workload.
+
 Size
 ----
 

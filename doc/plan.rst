@@ -392,14 +392,14 @@ A group is gated when it has at least 8 flops or is a macro clock pin, and its e
      - 0.73%
      - 0.11
    * - derotator stages 2 to 6
-     - ``u_lockin.u_derotator.stage_gate[K].u_icg``
+     - ``u_lockin.u_derotator.u_stage_K_gate.u_icg`` (K = 2 to 6)
      - ``load`` delayed by K-1 cycles, or core reset
      - the pipeline registers of stage K (39, 94, 256, 70 and 34 flops)
      - 1.45% each
      - 1.28 for the five
    * - fitter data path
      - ``u_fitter.u_datapath_gate.u_icg``
-     - ``busy``, ``accept`` (start while idle), core reset, or the cycles after ``busy`` falls in which the data path still moves
+     - ``busy``, ``accept`` (start while idle), core reset, or the eight cycles after the last of them
      - every fitter flop except ``busy``, ``phase``, ``step``, ``count``, ``fit_start``, ``fit_done`` and the capture registers behind ``u_fitter.u_capture_gate`` (1,097 flops)
      - 0.71%
      - 2.88
@@ -420,7 +420,9 @@ Test mode. Every new gate has its test enable on ``scan_en``, so in shift each I
 
 Reset. The flops are reset synchronously, so a flop behind a closed gate does not see its reset. Every gated group with a reset value (the snapshot, the fitter data path and the output data) therefore has the synchronized core reset in its enable, and the derotator stages 2 to 6 have it as well. A group whose flops have no reset value in 1.1 needs no reset term (design review, case 17).
 
-Fitter. ``busy``, the start and ``fit_done`` stay on the ungated clock. The data path's enable is ``busy``, ``accept`` or the core reset, so the edge that accepts a start reaches the flops that load on it, and ``fit_done`` returns to 0 on the edge after it rises (design review, case 18).
+Fitter. ``busy``, the start and ``fit_done`` stay on the ungated clock. The data path's enable is ``busy``, ``accept`` or the core reset, so the edge that accepts a start reaches the flops that load on it, and ``fit_done`` returns to 0 on the edge after it rises (design review, case 18). The data path still moves for a few cycles after a fit or a reset ends: the window pass's tags shift for four more cycles, and after a reset in mid-fit the multiplier's feedback from ``product_0`` to ``a_1`` settles in six. A 4-bit tail counter keeps the gate open for eight cycles after the last active one. With a tail of five, ``product_1`` differed from 1.1 after a reset (tb/release/run.sh, next paragraph).
+
+Equivalence with 1.1. tb/release/run.sh runs the gated fitter and lock-in beside release 1.1's modules (taken from commit 1ebae1b) on the same random inputs under Icarus and compares every signal that the two have in common at every time step. Both pass (476 signals over 120,000 cycles and seven fits; 615 signals over 100,000 cycles and 219 period ends), and a derotator stage opened one cycle early fails in cycle 903 (``--fault``). The locked bench checks the ports of the whole design.
 
 Derotator. The input register and each stage behind it have a gate of their own, and stage K opens on ``load`` delayed by K-1 cycles, so a watched bin moves down the pipeline in step with its match tag (``match_delay``), which stays on the ungated clock. Each integrator is enabled by its own channel's match at the derotator's output (design review, case 19).
 

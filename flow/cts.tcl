@@ -13,6 +13,12 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc gate_distance {inst x y} {
+    set box [$inst getBBox]
+    return [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / \
+        [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # Root cells beside the south clock pins
 set pin_x 0.0
 set pin_y 0.0
@@ -55,19 +61,62 @@ foreach inst $roots {
     $inst setPlacementStatus FIRM
 }
 
+# Centroid of each clock gate's flops, for the placement report after the tree. The tree builder moves each
+# gate into its group itself, so the stage does not place them.
+set gate_centroids {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [string match u_clock_mux.* [$inst getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend sinks [iterm_center $iterm] }
+    }
+    if {![llength $sinks]} continue
+    set center_x 0.0
+    set center_y 0.0
+    foreach sink $sinks {
+        set center_x [expr {$center_x + [lindex $sink 0] / double([llength $sinks])}]
+        set center_y [expr {$center_y + [lindex $sink 1] / double([llength $sinks])}]
+    }
+    dict set gate_centroids $inst [list [llength $sinks] $center_x $center_y [gate_distance $inst $center_x $center_y]]
+}
+
 # SRAM clock pins off their nets: the tree builder would give them a macro tree of their own and clock
-# them early. They come back on the flop tree once it is built.
+# them early. They come back on the flop tree once it is built. A pin behind a clock gate keeps it, and the
+# gate's CLK comes off its net instead, so the builder sees neither.
 set macro_clocks {}
+set sram_gates {}
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-        if {[$iterm getNet] eq "NULL"} continue
-        lappend macro_clocks $iterm [$iterm getNet]
-        $iterm disconnect
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} { set gate [$driver getInst] }
+        }
+        if {$gate eq ""} {
+            lappend macro_clocks $iterm $net
+            $iterm disconnect
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                error "clock gate [$gate getName] drives [[$load getInst] getName] beside an SRAM clock pin"
+            }
+        }
+        set clock [$gate findITerm CLK]
+        if {![dict exists $sram_gates $gate]} {
+            dict set sram_gates $gate [$clock getNet]
+            $clock disconnect
+        }
+        dict lappend sram_gate_pins $gate $iterm
     }
 }
-puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
+puts "SRAM clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}], clock gates of SRAM pins: [dict size $sram_gates]"
 
 # Trees of SLVT buffers. BUFx12f rather than BUFx12, because a BUFx12 on a branch of the tree falls about
 # 2.5 ps slower than it rises at SS, which took 15 ps from the low phase by the leaves.
@@ -122,17 +171,13 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$core_net getNam
 
 # Each SRAM gets a BUFx12f of its own beside its clock pins, fed from two levels above the nearest leaf buffer:
 # the 25 fF of a clock pin would slow a shared leaf by 80 ps, and one level up still left the SRAMs 25 ps
-# behind the flops
-set sram_pins {}
-foreach {iterm net} $macro_clocks {
-    dict lappend sram_pins [[$iterm getInst] getName] $iterm
-}
-set sram_feeds {}
-dict for {name iterms} $sram_pins {
-    lassign [iterm_center [lindex $iterms 0]] x y
+# behind the flops. A gated pin keeps its gate, which stands beside the pins and takes the feed net, and the
+# BUFx12f goes between the gate and the pins, since an ICGx1 driving the pin itself would take about 180 ps
+# and a 357 ps slew at SS.
+proc sram_feed {net x y levels} {
     set nearest ""
     set best 1e18
-    foreach leaf [clock_leaf_nets [dict get $macro_clocks [lindex $iterms 0]]] {
+    foreach leaf [clock_leaf_nets $net] {
         foreach driver [$leaf getITerms] {
             if {![$driver isOutputSignal]} continue
             lassign [iterm_center $driver] dx dy
@@ -144,7 +189,7 @@ dict for {name iterms} $sram_pins {
         }
     }
     set feed $nearest
-    foreach level {1 2} {
+    for {set level 0} {$level < $levels} {incr level} {
         foreach input [$feed getITerms] {
             if {[$input isInputSignal]} { set net [$input getNet] }
         }
@@ -154,20 +199,52 @@ dict for {name iterms} $sram_pins {
             }
         }
     }
-    dict set sram_feeds $name [list $net $nearest $best]
+    return [list $net $nearest $best]
+}
+
+set sram_feed_levels 2
+set gated_sram_feed_levels 2
+set sram_groups {}
+set sram_pins {}
+foreach {iterm net} $macro_clocks {
+    dict lappend sram_pins [[$iterm getInst] getName] $iterm
 }
 dict for {name iterms} $sram_pins {
+    lappend sram_groups [list $name $iterms [dict get $macro_clocks [lindex $iterms 0]] "" $sram_feed_levels]
+}
+dict for {gate net} $sram_gates {
+    set iterms [dict get $sram_gate_pins $gate]
+    set name [[[lindex $iterms 0] getInst] getName]
+    foreach iterm $iterms { append name _[[$iterm getMTerm] getName] }
+    lappend sram_groups [list $name $iterms $net $gate $gated_sram_feed_levels]
+}
+set sram_feeds {}
+foreach group $sram_groups {
+    lassign $group name iterms net gate levels
+    dict set sram_feeds $name [sram_feed $net {*}[iterm_center [lindex $iterms 0]] $levels]
+}
+
+foreach group $sram_groups {
+    lassign $group name iterms net gate levels
     lassign [dict get $sram_feeds $name] net nearest best
     lassign [iterm_center [lindex $iterms 0]] x y
     set pins {}
     foreach iterm $iterms {
-        $iterm connect $net
-        lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {$gate eq ""} {
+        foreach iterm $iterms { $iterm connect $net }
+        set gated ""
+    } else {
+        [$gate findITerm CLK] connect $net
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        set gated ", gated by [$gate getName]"
     }
     set buffer clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [string map {.u_macro {}} $name] _]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -buffer_name $buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts [format "SRAM clock %s on %s from %s; nearest leaf buffer %s, %.1f um" $name $buffer [$net getName] \
+    puts [format "SRAM clock %s on %s%s from %s; nearest leaf buffer %s, %.1f um" $name $buffer $gated [$net getName] \
         [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
@@ -175,6 +252,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+
+dict for {inst figures} $gate_centroids {
+    lassign $figures sinks x y placed
+    puts [format "Clock gate %s: %d flops, %.1f um from their centroid (%.1f um after placement)" [$inst getName] \
+        $sinks [gate_distance $inst $x $y] $placed]
+}
 
 report_insertion $build/reports/4_cts_insertion.txt
 write_db $build/4_cts_tree.odb

@@ -45,6 +45,33 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end
 
+# Clock gating checks: setup and hold of each ICG's ENA and SE pins against its CLK, with the clocks' uncertainty
+set gate_pins {}
+set enable_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    lappend enable_pins $name/ENA
+    foreach pin {ENA SE} { lappend gate_pins [sta::find_pin $name/$pin] }
+}
+foreach {corner side} {ss max ss min ff max ff min} {
+    set check [dict get {max setup min hold} $side]
+    set ends [find_timing_paths -to $gate_pins -path_delay $side -scenes $corner -group_path_count 10000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set timed {}
+    foreach end $ends { lappend timed [get_full_name [get_property $end endpoint]] }
+    set untimed [lmap name $enable_pins {expr {$name in $timed ? [continue] : $name}}]
+    if {[llength $ends]} {
+        set worst [lindex $ends 0]
+        puts [format "Clock gating %s %s: worst slack %.1f ps at %s from %s, %d of %d pins timed" $corner $check \
+            [get_property $worst slack] [get_full_name [get_property $worst endpoint]] \
+            [get_full_name [get_property $worst startpoint]] [llength $timed] [llength $gate_pins]]
+    } else {
+        puts "Clock gating $corner $check: no timed check on [llength $gate_pins] pins"
+    }
+    puts "Clock gating $corner $check: ENA pins without a timed check: [llength $untimed] [lrange $untimed 0 9]"
+}
+
 # Clock trees: skew of each clock, and in fast the insertion from both sources
 if {$stage ne "place"} {
     report_clock_skew -setup -scenes ss

@@ -264,8 +264,9 @@ proc sink_arrivals {names} {
 }
 
 # Insertion delay of the core tree from clk_a and from clk_b, and of the register tree from reg_clk, at every
-# flop and SRAM clock pin; each sink's figures go to file. The source gates' case analysis is set here for
-# each source in turn, so the mode's SDC must be read again afterwards.
+# flop and SRAM clock pin, and the subtree of each clock gate (from clk_a or reg_clk); each sink's figures go to
+# file. The source gates' case analysis is set here for each source in turn, so the mode's SDC must be read
+# again afterwards.
 proc report_insertion {file} {
     set core_root ""
     set register_root ""
@@ -284,6 +285,17 @@ proc report_insertion {file} {
     set_case_analysis 0 $enable_b
     set from(clk_a) [sink_arrivals $core]
     set from(reg_clk) [sink_arrivals $register]
+    set gate_lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]] || [string match u_clock_mux.* [$inst getName]]} continue
+        set names [clock_sink_names $inst]
+        if {![llength $names]} continue
+        set clock [lindex [sink_arrivals [list [string map {\\ {}} "[$inst getName]/CLK"]]] 0]
+        set arrivals [sink_arrivals $names]
+        lappend gate_lines [format "Clock gate %s: %d sinks, CLK at %.1f ps, sinks %.1f to %.1f ps, subtree %.1f ps" \
+            [$inst getName] [llength $names] $clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]]
+    }
     unset_case_analysis $enable_b
     set_case_analysis 0 $enable_a
     set from(clk_b) [sink_arrivals $core]
@@ -321,6 +333,7 @@ proc report_insertion {file} {
     }
     puts [format "Insertion clk_b - clk_a: mean %.1f ps, largest at a sink %.1f ps" \
         [expr {$difference_sum / [llength $core]}] $largest_difference]
+    foreach line $gate_lines { puts $line }
 }
 
 # Parasitics of a routed database: extracted by the kit's rules, written to spef and read back for each corner

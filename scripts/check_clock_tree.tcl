@@ -3,10 +3,12 @@
 # and SPEF, if given, its parasitics (otherwise they are extracted)
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-set insertion_limit 350.0
-set balance_limit 25.0
-set skew_limit 80.0
+# Limits; CLOCK_INSERTION_LIMIT, CLOCK_BALANCE_LIMIT and CLOCK_SKEW_LIMIT tighten them for a trial of the check
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0}]
+set balance_limit [expr {[info exists ::env(CLOCK_BALANCE_LIMIT)] ? $::env(CLOCK_BALANCE_LIMIT) : 25.0}]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]
 set macro_count 7
+set gated_macro_pins 4
 set sources {fast clk_a slow clk_b}
 
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/6_final.odb"}]
@@ -32,7 +34,8 @@ proc ps {seconds} {
 }
 
 # Tree below a root cell's output: sinks (register clock pins, flops and macros apart), the cells passed
-# through (buffers, inverters, clock gates), every pin on the tree's nets, and the nets themselves
+# through (buffers, inverters, clock gates), every pin on the tree's nets, and the nets themselves. Each
+# clock gate's CLK pin goes to gates, and each sink below a gate to that gate's group (the nearest gate above).
 proc clock_tree {root_name} {
     set root [sta::find_instance $root_name]
     if {$root eq "NULL"} { stop "no clock root cell $root_name" }
@@ -42,12 +45,13 @@ proc clock_tree {root_name} {
     while {[$iterator has_next]} {
         set pin [$iterator next]
         lappend pins $pin
-        if {[$pin is_driver]} { lappend nets [$pin net] }
+        if {[$pin is_driver]} { lappend nets [list [$pin net] ""] }
     }
     $iterator finish
-    set tree [dict create flops {} macros {} cells {} others {} pins $pins nets {}]
+    set tree [dict create flops {} macros {} cells {} gates {} others {} pins $pins nets {}]
+    set groups {}
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net gate
         set nets [lrange $nets 1 end]
         dict lappend tree nets $net
         foreach pin [get_pins -of_objects $net] {
@@ -55,28 +59,38 @@ proc clock_tree {root_name} {
             if {![$pin is_load]} continue
             set inst [$pin instance]
             set cell [$inst liberty_cell]
-            set passes [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter] ||
-                ([string match ICG* [get_name $cell]] && [get_name [$pin port]] eq "CLK"))}]
+            set clock_gate [expr {$cell ne "NULL" && [string match ICG* [get_name $cell]] && [get_name [$pin port]] eq "CLK"}]
+            set passes [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter] || $clock_gate)}]
+            set below $gate
             if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-                dict lappend tree [expr {[get_property $pin is_clock] ? "macros" : "others"}] $pin
+                set kind [expr {[get_property $pin is_clock] ? "macros" : "others"}]
             } elseif {$passes} {
                 dict lappend tree cells $inst
+                if {$clock_gate} {
+                    dict lappend tree gates $pin
+                    set below [get_full_name $inst]
+                    dict set groups $below {}
+                }
                 set outputs [$inst pin_iterator]
                 while {[$outputs has_next]} {
                     set output [$outputs next]
                     if {[$output is_driver]} {
                         dict lappend tree pins $output
-                        if {[$output net] ne "NULL"} { lappend nets [$output net] }
+                        if {[$output net] ne "NULL"} { lappend nets [list [$output net] $below] }
                     }
                 }
                 $outputs finish
+                continue
             } elseif {[get_property $pin is_register_clock]} {
-                dict lappend tree flops $pin
+                set kind flops
             } else {
-                dict lappend tree others $pin
+                set kind others
             }
+            dict lappend tree $kind $pin
+            if {$gate ne "" && $kind ne "others"} { dict lappend groups $gate $pin }
         }
     }
+    dict set tree groups $groups
     return $tree
 }
 
@@ -95,9 +109,10 @@ proc arrival {pin clock} {
     return $found
 }
 
-# Arrivals over a tree's sinks from one source port: insertion (largest), mean and skew (spread). The
-# timer's own list of the register clock pins that the clock reaches, less the mux's flops and the macros,
-# must be the tree's flops.
+# Arrivals over a tree's sinks from one source port: insertion (largest, flops, SRAM clock pins and clock gates),
+# mean and skew (spread, flops and SRAM clock pins), and each clock gate's subtree, from its CLK pin to the
+# latest sink of its group. The timer's own list of the register clock pins that the clock reaches, less the
+# mux's flops and the macros, must be the tree's flops.
 proc measure {tree clock port label} {
     set reached {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -110,23 +125,45 @@ proc measure {tree clock port label} {
         "expected [llength $flops], the flops of the tree"
     set start [arrival [sta::get_port_pin [get_ports $port]] $clock]
     if {$start eq ""} { stop "$label: $clock does not reach its own pin $port" }
-    set times {}
     set missed {}
-    foreach pin [concat [dict get $tree flops] [dict get $tree macros]] {
-        set time [arrival $pin $clock]
-        if {$time eq ""} {
-            lappend missed [get_full_name $pin]
-        } else {
-            lappend times [expr {$time - $start}]
+    set times {}
+    set at {}
+    foreach kind {flops macros gates} {
+        set kind_times {}
+        foreach pin [dict get $tree $kind] {
+            set time [arrival $pin $clock]
+            if {$time eq ""} {
+                lappend missed [get_full_name $pin]
+            } else {
+                set time [expr {$time - $start}]
+                dict set at [get_full_name $pin] $time
+                lappend kind_times $time
+            }
         }
+        if {[llength $kind_times]} {
+            record insertion_${kind}_$label "[ps [tcl::mathfunc::min {*}$kind_times]] to [ps [tcl::mathfunc::max {*}$kind_times]]" \
+                "ps ([llength $kind_times] pins)"
+        }
+        dict set times $kind $kind_times
     }
     verdict [expr {[llength $missed] == 0}] sinks_unclocked_$label [llength $missed] "" \
         "expected 0[expr {[llength $missed] ? ": [join [lrange $missed 0 4] {, }]" : ""}]"
-    if {![llength $times]} { stop "$label: no sink has an arrival from $clock" }
-    set largest [tcl::mathfunc::max {*}$times]
-    set smallest [tcl::mathfunc::min {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [list $largest $mean [expr {$largest - $smallest}]]
+    set sinks [concat [dict get $times flops] [dict get $times macros]]
+    if {![llength $sinks]} { stop "$label: no sink has an arrival from $clock" }
+
+    set longest {0.0 ""}
+    dict for {gate pins} [dict get $tree groups] {
+        if {![dict exists $at $gate/CLK] || ![llength $pins]} continue
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {dict get $at [get_full_name $pin]}]]
+        set subtree [expr {$latest - [dict get $at $gate/CLK]}]
+        record clock_gate_subtree_${label} "[ps $subtree] ps at $gate" "([llength $pins] sinks, CLK at [ps [dict get $at $gate/CLK]] ps)"
+        if {$subtree > [lindex $longest 0]} { set longest [list $subtree $gate] }
+    }
+
+    set largest [tcl::mathfunc::max {*}$sinks {*}[dict get $times gates]]
+    set smallest [tcl::mathfunc::min {*}$sinks]
+    set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+    return [list $largest $mean [expr {[tcl::mathfunc::max {*}$sinks] - $smallest}] $longest]
 }
 
 # Clock-path slew limit of the SDC, read from the constraint files: the smallest, or none
@@ -211,6 +248,31 @@ if {$mode eq ""} {
     verdict [expr {[llength [dict get $core_tree macros]] == $macro_pins && $macro_pins > 0}] macro_clock_pins_core \
         [llength [dict get $core_tree macros]] "" "expected $macro_pins clock pins of the macros"
     record flop_sinks_reg_clk $register_flops flops
+
+    # Clock gates: every one outside the mux sits on a tree, and the coverage of flops and SRAM clock pins
+    set gate_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ICG} [[$inst getMaster] getName]] && ![string match u_clock_mux.* [$inst getName]]} {
+            lappend gate_cells [$inst getName]
+        }
+    }
+    set tree_gates [lsort [lmap pin [concat [dict get $core_tree gates] [dict get $register_tree gates]] {
+        get_full_name [$pin instance]
+    }]]
+    verdict [expr {$tree_gates eq [lsort $gate_cells]}] clock_gates [llength $tree_gates] "" \
+        "expected [llength $gate_cells], the ICGs outside the clock mux"
+    set gated_flops 0
+    set gated_macros 0
+    foreach tree [list $core_tree $register_tree] {
+        dict for {gate pins} [dict get $tree groups] {
+            foreach pin $pins {
+                if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { incr gated_macros } else { incr gated_flops }
+            }
+        }
+    }
+    record clock_gating_flops "$gated_flops of $registers" "flops ([format %.1f [expr {100.0 * $gated_flops / $registers}]]%)"
+    verdict [expr {$gated_macros == $gated_macro_pins}] sram_clock_pins_gated "$gated_macros of $macro_pins" "" \
+        "expected $gated_macro_pins"
 
     # Routed wires on every clock net, then parasitics of the routed wires. A database without them (before
     # routing) is still measured on placement estimates, for the record, and fails.
@@ -301,12 +363,13 @@ sta::worst_slack_cmd max
 set core_tree [clock_tree u_clock_mux.u_clock_or]
 set register_tree [clock_tree u_clock_mux.u_reg_clock_mux]
 
-lassign [measure $core_tree $clock $clock $clock] largest mean spread
+lassign [measure $core_tree $clock $clock $clock] largest mean spread longest
 verdict [expr {$largest <= $insertion_limit * 1e-12}] insertion_$clock [ps $largest] ps "limit $insertion_limit"
 record insertion_mean_$clock [ps $mean] ps
 verdict [expr {$spread <= $skew_limit * 1e-12}] skew_$clock [ps $spread] ps "limit $skew_limit"
+if {[lindex $longest 1] ne ""} { record clock_gate_subtree_longest_$clock "[ps [lindex $longest 0]] ps at [lindex $longest 1]" "" }
 if {$mode eq "fast"} {
-    lassign [measure $register_tree reg_clk reg_clk reg_clk] largest mean spread
+    lassign [measure $register_tree reg_clk reg_clk reg_clk] largest mean spread longest
     record insertion_reg_clk [ps $largest] ps
     record insertion_mean_reg_clk [ps $mean] ps
     record skew_reg_clk [ps $spread] ps

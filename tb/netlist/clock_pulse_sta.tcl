@@ -6,14 +6,19 @@ if {![file exists $odb]} { error "clock_pulse_sta: no database $odb" }
 open_session
 read_db $odb
 
-# Parasitics as for the SDF: the SPEF named, else extraction of a routed database, else the placement estimate
+# Parasitics as for the SDF: the SPEF named, else the flow's SPEF of this database, else extraction of a routed
+# database, else the placement estimate
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {[info exists ::env(SPEF)]} {
-    foreach corner [dict keys $corners] { read_spef -corner $corner $::env(SPEF) }
-    set parasitics "SPEF $::env(SPEF)"
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef eq ""} {
+    set spef [lindex [lsort [glob -nocomplain [file dirname $odb]/reports/[file rootname [file tail $odb]]_*.spef]] 0]
+}
+if {$spef ne ""} {
+    foreach corner [dict keys $corners] { read_spef -corner $corner $spef }
+    set parasitics "SPEF $spef"
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

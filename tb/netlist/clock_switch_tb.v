@@ -1,20 +1,29 @@
 // Clock switch simulation of the citron_bic netlist
 //
 // The select is written through the register port at random points against both sources,
-// and the core clock is watched at the output cell of bic_clock_mux and at one leaf flop. A switch
-// is timed from the reg_clk edge on which CLOCK_SELECT takes the write, which is the edge
-// that raises reg_ack, to the first core clock edge that the new source makes.
+// and the core clock is watched at the output cell of bic_clock_mux, at one leaf flop and at one
+// SRAM clock pin. A switch is timed from the reg_clk edge on which CLOCK_SELECT takes the write,
+// which is the edge that raises reg_ack, to the first core clock edge that the new source makes.
 `timescale 1ps/1ps
 
-// Leaf flop on the far side of the core tree, by its name after flat_names.py
-`ifndef LEAF_FLOP
-`define LEAF_FLOP u_output_out_data_31_
-`define LEAF_NAME "u_output.out_data[31]"
+// Watched leaf flop and SRAM clock pin, by their names after flat_names.py
+`ifndef LEAF_CELL
+`define LEAF_CELL u_output_out_data_31_
+`define LEAF_PORT CLK
+`define LEAF_NAME "u_output.out_data[31]/CLK"
+`endif
+`ifndef SRAM_CELL
+`define SRAM_CELL u_coef_u_bank0_u_macro
+`define SRAM_PORT clk
+`define SRAM_NAME "u_coef.u_bank0.u_macro/clk"
 `endif
 
 module clock_switch_tb;
 
     localparam MINIMUM_PULSE = 455;
+    // Shortest pulses of release 1.1, at the mux output and at a leaf flop
+    localparam RELEASE_MUX = 453;
+    localparam RELEASE_LEAF = 447;
     localparam CLK_B_PERIOD = 1136;
     localparam SWITCH_LIMIT = 8 * CLK_B_PERIOD;
     localparam SWITCHES = 200;
@@ -102,7 +111,15 @@ module clock_switch_tb;
     wire core_clock = dut.u_clock_mux_u_clock_or.Y;
     wire gated_a = dut.u_clock_mux_u_gate_a.GCLK;
     wire gated_b = dut.u_clock_mux_u_gate_b.GCLK;
-    wire leaf_clock = dut.`LEAF_FLOP.CLK;
+    wire leaf_clock = dut.`LEAF_CELL.`LEAF_PORT;
+    wire sram_clock = dut.`SRAM_CELL.`SRAM_PORT;
+
+    // A clock gate above the leaf flop is held open, since the idle bench never enables most groups. Only
+    // the group's flops see the difference. The SRAM's gate is left to the design (coefficient bank 0 is
+    // the bank being read from reset).
+`ifdef LEAF_GATE
+    initial force dut.`LEAF_GATE.ENA = 1'b1;
+`endif
 
     // Timing of the run
     reg [8*1024-1:0] sdf_file;
@@ -116,7 +133,10 @@ module clock_switch_tb;
         end
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("switches=%d", switches)) switches = SWITCHES;
-        $display("seed %0d, %0d switches, leaf flop %0s", seed, switches, `LEAF_NAME);
+        $display("seed %0d, %0d switches, leaf flop %0s, SRAM clock pin %0s", seed, switches, `LEAF_NAME, `SRAM_NAME);
+`ifdef LEAF_GATE
+        $display("the clock gate above the leaf flop is held open");
+`endif
     end
 
     integer errors = 0;
@@ -143,6 +163,11 @@ module clock_switch_tb;
     integer core_low_steady = 1000000;
     integer leaf_high_steady = 1000000;
     integer leaf_low_steady = 1000000;
+    integer sram_edge = -1;
+    integer sram_high = 1000000;
+    integer sram_low = 1000000;
+    integer sram_high_steady = 1000000;
+    integer sram_low_steady = 1000000;
     integer width;
 
     always @(core_clock) begin
@@ -178,6 +203,24 @@ module clock_switch_tb;
                 if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the leaf flop");
             end
             leaf_edge = $time;
+        end
+    end
+
+    always @(sram_clock) begin
+        if (!monitor_on) begin
+            sram_edge = -1;
+        end else if (sram_clock !== 1'b0 && sram_clock !== 1'b1) begin
+            fail("core clock unknown at the SRAM clock pin");
+        end else begin
+            if (sram_edge >= 0) begin
+                width = $time - sram_edge;
+                if (sram_clock == 1'b0 && width < sram_high) sram_high = width;
+                if (sram_clock == 1'b1 && width < sram_low) sram_low = width;
+                if (!switching && sram_clock == 1'b0 && width < sram_high_steady) sram_high_steady = width;
+                if (!switching && sram_clock == 1'b1 && width < sram_low_steady) sram_low_steady = width;
+                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the SRAM clock pin");
+            end
+            sram_edge = $time;
         end
     end
 
@@ -307,9 +350,15 @@ module clock_switch_tb;
                  core_high, core_low, core_high_steady, core_low_steady);
         $display("leaf flop: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  leaf_high, leaf_low, leaf_high_steady, leaf_low_steady);
+        $display("SRAM clock pin: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
+                 sram_high, sram_low, sram_high_steady, sram_low_steady);
+        $display("against release 1.1 (%0d ps at the mux output, %0d ps at a leaf flop): mux output %0s, leaf flop %0s, SRAM clock pin %0s",
+                 RELEASE_MUX, RELEASE_LEAF, (core_high < RELEASE_MUX || core_low < RELEASE_MUX) ? "worse" : "not worse",
+                 (leaf_high < RELEASE_LEAF || leaf_low < RELEASE_LEAF) ? "worse" : "not worse",
+                 (sram_high < RELEASE_LEAF || sram_low < RELEASE_LEAF) ? "worse" : "not worse");
         $display("longest switch %0d ps, %0d.%02d clk_b cycles from the acknowledging reg_clk edge (limit 8)",
                  longest_switch, longest_switch / CLK_B_PERIOD, (longest_switch % CLK_B_PERIOD) * 100 / CLK_B_PERIOD);
-        if (core_high == 1000000 || leaf_high == 1000000) fail("no pulse measured");
+        if (core_high == 1000000 || leaf_high == 1000000 || sram_high == 1000000) fail("no pulse measured");
         if (errors == 0) $display("PASS clock_switch");
         else $display("FAIL clock_switch: %0d errors", errors);
         $finish;

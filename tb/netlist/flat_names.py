@@ -9,7 +9,7 @@ Icarus looks up every SDF entry among the 90,000 cells of the flat top, at about
 so the whole SDF would take hours to annotate. The SDF is therefore cut to the clock network:
 the cells that carry a clock from the clock ports to the clock pins (the mux's ICGs, NANDs,
 AO22 and inverter, the tree's buffers and inverters and the clock gates), the wires between
-them, and the wire into the clock pin of one leaf flop. Every other cell keeps the unit delays
+them, and the wires into the clock pins of one leaf flop and one SRAM. Every other cell keeps the unit delays
 of its model. Each kept path keeps its late value and its unconditional delay, since Icarus
 rejects most COND expressions.
 """
@@ -57,37 +57,63 @@ def map_netlist(source, target, names):
 
 
 def clock_network(netlist):
-    """Instance names (unescaped) of the cells that pass a clock on, traced from the clock ports."""
+    """Instance names (unescaped) of the cells that pass a clock on, traced from the clock ports, and for
+    each clock pin those cells reach, the clock gates (outside the mux) on its way from the ports."""
     masters, outputs, loads = read_netlist(netlist)
     cells = set()
-    pending = list(CLOCK_PORTS)
+    gates_at = {}
+    pending = [(port, ()) for port in CLOCK_PORTS]
     seen = set()
     while pending:
-        net = pending.pop()
+        net, gates = pending.pop()
         if net in seen:
             continue
         seen.add(net)
         for name, pin in loads.get(net, []):
             master = masters[name]
+            gates_at.setdefault(name.lstrip("\\") + "/" + pin, gates)
+            passed = gates
             if PASS_THROUGH.match(master) and pin == "A":
                 output = (name, "Y")
             elif CLOCK_GATE.match(master) and pin == "CLK":
                 output = (name, "GCLK")
+                if not MUX_ROOTS.match(name):
+                    passed = gates + (name.lstrip("\\"),)
             elif MUX_ROOTS.match(name) and not CLOCK_GATE.match(master):
                 output = (name, "Y")
             else:
                 continue
             cells.add(name.lstrip("\\"))
             if output in outputs:
-                pending.append(outputs[output])
-    return cells
+                pending.append((outputs[output], passed))
+    return cells, gates_at
+
+
+def write_watch(path, names, gates_at, leaf, sram):
+    """Defines of the cells the clock switch bench watches, by their plain names: the leaf flop and the clock
+    gate above it, if any, and the SRAM clock pin."""
+    lines = []
+    for label, pin in (("LEAF", leaf + "/CLK"), ("SRAM", sram)):
+        if pin not in gates_at:
+            sys.exit(f"flat_names: {pin} is not on the clock network")
+        cell, port = pin.rsplit("/", 1)
+        lines.append(f"{label}_CELL {names.mapped.get(cell, cell)}")
+        lines.append(f"{label}_PORT {port}")
+        gates = gates_at[pin]
+        if len(gates) > 1:
+            sys.exit(f"flat_names: {pin} is behind {len(gates)} clock gates, and the bench opens one")
+        if gates:
+            lines.append(f"{label}_GATE {names.mapped.get(gates[0], gates[0])}")
+        print(f"flat_names: {label.lower()} {pin} behind {gates[0] if gates else 'no clock gate'}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def unescape(token):
     return re.sub(r"\\(.)", r"\1", token)
 
 
-def cut_sdf(source, target, names, network, leaf):
+def cut_sdf(source, target, names, network, watched):
     kept_cells = 0
     kept_wires = 0
     with open(source) as handle:
@@ -120,7 +146,7 @@ def cut_sdf(source, target, names, network, leaf):
                 if wire:
                     source_pin, load_pin = unescape(wire.group(2)), unescape(wire.group(3))
                     load_cell = load_pin.rsplit("/", 1)[0]
-                    if load_cell not in network and load_pin != leaf + "/CLK":
+                    if load_cell not in network and load_pin not in watched:
                         continue
                     kept_wires += 1
                     line = wire.group(1) + plain_pin(source_pin, names) + " " + plain_pin(load_pin, names) + wire.group(4)
@@ -145,16 +171,20 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--sdf", nargs=2, metavar=("SDF", "OUTPUT"))
     parser.add_argument("--leaf", default="u_output.out_data[31]")
+    parser.add_argument("--sram", default="u_coef.u_bank0.u_macro/clk")
+    parser.add_argument("--watch", metavar="FILE")
     arguments = parser.parse_args()
 
     names = Names()
     map_netlist(arguments.netlist, arguments.output, names)
     print(f"flat_names: {len(names.mapped)} escaped names made plain")
+    network, gates_at = clock_network(arguments.netlist)
+    if not any(MUX_ROOTS.match(name) for name in network):
+        sys.exit("flat_names: the clock mux's cells were not found on the clock network")
+    if arguments.watch:
+        write_watch(arguments.watch, names, gates_at, arguments.leaf, arguments.sram)
     if arguments.sdf:
-        network = clock_network(arguments.netlist)
-        if not any(MUX_ROOTS.match(name) for name in network):
-            sys.exit("flat_names: the clock mux's cells were not found on the clock network")
-        cut_sdf(arguments.sdf[0], arguments.sdf[1], names, network, arguments.leaf)
+        cut_sdf(arguments.sdf[0], arguments.sdf[1], names, network, {arguments.leaf + "/CLK", arguments.sram})
 
 
 if __name__ == "__main__":

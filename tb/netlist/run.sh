@@ -10,7 +10,8 @@ odb=$(realpath -ms "${ODB:-$build/6_final.odb}")
 out=$(realpath -ms "${NETSIM_BUILD:-build/netsim}/$simulation")
 timing=${TIMING:-sdf}
 corner=${SDF_CORNER:-ss}
-leaf=${LEAF:-u_output.out_data[31]}
+leaf=${LEAF:-}
+sram=${SRAM_PIN:-u_coef.u_bank0.u_macro/clk}
 limit=${SIM_TIMEOUT:-5400}
 
 fail() {
@@ -45,19 +46,36 @@ interconnect=
 if [ "$simulation" = clock_switch ] && [ "$timing" = sdf ]; then
     [ -f "$odb" ] || fail "no database $odb for the SDF (TIMING=unit runs on unit delays)"
     python3 tb/netlist/cell_models.py "$FLOW_HOME" "$out/cells.v" --unit-delays || fail "cell models not written"
+
+    # Without LEAF, the flop with the shortest pulse at the corner in STA, gated or not
+    if [ -z "$leaf" ]; then
+        FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" openroad -no_init -exit -threads 1 tb/netlist/clock_pulse_sta.tcl \
+            > "$out/clock_pulse_sta.log" 2>&1 || { tail -20 "$out/clock_pulse_sta.log"; fail "no STA of the pulses (see $out/clock_pulse_sta.log)"; }
+        grep -E '^(ss|ff) ' "$out/clock_pulse_sta.log"
+        leaf=$(awk -v corner=$corner '$1 == corner && $2 !~ /u_macro\// && $2 ~ /\/CLK$/ {
+                width = ($5 < $6) ? $5 : $6
+                if (best == "" || width < best) { best = width; name = $2 }
+            } END { print name }' "$out/clock_pulse_sinks.txt")
+        leaf=${leaf%/CLK}
+        [ -n "$leaf" ] || fail "no leaf flop found in $out/clock_pulse_sinks.txt"
+        awk -v corner=$corner -v leaf="$leaf/CLK" -v sram="$sram" '$1 == corner && ($2 == leaf || $2 == sram) {
+                printf "STA at %s: %s high %.1f ps, low %.1f ps\n", corner, $2, $5, $6 }' "$out/clock_pulse_sinks.txt"
+    fi
     FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" SDF="$out/netlist_$corner.sdf" CORNER=$corner \
         openroad -no_init -exit -threads 1 tb/netlist/write_sdf.tcl > "$out/write_sdf.log" 2>&1 \
         || { tail -20 "$out/write_sdf.log"; fail "SDF not written (see $out/write_sdf.log)"; }
     tail -1 "$out/write_sdf.log"
-    python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" --sdf "$out/netlist_$corner.sdf" "$out/netlist.sdf" --leaf "$leaf" \
-        || fail "netlist and SDF names not mapped"
+    python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" --sdf "$out/netlist_$corner.sdf" "$out/netlist.sdf" \
+        --leaf "$leaf" --sram "$sram" --watch "$out/watch.txt" || fail "netlist and SDF names not mapped"
     netlist_used=$out/netlist.v
     plusargs+=("+sdf=$out/netlist.sdf")
     interconnect=-ginterconnect
 elif [ "$timing" = unit ] || [ "$simulation" != clock_switch ]; then
     python3 tb/netlist/cell_models.py "$FLOW_HOME" "$out/cells.v" --unit-delays || fail "cell models not written"
     if [ "$simulation" = clock_switch ]; then
-        python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" || fail "netlist names not mapped"
+        leaf=${leaf:-u_output.out_data[31]}
+        python3 tb/netlist/flat_names.py "$netlist" "$out/netlist.v" --leaf "$leaf" --sram "$sram" --watch "$out/watch.txt" \
+            || fail "netlist names not mapped"
         netlist_used=$out/netlist.v
     fi
 else
@@ -76,7 +94,10 @@ fi
 # Compile and run; the kit's timing checks draw one warning each, which the log keeps out
 defines=()
 if [ "$simulation" = clock_switch ]; then
-    defines=(-DLEAF_FLOP=$(echo "$leaf" | sed 's/[^A-Za-z0-9_]/_/g') "-DLEAF_NAME=\"$leaf\"")
+    defines=("-DLEAF_NAME=\"$leaf/CLK\"" "-DSRAM_NAME=\"$sram\"")
+    while read -r key value; do
+        defines+=("-D$key=$value")
+    done < "$out/watch.txt"
 fi
 rm -f "$out/sim.vvp"
 iverilog -g2005 -gspecify $interconnect "${defines[@]}" -o "$out/sim.vvp" -s ${simulation}_tb \

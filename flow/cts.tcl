@@ -202,8 +202,10 @@ proc sram_feed {net x y levels} {
     return [list $net $nearest $best]
 }
 
+# A gated pin's ICG and buffer add about 72 ps at SS, so its gate is fed one level higher: from the feed
+# point itself the four gated pins were reached at 357 to 362 ps, over the 350 ps budget
 set sram_feed_levels 2
-set gated_sram_feed_levels 2
+set gated_sram_feed_levels 3
 set sram_groups {}
 set sram_pins {}
 foreach {iterm net} $macro_clocks {

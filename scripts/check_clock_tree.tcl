@@ -253,7 +253,7 @@ if {$mode eq ""} {
     set gate_cells {}
     foreach inst [$block getInsts] {
         if {[regexp {^ICG} [[$inst getMaster] getName]] && ![string match u_clock_mux.* [$inst getName]]} {
-            lappend gate_cells [$inst getName]
+            lappend gate_cells [string map {\\ {}} [$inst getName]]
         }
     }
     set tree_gates [lsort [lmap pin [concat [dict get $core_tree gates] [dict get $register_tree gates]] {

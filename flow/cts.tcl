@@ -61,6 +61,18 @@ foreach inst $roots {
     $inst setPlacementStatus FIRM
 }
 
+# Clock gates of the RTL as ICGx2 SLVT. The RVT ICGx1 of bic_clock_gate takes 37 to 45 ps at SS and gives its
+# subtree a 53 ps slew, and the tree builder balances the whole core tree against the slowest gated group,
+# which took the insertion to 362 ps. The ICGx2 SLVT takes 19 to 22 ps.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [string match u_clock_mux.* [$inst getName]]} continue
+    if {![$inst swapMaster $gate_master]} { error "clock gate [$inst getName]: no swap to ICGx2_ASAP7_75t_SL" }
+    incr swapped
+}
+puts "Clock gates swapped to ICGx2_ASAP7_75t_SL: $swapped"
+
 # Centroid of each clock gate's flops, for the placement report after the tree. The tree builder moves each
 # gate into its group itself, so the stage does not place them.
 set gate_centroids {}

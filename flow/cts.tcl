@@ -184,9 +184,8 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$core_net getNam
 # Each SRAM gets a BUFx12f of its own beside its clock pins, fed from two levels above the nearest leaf buffer:
 # the 25 fF of a clock pin would slow a shared leaf by 80 ps, and one level up still left the SRAMs 25 ps
 # behind the flops. A gated pin keeps its gate, which stands beside the pins and takes the feed net, and the
-# BUFx12f goes between the gate and the pins, since an ICGx1 driving the pin itself would take about 180 ps
-# and a 357 ps slew at SS.
-proc sram_feed {net x y levels} {
+# BUFx12f goes between the gate and the pins, since the gate alone would drive the pin's 25 fF far slower.
+proc sram_feed {net x y} {
     set nearest ""
     set best 1e18
     foreach leaf [clock_leaf_nets $net] {
@@ -201,7 +200,7 @@ proc sram_feed {net x y levels} {
         }
     }
     set feed $nearest
-    for {set level 0} {$level < $levels} {incr level} {
+    foreach level {1 2} {
         foreach input [$feed getITerms] {
             if {[$input isInputSignal]} { set net [$input getNet] }
         }
@@ -214,30 +213,28 @@ proc sram_feed {net x y levels} {
     return [list $net $nearest $best]
 }
 
-set sram_feed_levels 2
-set gated_sram_feed_levels 2
 set sram_groups {}
 set sram_pins {}
 foreach {iterm net} $macro_clocks {
     dict lappend sram_pins [[$iterm getInst] getName] $iterm
 }
 dict for {name iterms} $sram_pins {
-    lappend sram_groups [list $name $iterms [dict get $macro_clocks [lindex $iterms 0]] "" $sram_feed_levels]
+    lappend sram_groups [list $name $iterms [dict get $macro_clocks [lindex $iterms 0]] ""]
 }
 dict for {gate net} $sram_gates {
     set iterms [dict get $sram_gate_pins $gate]
     set name [[[lindex $iterms 0] getInst] getName]
     foreach iterm $iterms { append name _[[$iterm getMTerm] getName] }
-    lappend sram_groups [list $name $iterms $net $gate $gated_sram_feed_levels]
+    lappend sram_groups [list $name $iterms $net $gate]
 }
 set sram_feeds {}
 foreach group $sram_groups {
-    lassign $group name iterms net gate levels
-    dict set sram_feeds $name [sram_feed $net {*}[iterm_center [lindex $iterms 0]] $levels]
+    lassign $group name iterms net gate
+    dict set sram_feeds $name [sram_feed $net {*}[iterm_center [lindex $iterms 0]]]
 }
 
 foreach group $sram_groups {
-    lassign $group name iterms net gate levels
+    lassign $group name iterms net gate
     lassign [dict get $sram_feeds $name] net nearest best
     lassign [iterm_center [lindex $iterms 0]] x y
     set pins {}

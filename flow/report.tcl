@@ -60,7 +60,10 @@ foreach {corner side} {ss max ss min ff max ff min} {
         -endpoint_path_count 1 -sort_by_slack]
     set timed {}
     foreach end $ends { lappend timed [get_full_name [get_property $end endpoint]] }
-    set untimed [lmap name $enable_pins {expr {$name in $timed ? [continue] : $name}}]
+    set untimed {}
+    foreach name $enable_pins {
+        if {$name ni $timed} { lappend untimed $name }
+    }
     if {[llength $ends]} {
         set worst [lindex $ends 0]
         puts [format "Clock gating %s %s: worst slack %.1f ps at %s from %s, %d of %d pins timed" $corner $check \

@@ -1,4 +1,5 @@
-# Holds the routed clock trees to the insertion, balance, skew and clock slew targets at SS.
+# Holds the routed clock trees, clock gates and SRAM clock pins included, to the insertion, balance, skew and
+# clock slew targets at SS, and prints the gating coverage.
 # openroad -no_init -exit scripts/check_clock_tree.tcl, with ODB naming the database (default 6_final.odb)
 # and SPEF, if given, its parasitics (otherwise they are extracted)
 source [file join [file dirname [info script]] .. flow setup.tcl]

@@ -32,6 +32,7 @@ module bic_coef_store_tb;
     bic_coef_store dut (
         .clk(clk),
         .reset(reset),
+        .scan_en(1'b0),
         .coef_address(coef_address),
         .coef_data(coef_data),
         .coef_unity(coef_unity),

@@ -161,7 +161,8 @@ def simulate(lines, work):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise RuntimeError(tool + " not found")
-    models = [ROOT / "rtl/bic_sram_sp128x64.v", ROOT / "tb/models/fakeram7_128x64.v"]
+    models = [ROOT / "rtl/bic_sram_sp128x64.v", ROOT / "tb/models/fakeram7_128x64.v", ROOT / "rtl/bic_clock_gate.v",
+              ROOT / "tb/unit/bic_lockin_icg_model.v"]
     for model in models:
         if not model.exists():
             raise RuntimeError("missing " + str(model))

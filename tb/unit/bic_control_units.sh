@@ -14,8 +14,8 @@ for tool in iverilog vvp timeout; do
 done
 
 declare -A sources
-sources[bic_framer]="tb/unit/bic_framer_tb.v rtl/bic_framer.v rtl/bic_sram_tp128x64.v tb/models/fakeregfile_128x64.v"
-sources[bic_output]="tb/unit/bic_output_tb.v rtl/bic_output.v"
+sources[bic_framer]="tb/unit/bic_framer_tb.v rtl/bic_framer.v rtl/bic_sram_tp128x64.v rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v tb/models/fakeregfile_128x64.v"
+sources[bic_output]="tb/unit/bic_output_tb.v rtl/bic_output.v rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v"
 sources[bic_regs]="tb/unit/bic_regs_tb.v tb/unit/bic_clock_mux_cells.v rtl/bic_regs.v rtl/bic_sync.v rtl/bic_reset_sync.v rtl/bic_clock_gate.v"
 sources[bic_clock_mux]="tb/unit/bic_clock_mux_tb.v tb/unit/bic_clock_mux_cells.v rtl/bic_clock_mux.v rtl/bic_regs.v rtl/bic_sync.v rtl/bic_reset_sync.v rtl/bic_clock_gate.v"
 

@@ -23,6 +23,7 @@ module bic_framer_tb;
     bic_framer dut (
         .clk(clk),
         .reset(reset),
+        .scan_en(1'b0),
         .in_data(in_data),
         .in_valid(in_valid),
         .accept(accept),

@@ -28,6 +28,7 @@ module bic_lockin_tb;
     bic_lockin dut (
         .clk(clk),
         .reset(reset),
+        .scan_en(1'b0),
         .bin_data(bin_data),
         .bin_valid(bin_valid),
         .bin_first(bin_first),

@@ -14,6 +14,7 @@ module bic_output_tb;
     bic_output dut (
         .clk(clk),
         .reset(reset),
+        .scan_en(1'b0),
         .sample_data(sample_data),
         .sample_valid(sample_valid),
         .sample_first(sample_first),

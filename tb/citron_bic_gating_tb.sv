@@ -721,7 +721,7 @@ module citron_bic_gating_tb;
     if (status[7:4] !== 4'b0000) fail($sformatf("before the fits STATUS is 0x%08x", status));
     reg_write(ADDR_CONTROL, 1 << FIT_ENABLE);
 
-    // STATUS read back to back: a swap can only come at a block boundary, 16 reads apart at most
+    // STATUS read back to back, about five reads a block, so no swap goes unseen
     stable_from = -1;
     while (reads < 20000 && (stable_from < 0 || core_cycle < stable_from + 10 * SLOT_CYCLES)) begin
       read_status(status);
@@ -761,6 +761,7 @@ module citron_bic_gating_tb;
     else begin
       if (!(busy_rise[0] < busy_fall[0] && busy_fall[0] < busy_rise[1] && busy_rise[1] < busy_fall[1]))
         fail("the two fits overlap in STATUS");
+      // The status bits cross one by one, so a swap may show a few reg_clk cycles before FIT_BUSY falls
       if (toggle[0] < busy_fall[0] - 8 * 16 || toggle[0] > busy_rise[1] + 4 * SLOT_CYCLES)
         fail($sformatf("first swap at core cycle %0d, not after the first fit", toggle[0]));
       if (toggle[1] < busy_fall[1] - 8 * 16)

@@ -1,6 +1,4 @@
-// Gated derotator against a twin whose gates are all held open by scan_en, which clocks every
-// stage as release 1.1 did. The lock-in adds the output six cycles after a watched bin, so each
-// load is compared there unless a reset came in between, which clears the match tag.
+// Gated derotator against a twin with every gate held open by scan_en
 `timescale 1ps/1ps
 module bic_derotator_twin_tb;
 
@@ -76,7 +74,8 @@ module bic_derotator_twin_tb;
         reset = (cycle < 4) || ($random % 700) == 0;
     end
 
-    // Judged at the falling edge, where history bit j holds the cycle j + 1 back
+    // The lock-in adds the output six cycles after a watched bin, unless a reset in between cleared
+    // its match tag. At the falling edge, history bit j holds the cycle j + 1 back.
     always @(negedge clk) begin
         if (load_history[LATENCY - 1] && cycle > 8) begin
             if (|reset_history[LATENCY - 1:0])

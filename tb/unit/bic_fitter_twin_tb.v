@@ -1,8 +1,4 @@
-// Gated fitter against a twin whose gates are all held open by scan_en, which clocks the data
-// path as release 1.1 did. Each has a bank of its own; every output is compared in every cycle
-// over several fits, a start in the cycle in which busy falls, starts while busy and core resets
-// in the middle of a fit. The integrals only change while both are idle, as the lock-in's
-// snapshot is taken at the start of a fit.
+// Gated fitter against a twin with every gate held open by scan_en
 `timescale 1ps/1ps
 module bic_fitter_twin_tb;
 
@@ -189,7 +185,8 @@ module bic_fitter_twin_tb;
         end
     endtask
 
-    // Integrals of 24 to 32 bits, sign-extended to 40, and eight ascending signed bins
+    // Integrals of 24 to 32 bits, sign-extended to 40, and eight ascending signed bins. They change
+    // only at a start, as the lock-in's snapshot holds still through a fit.
     task new_inputs;
         integer channel;
         integer bin;

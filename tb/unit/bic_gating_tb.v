@@ -1,8 +1,4 @@
-// Clock gates of release 1.2 under traffic: each gate against its enable and the flops behind it.
-// The framer, lock-in, fitter, coefficient store and output stage run side by side on one clock,
-// the lock-in feeding the fitter and the fitter the store as in the top, with the FFT's bin
-// stream and the inverse FFT's sample stream made up here, since the whole block is too slow
-// for Icarus.
+// Clock gates of release 1.2 under traffic, in the units that hold them
 `timescale 1ps/1ps
 module bic_gating_tb;
 
@@ -257,7 +253,7 @@ module bic_gating_tb;
 `include "bic_gating_monitors.vh"
 
     initial begin
-        // Reset with every gate open, so that no flop starts unknown behind a closed gate
+        // Power-on reset; the checks start at its release
         wait_cycles(12);
         reset = 1'b0;
         checking = 1'b1;

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the clock gating under Icarus: every gate against its enable, the idle bank,
-# the gates in shift, and the gated derotator and fitter against twins with every gate open.
-# Each bench also runs with faults of its own, and each of those runs must fail.
+# Unit benches of the clock gating under Icarus, each also with faults that must make it fail
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/top/unit/gating"
@@ -54,7 +52,7 @@ for bench in bic_gating bic_derotator_twin bic_fitter_twin bic_scan_gates; do
 done
 [ $failed = 0 ] || exit 1
 
-# A run that crashes, runs out of time or ends without its last line counts as a pass of nothing
+# A run that crashes, runs out of time or ends without its verdict line is broken, which matches neither
 run_one() {
     local bench=$1 fault=$2 expect=$3
     local log="$out/$bench.$fault.log" plusarg=""

@@ -1,5 +1,4 @@
-// The kit's clock gating cell as in bic_lockin_icg_model.v, with counts of its clock edges for the
-// shift bench, which reads them through bic_scan_gates_tb
+// The ICG model of bic_lockin_icg_model.v with edge counts, for bic_scan_gates_tb
 `timescale 1ps/1ps
 module ICGx1_ASAP7_75t_R (
     output GCLK,

@@ -1,9 +1,9 @@
-// Shift: with scan_mode and scan_en at 1, every ICGx1 of the block must pass each scan_clk edge.
-// The two source ICGs of the clock mux (ICGx1_ASAP7_75t_SL) keep SE at 0 and are left out.
+// Shift: every ICGx1 of the block passes each scan_clk edge
 `timescale 1ps/1ps
 module bic_scan_gates_tb;
 
     localparam SHIFT_CYCLES = 100;
+    // The two source ICGs of the clock mux (ICGx1_ASAP7_75t_SL) keep SE at 0 and are not counted
     localparam GATES = 27;
 
     reg clk_a = 1'b0;

@@ -21,6 +21,8 @@ module citron_bic_gating_tb;
   localparam logic [9:0] ADDR_INTEGRATION = 10'h004;
   localparam logic [9:0] ADDR_PILOT_LEVEL = 10'h005;
   localparam logic [9:0] ADDR_RESTART_SAMPLE = 10'h006;
+  localparam logic [9:0] ADDR_COEF_INDEX = 10'h008;
+  localparam logic [9:0] ADDR_COEF_DATA = 10'h009;
   localparam logic [9:0] ADDR_CHANNEL_BIN = 10'h010;
   localparam logic [9:0] ADDR_RESULT = 10'h020;
 
@@ -29,6 +31,7 @@ module citron_bic_gating_tb;
 
   localparam int UNDERRUN = 0;
   localparam int OVERRUN = 1;
+  localparam int COEF_DROPPED = 3;
   localparam int BANK0_VALID = 4;
   localparam int BANK1_VALID = 5;
   localparam int ACTIVE_BANK = 6;
@@ -37,6 +40,7 @@ module citron_bic_gating_tb;
   localparam int CLOCK_ACTIVE = 9;
   localparam int SWITCHING = 10;
   localparam int CONFIG_PENDING = 11;
+  localparam int COEF_PENDING = 12;
 
   // Ports
   logic clk_a = 0;
@@ -777,6 +781,18 @@ module citron_bic_gating_tb;
     if (current_set != 2) fail("outputs do not use the fitted coefficients");
     if (toggles == 2 && blocks_in_set[2] < blocks_at_second + 8)
       fail($sformatf("%0d fitted blocks checked after the second swap", blocks_in_set[2] - blocks_at_second));
+
+    // One host word into the idle bank 1 leaves it without a whole set, and bank 0 stays in use
+    reg_write(ADDR_COEF_INDEX, 5);
+    reg_write(ADDR_COEF_DATA, 32'h2000_0000);
+    wait_status(COEF_PENDING, 0, 40, "coefficient write");
+    wait_reg_cycles(6);
+    read_status(status);
+    if (status[BANK1_VALID] !== 1'b0 || status[BANK0_VALID] !== 1'b1 || status[ACTIVE_BANK] !== 1'b0 || status[COEF_DROPPED] !== 1'b0)
+      fail($sformatf("after a host write into the idle bank STATUS is 0x%08x", status));
+    blocks_at_second = blocks_in_set[2];
+    wait_core_cycles(4 * SLOT_CYCLES);
+    if (blocks_in_set[2] < blocks_at_second + 3) fail("outputs after the host write do not use the fitted coefficients");
     abandon_run();
   endtask
 

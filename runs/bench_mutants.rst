@@ -77,3 +77,10 @@ reciprocals) and by the bursts after pauses in the phases run. Two mutants survi
 bank's valid flag falls at the fitter's first write instead of at its start, which the interface specification does
 not tell apart. The core-reset value of the core's FIT_ENABLE copy is equivalent, since no sample is taken before the
 first copy is applied. The testbench plan gives the reasoning for both.
+
+Mutation check with the clock gating
+------------------------------------
+
+Run: ``signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 19b1c0a, the gated RTL of release 1.2 with the gating bench as an extra bench (the record *Clock gating tests of release 1.2*). The check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, one of each draw proved equivalent and replaced. The two survivors are the two above. ``fit_start`` held at 0 (here drawn as ``accept`` stuck at 0 in ``~reset & accept``) moves the fall of the idle bank's valid flag from the fit's start to its first write, which the interface specification does not tell apart, and the core-reset value of the core's FIT_ENABLE copy is equivalent at the ports. The gating changed neither: ``fit_start`` and the core's configuration copy stay on the ungated clock.
+
+A second draw (``--seed 2``) on the same commit caught 27 of 30 and 17 of 20. The gating bench's fits_back_to_back caught two of them that the main bench misses, among them the idle bank's valid flag set instead of cleared by a write, for which that run now writes one host word into the idle bank. The record *Clock gating tests of release 1.2* lists the six survivors of that draw, which have no test yet.

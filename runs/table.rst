@@ -539,6 +539,16 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Clock gating tests of release 1.2*, Function checks; build/signoff/h_tests and build/signoff/h_tests_seed2
+     - 2026-12-25 19:53 to 20:03
+     - 19b1c0a
+     - function checks of the gated RTL passed: bench 9 of 9 and gating bench 4 of 4, lines 94.9%, branches 91.8%, mutants 29 of 30 and 19 of 20 (second draw 27 of 30 and 17 of 20); gating unit benches 12 of 12 verdicts as required
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

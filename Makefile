@@ -47,23 +47,20 @@ cts_inputs := $(FLOW_SETUP) flow/cts.tcl $(SDC)
 repair_inputs := $(FLOW_SETUP) flow/repair.tcl $(SDC)
 route_inputs := $(FLOW_SETUP) flow/route.tcl $(SDC)
 eco_inputs := $(FLOW_SETUP) flow/eco.tcl $(SDC)
-final_inputs := $(FLOW_SETUP) flow/finish.tcl
+finish_inputs := $(FLOW_SETUP) flow/finish.tcl
 gds_inputs := flow/gds_vias.py
 gds_settings := DESIGN KIT_LEFS KIT_GDS
+pads-find_inputs := flow/grid_pads_find.py
+pads-apply_inputs := flow/grid_pads_apply.py
+final_inputs := $(FLOW_SETUP) flow/final.tcl
 check-clocks_inputs := $(FLOW_SETUP) scripts/check_clock_tree.tcl $(SDC)
 check-cells_inputs := $(FLOW_SETUP) scripts/check_cells.tcl
 check-scan-hold_inputs := $(FLOW_SETUP) scripts/check_scan_hold.tcl $(SDC)
 handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg doc/integration.rst
 check-handoff_inputs := $(FLOW_SETUP) scripts/compare_views.tcl scripts/compare_views.py scripts/check_handoff.py \
 	scripts/read_views.tcl $(SDC)
-eco1-find_inputs := eco/m4_pads_find.py
-eco1-apply_inputs := eco/m4_pads_apply.py
-eco1-final_inputs := $(FLOW_SETUP) eco/finish.tcl
-eco1-gds_inputs := flow/gds_vias.py
-eco1-gds_settings := $(gds_settings)
 
-STAGES := synth floorplan global place report cts repair route eco final gds \
-	eco1-find eco1-apply eco1-final eco1-gds \
+STAGES := synth floorplan global place report cts repair route eco finish gds pads-find pads-apply final \
 	check-clocks check-cells check-scan-hold handoff check-handoff
 
 .PHONY: FORCE
@@ -110,7 +107,7 @@ $(LOGS)/3_report_%.log: $(BUILD)/3_place.odb $(STAMPS)/report.stamp
 image: $(BUILD)/3_place.odb
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place.png
 
-# Back end: clock tree, routing, ECO and the final layout
+# Back end: clock tree, routing, timing ECO and the final layout
 .PHONY: cts route route-eco final image-route
 
 DESIGN := citron_bic
@@ -124,7 +121,7 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 cts: $(BUILD)/4_cts.odb $(foreach mode,$(MODES),$(LOGS)/4_report_$(mode).log)
 route: $(BUILD)/5_route.odb $(foreach mode,$(MODES),$(LOGS)/5_report_$(mode).log)
 route-eco: $(BUILD)/5_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
 
 # The tree and repair in fast, then hold repair in shift, whose scan and reset paths fast does not time
 $(BUILD)/4_cts_fast.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.stamp
@@ -149,8 +146,31 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco_fast.odb $(LOGS)/5_eco_fast_report_shift.log 
 	$(call run,MODE=shift IN=5_eco_fast.odb OUT=5_eco.odb SPEF=$(BUILD)/reports/5_eco_fast_shift.spef \
 		$(OPENROAD) flow/eco.tcl,$(LOGS)/5_eco_shift.log)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_eco.odb $(STAMPS)/final.stamp
+# Final stage: fill, the GDS of the filled layout, one-cut grid stacks where a routed M4 tip ends within 40 nm of
+# the stack's M4 pad (design plan, M4 pads of the grid stacks), then the final database, DEF, netlist and GDS
+$(BUILD)/6_filled.odb: $(BUILD)/5_eco.odb $(STAMPS)/finish.stamp
 	$(call run,$(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+
+# The DEF and the netlist are written after their database, so they are newer. They get rules of their own, not
+# a grouped target, because GNU make 4.4 under -n does not pass a grouped target's update on to what depends
+# on it, and a dry run would then hide every step after it.
+$(BUILD)/6_filled.def: $(BUILD)/6_filled.odb
+	@test -f $@ || { echo "no $@: written with $<"; exit 1; }
+
+# The stacks are found on the GDS, since its M4 holds the router's patches that the database's wire paths lack
+$(BUILD)/6_grid_pads.txt: $(BUILD)/6_filled.gds $(STAMPS)/pads-find.stamp
+	$(call run,$(PYTHON_EXE) flow/grid_pads_find.py $< $@,$(LOGS)/6_grid_pads_find.log)
+	@cat $(LOGS)/6_grid_pads_find.log
+
+$(BUILD)/6_pads.odb: $(BUILD)/6_filled.odb $(BUILD)/6_grid_pads.txt $(STAMPS)/pads-apply.stamp
+	$(call run,openroad -python -threads 1 -exit flow/grid_pads_apply.py $< $(BUILD)/6_grid_pads.txt $@,$(LOGS)/6_grid_pads_apply.log)
+	@grep '^grid_pads_apply:' $(LOGS)/6_grid_pads_apply.log
+
+$(BUILD)/6_final.odb: $(BUILD)/6_pads.odb $(STAMPS)/final.stamp
+	$(call run,$(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -f $@ || { echo "no $@: written with $<"; exit 1; }
 
 # KLayout reads the LEFs by paths relative to the DEF's folder, and a GDS streamed from elsewhere loses its
 # vias with only a warning. The SRAMs have no GDS in the kit, so their cells stay empty.
@@ -159,11 +179,12 @@ $(BUILD)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAMPS)/gds.st
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt $(STAMPS)/gds.stamp
-	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+# GDS of the filled and of the final layout
+$(BUILD)/6_%.gds: $(BUILD)/6_%.def $(BUILD)/objects/klayout.lyt $(STAMPS)/gds.stamp
+	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
 		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(basename $@).part.gds \
-		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/6_gds.log)
-	$(call run,$(PYTHON_EXE) flow/gds_vias.py $(basename $@).part.gds $(BUILD)/6_final.def,$(LOGS)/6_gds_vias.log)
+		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/6_gds_$*.log)
+	$(call run,$(PYTHON_EXE) flow/gds_vias.py $(basename $@).part.gds $<,$(LOGS)/6_gds_vias_$*.log)
 	mv $(basename $@).part.gds $@
 
 # Timing of each mode with propagated clocks: placement parasitics after the tree, extracted ones after routing
@@ -180,52 +201,6 @@ $(LOGS)/6_report_%.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 image-route: $(BUILD)/6_final.def
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/6_final.def runs/route.png
 
-# Metal-only ECO of release 1.0 (runs/eco1.rst): a copy of the final database in its own folder, where the
-# grid stacks whose M4 pad ends within 40 nm of a routed tip get one V3 and one V4 cut under a shorter pad.
-# The stacks are found on the 1.0 GDS, which holds the router's patches that the database's paths lack.
-ECO := $(patsubst %/,%,$(dir $(BUILD)))/eco1
-.PHONY: eco eco-reports
-
-eco: $(ECO)/6_final.odb $(ECO)/6_final.gds eco-reports
-
-$(ECO)/m4_pads.txt: $(BUILD)/6_final.gds $(STAMPS)/eco1-find.stamp
-	@mkdir -p $(ECO)/logs
-	$(call run,$(PYTHON_EXE) eco/m4_pads_find.py $< $@,$(ECO)/logs/m4_pads_find.log)
-	@cat $(ECO)/logs/m4_pads_find.log
-
-$(ECO)/6_pads.odb: $(BUILD)/6_final.odb $(ECO)/m4_pads.txt $(STAMPS)/eco1-apply.stamp
-	$(call run,openroad -python -exit eco/m4_pads_apply.py $< $(ECO)/m4_pads.txt $@,$(ECO)/logs/m4_pads_apply.log)
-	@grep '^m4_pads_apply:' $(ECO)/logs/m4_pads_apply.log
-
-$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/6_pads.odb $(STAMPS)/eco1-final.stamp
-	@mkdir -p $(ECO)/reports
-	$(call run,FLOW_BUILD=$(ECO) $(OPENROAD) eco/finish.tcl,$(ECO)/logs/6_finish.log)
-
-$(ECO)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAMPS)/eco1-gds.stamp
-	@mkdir -p $(dir $@)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(KIT_LEFS) --reference-dir $(ECO)
-
-$(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO)/objects/klayout.lyt $(STAMPS)/eco1-gds.stamp
-	$(call run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO)/6_final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(basename $@).part.gds \
-		-rd tech_file=$(ECO)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(ECO)/logs/6_gds.log)
-	$(call run,$(PYTHON_EXE) flow/gds_vias.py $(basename $@).part.gds $(ECO)/6_final.def,$(ECO)/logs/6_gds_vias.log)
-	mv $(basename $@).part.gds $@
-
-# Timing of each mode on the ECO's extracted parasitics, which also writes its SPEF to reports/
-eco-reports: $(foreach mode,$(MODES),$(ECO)/logs/6_report_$(mode).log)
-
-$(ECO)/logs/6_report_%.log: $(ECO)/6_final.odb $(STAMPS)/report.stamp
-	$(call run,FLOW_BUILD=$(ECO) MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
-
-# The kit's deck over the whole die of the ECO's GDS, one tile a core, against the counts of the 1.0 layout
-DRC_THREADS ?= $(shell nproc)
-.PHONY: check-drc-eco
-check-drc-eco: $(ECO)/6_final.gds
-	$(PYTHON_EXE) scripts/check_drc_die.py --out $(ECO)/drc --name die --threads $(DRC_THREADS) \
-		--against eco/drc_release_1_0.csv --zero M4.S.3,M4.S.4 --counts $(ECO)/drc/counts.csv $<
-
 # CI: the flow to global placement, its log and floorplan checks, and the early sign-off
 ci-flow: global
 	python3 scripts/check_flow_log.py global $(LOGS)
@@ -238,7 +213,7 @@ clean:
 	rm -rf $(BUILD)
 
 # The test command of the README: the model, the control units' benches, the function checks of
-# the sign-off, the ECO level's configuration and the flow through global placement
+# the sign-off and the flow through global placement
 .PHONY: ci
 ci:
 	python3 model/check_model.py
@@ -247,15 +222,14 @@ ci:
 	python3 scripts/gen_fitter_roms.py --check
 	bash tests/stage_stamps.sh
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
-	signoff validate signoff/citron_bic_eco1.toml
 	$(MAKE) ci-flow
 
 # Project checks of the final layout, and the hand-off views
 .PHONY: check-clocks check-cells handoff
 
-# The project's checks read the ECO's final database and netlist unless ODB and NETLIST name others
-ODB ?= $(ECO)/6_final.odb
-NETLIST ?= $(ECO)/6_final.v
+# The project's checks read the final database and netlist unless ODB and NETLIST name others
+ODB ?= $(BUILD)/6_final.odb
+NETLIST ?= $(BUILD)/6_final.v
 CHECK_LOGS := $(patsubst %/,%,$(dir $(ODB)))/logs
 
 check-clocks: $(ODB) $(STAMPS)/check-clocks.stamp
@@ -268,17 +242,16 @@ check-cells: $(ODB) $(BUILD)/1_synth.v $(STAMPS)/check-cells.stamp
 	$(call run,ODB=$< SYNTH=$(BUILD)/1_synth.v $(OPENROAD) scripts/check_cells.tcl,$(CHECK_LOGS)/check_cells.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_cells:' $(CHECK_LOGS)/check_cells.log
 
-# The views come from the ECO's database, in its folder
-handoff: $(ECO)/6_final.odb $(ECO)/6_final.gds $(STAMPS)/handoff.stamp
-	@mkdir -p $(ECO)/logs
-	$(call run,FLOW_BUILD=$(ECO) $(OPENROAD) flow/handoff.tcl,$(ECO)/logs/handoff.log)
-	@tail -16 $(ECO)/logs/handoff.log
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(STAMPS)/handoff.stamp
+	@mkdir -p $(LOGS)
+	$(call run,$(OPENROAD) flow/handoff.tcl,$(LOGS)/handoff.log)
+	@tail -16 $(LOGS)/handoff.log
 
 # Checks of the hand-off views: the LEF against the GDS and the pin order, each Liberty view against the
 # block's own timing in a session of its mode and corner, and the netlist, SPEF and SDC read by OpenSTA
 # alone against the flow's report of each mode. make handoff empties the checks folder, so run it first,
 # in a make call of its own.
-HANDOFF := $(ECO)/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(foreach mode,fast slow,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 .PHONY: check-handoff
 
@@ -287,18 +260,18 @@ $(HANDOFF)/citron_bic_%.lib:
 
 $(HANDOFF)/checks/%.txt: $(HANDOFF)/citron_bic_%.lib $(STAMPS)/check-handoff.stamp
 	@mkdir -p $(dir $@)
-	$(call run,FLOW_BUILD=$(ECO) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
+	$(call run,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
 		scripts/compare_views.tcl,$(HANDOFF)/checks/$*.log)
 
-check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(ECO)/logs/6_report_fast.log \
-		$(ECO)/logs/6_report_slow.log $(STAMPS)/check-handoff.stamp
+check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(LOGS)/6_report_fast.log \
+		$(LOGS)/6_report_slow.log $(STAMPS)/check-handoff.stamp
 	$(call run,$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF),$(HANDOFF)/checks/check_handoff.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_handoff:' $(HANDOFF)/checks/check_handoff.log
 	$(call run,python3 scripts/compare_views.py --sdc-folder $(HANDOFF) --table $(HANDOFF)/checks/compare_views.txt \
 		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/citron_bic_$(view).lib=$(HANDOFF)/checks/$(view).txt),$(HANDOFF)/checks/compare_views.log)
 	@tail -3 $(HANDOFF)/checks/compare_views.log
-	$(call run,FLOW_BUILD=$(ECO) MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
-	$(call run,FLOW_BUILD=$(ECO) MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
+	$(call run,MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
+	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
 	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
 
 # The kit's DRC deck over the whole die, in tiles, against the rules that the stock gcd breaks (runs/drc_die.rst).
@@ -325,23 +298,20 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	$(call run,ODB=$(ODB) FLOW_BUILD=$(NETSIM)/sta FLOW_THREADS=2 $(OPENROAD) scripts/check_scan_hold.tcl,$(NETSIM)/check_scan_hold.log)
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
 
-# Whole sign-off: the sign-off command on the 1.0 layout and on the ECO's, in every mode and corner, then the
-# project's own checks on the ECO's database and the whole-die DRC comparison. Every check runs even after a
-# failure; the summary names what failed, and so does the exit status. Both levels write their figures to
-# runs/signoff.csv.
+# Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
+# checks. Every check runs even after a failure; the summary names what failed, and so
+# does the exit status. The run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate check-drc-eco
+PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate
 .PHONY: signoff
 
-signoff: final eco
-	@mkdir -p $(LOGS) $(ECO)/logs
+signoff: final
+	@mkdir -p $(LOGS)
 	@failed=""; \
 	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
-	signoff run signoff/citron_bic_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO) $(SIGNOFF_FLAGS) 2>&1 \
-		| tee $(ECO)/logs/signoff.log || failed="$$failed signoff-eco1"; \
 	for check in $(PROJECT_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(ECO)/logs/$$check.out 2>&1 || failed="$$failed $$check"; \
-		tail -4 $(ECO)/logs/$$check.out; \
+		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
+		tail -4 $(LOGS)/$$check.out; \
 	done; \
 	echo "project checks: $(PROJECT_CHECKS)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \

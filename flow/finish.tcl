@@ -1,4 +1,4 @@
-# Fill, supplies and the final database, DEF and netlist
+# Fill and supplies, written as the filled database and DEF for the grid's pad step
 source [file join [file dirname [info script]] setup.tcl]
 open_session
 read_db $build/5_eco.odb
@@ -13,9 +13,6 @@ check_placement -verbose
 report_unconnected_supplies
 report_design_area
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-# Netlist without the physical-only taps and fill
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_masters] $build/6_final.v
+write_db $build/6_filled.odb
+write_def $build/6_filled.def
 puts "FLOW finish done"

@@ -37,7 +37,9 @@ STAGES = {
         "5_eco_fast.log": "FLOW eco fast done",
         "5_eco_shift.log": "FLOW eco shift done",
         "6_finish.log": "FLOW finish done",
-        "6_gds_vias.log": "gds_vias: PASS",
+        "6_gds_vias_filled.log": "gds_vias: PASS",
+        "6_final.log": "FLOW final done",
+        "6_gds_vias_final.log": "gds_vias: PASS",
         "6_report_fast.log": "FLOW report fast done",
         "6_report_slow.log": "FLOW report slow done",
         "6_report_shift.log": "FLOW report shift done",
@@ -72,7 +74,13 @@ REQUIRED = {
     "5_eco_fast.log": [SUPPLY],
     "5_eco_shift.log": [SUPPLY],
     "6_finish.log": [SUPPLY],
-    "6_gds_vias.log": [],
+    "6_gds_vias_filled.log": [],
+    "6_final.log": [
+        SUPPLY,
+        (re.compile(r"PSM-0040\] All shapes on net VDD are connected"), "VDD grid check"),
+        (re.compile(r"PSM-0040\] All shapes on net VSS are connected"), "VSS grid check"),
+    ],
+    "6_gds_vias_final.log": [],
 }
 
 

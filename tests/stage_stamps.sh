@@ -16,16 +16,19 @@ cp "$makefile" "$scratch/Makefile"
 build=$scratch/build/flow
 failures=0
 
-# Stage outputs of make route, in the order the flow writes them
+# Stage outputs of make final, in the order the flow writes them
 outputs=(1_synth.v 2_floorplan.odb 3_place_global.odb 3_place.odb 4_cts_fast.odb 4_cts.odb 5_route.odb
-    logs/5_report_fast.log logs/5_report_slow.log logs/5_report_shift.log)
+    logs/5_report_fast.log logs/5_report_slow.log logs/5_report_shift.log 5_eco_fast.odb
+    logs/5_eco_fast_report_shift.log 5_eco.odb 6_filled.odb 6_filled.def objects/klayout.lyt 6_filled.gds
+    6_grid_pads.txt 6_pads.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
+    logs/6_report_fast.log logs/6_report_slow.log logs/6_report_shift.log)
 every_stage="synth floorplan global_place place cts repair route report"
 
 # Empty outputs one second apart, all newer than the stamps, as after a whole run
 fake_outputs() {
     local when=$(($(date +%s) - 100))
     local stamps=("$build"/stamps/*.stamp)
-    mkdir -p "$build/logs"
+    mkdir -p "$build/logs" "$build/objects"
     [ ${#stamps[@]} -eq 0 ] || touch -d "@$when" "${stamps[@]}"
     for output in "${outputs[@]}"; do
         when=$((when + 1))
@@ -43,8 +46,8 @@ dry_run() {
     local output
     output=$(make -C "$scratch" --no-print-directory -n "$@" FLOW_BUILD=build/flow 2>&1) \
         || { echo "make -n $* failed: $output" >&2; echo "make failed"; return; }
-    grep -E '(yosys|openroad) ' <<< "$output" | grep -oE 'flow/[a-z_]+\.tcl' | sed -E 's|flow/(.*)\.tcl|\1|' \
-        | uniq | paste -sd ' ' -
+    grep -E '(yosys|openroad|python3|klayout) ' <<< "$output" | grep -v stage_stamp.py \
+        | grep -oE '(^|[ =])flow/[a-z_]+\.(tcl|py)' | sed -E 's#.*flow/(.*)\.(tcl|py)#\1#' | uniq | paste -sd ' ' -
 }
 
 check_stages() {
@@ -85,6 +88,7 @@ committed_prerequisites() {
 
 # Empty build folder
 check_stages "empty build" "$every_stage" route
+dry_run final > /dev/null
 
 # Fresh checkout over a finished build
 fake_outputs
@@ -93,6 +97,7 @@ check_stages "fresh checkout" "" synth
 check_question "fresh checkout" 0 synth
 check_stages "fresh checkout" "" route
 check_question "fresh checkout" 0 route
+check_stages "fresh checkout" "" final
 check_stages "thread count" "" route FLOW_THREADS=1
 
 # Placement script edited
@@ -101,6 +106,15 @@ echo "# edited" >> "$scratch/flow/place.tcl"
 check_question "placement edit" 1 route
 check_stages "placement edit" "place cts repair route report" route
 check_stages "placement edit" "" synth
+
+# Final stage: the pad step's script edited, then the fill
+fake_outputs
+echo "# edited" >> "$scratch/flow/grid_pads_apply.py"
+check_stages "pad step edit" "grid_pads_apply final gds_vias report" final
+fake_outputs
+echo "# edited" >> "$scratch/flow/finish.tcl"
+check_stages "fill edit" "finish gds_vias grid_pads_find grid_pads_apply final gds_vias report" final
+check_stages "fill edit" "" route
 
 # RTL edited
 fake_outputs

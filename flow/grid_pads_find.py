@@ -109,7 +109,7 @@ def main():
 
     pads, others = read_m4(args.gds)
     if not pads:
-        sys.exit(f"m4_pads_find: no grid stack pad in {args.gds}")
+        sys.exit(f"grid_pads_find: no grid stack pad in {args.gds}")
     bands = collections.defaultdict(list)
     for rect in others + pads:
         for band in range(rect[1] // 500 - 1, rect[3] // 500 + 2):
@@ -134,10 +134,10 @@ def main():
         table.write("# x_nm y_nm cut pad_x0_nm pad_x1_nm overhang_nm tips\n")
         for row in sorted(rows, key=lambda r: (r[1], r[0])):
             table.write(" ".join(str(value) for value in row) + "\n")
-    print(f"m4_pads_find: {len(pads)} stack pads, {len(rows) + len(unsolved)} with a tip closer than "
+    print(f"grid_pads_find: {len(pads)} stack pads, {len(rows) + len(unsolved)} with a tip closer than "
           f"{TIP_SPACING} nm, {len(rows)} given a one-cut pad, {len(unsolved)} without one")
     for x, y in unsolved:
-        print(f"m4_pads_find: no pad clears the tips at ({x / 1000:.3f}, {y / 1000:.3f})")
+        print(f"grid_pads_find: no pad clears the tips at ({x / 1000:.3f}, {y / 1000:.3f})")
     return 1 if unsolved else 0
 
 

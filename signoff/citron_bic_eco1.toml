@@ -1,104 +1,0 @@
-# Citron-BIC after the metal-only ECO of release 1.0 (eco/, runs/eco1.rst)
-include = "signoff/citron_bic.limits.toml"
-design = "design.json"
-
-# flow is the 1.0 build that the ECO starts from, eco the ECO's own folder
-[vars]
-flow = "build/flow"
-eco = "build/eco1"
-
-[files]
-synth = "$flow/1_synth.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_final.gds"
-
-# The 1.0 database with 26 of its grid stacks given one V3 and one V4 cut under a shorter M4 pad.
-# No signal net is touched.
-[frozen]
-start = "$flow/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-# The check holds the layers listed here unchanged. The ECO's own layers (M3, V3, M4, V4 and M5) are
-# therefore left out: 26 of the grid's M1 to M5 stacks get new vias with one V3 and one V4 cut and a
-# shorter M4 pad, where a routed M4 tip on the next track ended within 40 nm of the pad (M4.S.3, M4.S.4).
-# The new vias keep the M3 and M5 pads of the old ones, and the goals below show no signal net rerouted.
-layers = ["M1", "V1", "M2", "V2", "V5", "M6", "V6", "M7"]
-reason = "a metal-only ECO of release 1.0 on the grid's M1 to M5 stacks: only M3 to M5 and their vias may change"
-
-# Targets of the ECO
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# Modes
-[[mode]]
-name = "fast"
-sdc = ["constraints/fast.sdc"]
-
-[[mode]]
-name = "slow"
-sdc = ["constraints/slow.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Macros, with our own behavioural models since the kit's have the wrong ports or none
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
-
-# Clock-domain crossings, all inside the register block and the clock mux
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_mux.a_on", "u_clock_mux.b_on", "u_regs.cfg_ack", "u_regs.cfg_req", "u_regs.core_in_reset", "u_regs.core_status", "u_regs.mux_select", "u_regs.snap_ack", "u_regs.snap_req", "u_regs.switching_flag"]
-reason = "two-stage bic_sync: the toggles of the configuration copy and the snapshot with their acknowledges, level status bits, the clock mux's select and its cross-coupled release"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_fit_enable", "u_regs.hold_integration", "u_regs.hold_pilot_level", "u_regs.hold_bins", "u_regs.hold_coef_valid", "u_regs.hold_coef_index", "u_regs.hold_coef_data", "u_regs.hold_swap", "u_regs.hold_clear"]
-to = ["u_regs.received_fit_enable", "u_regs.received_integration", "u_regs.received_pilot_level", "u_regs.received_bins", "u_regs.received_coef", "u_regs.host_index", "u_regs.host_data", "u_regs.received_swap", "u_regs.received_clear"]
-reason = "the holding register stays still from the cfg_req toggle to the core's acknowledge, and the core takes it when the synchronized toggle differs from its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lockin.result_i", "u_lockin.result_q", "u_regs.restart_held"]
-to = ["u_regs.copy_i", "u_regs.copy_q", "u_regs.copy_restart_sample"]
-reason = "the snapshot stays still from the snap_req toggle to the register side's acknowledge, and the register side copies it a cycle after the synchronized toggle arrives"
-
-# bic_reset_sync asserts its output flop at once and releases it through stage_1, held off in the core
-# by the clock mux's switching flag
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-gated_by = ["u_regs.u_switching_sync.stage_2", "u_reset_core.released", "u_reset_reg.released", "u_reset_power.released", "u_clock_mux.u_reset_a.released", "u_clock_mux.u_reset_b.released"]
-reason = "asynchronous reset pins, released through the two stages of bic_reset_sync in each domain; the release of the core reset waits for the clock mux to settle"

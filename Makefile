@@ -59,9 +59,10 @@ check-scan-hold_inputs := $(FLOW_SETUP) scripts/check_scan_hold.tcl $(SDC)
 handoff_inputs := $(FLOW_SETUP) flow/handoff.tcl $(SDC) constraints/pin_order.cfg doc/integration.rst
 check-handoff_inputs := $(FLOW_SETUP) scripts/compare_views.tcl scripts/compare_views.py scripts/check_handoff.py \
 	scripts/read_views.tcl $(SDC)
+check-drc-die_inputs := scripts/check_drc_die.py flow/drc_release_1_1.csv
 
 STAGES := synth floorplan global place report cts repair route eco finish gds pads-find pads-apply final \
-	check-clocks check-cells check-scan-hold handoff check-handoff
+	check-clocks check-cells check-scan-hold handoff check-handoff check-drc-die
 
 .PHONY: FORCE
 FORCE:
@@ -274,11 +275,22 @@ check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(
 	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
 	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
 
-# The kit's DRC deck over the whole die, in tiles, against the rules that the stock gcd breaks (runs/drc_die.rst).
-# It takes about 75 minutes on two cores and is not part of make signoff.
-.PHONY: check-drc-die
-check-drc-die: $(BUILD)/6_final.gds
-	$(PYTHON_EXE) scripts/check_drc_die.py --out $(BUILD)/drc --name die --threads 2 $<
+# The kit's DRC deck over the whole die of the final GDS, in tiles of 25 um, one tile a core. It fails on any
+# marker of V1.S.3, M4.S.3 or M4.S.4, the rules that our grid broke before, and on any rule that has no marker
+# on the whole die of release 1.1 (flow/drc_release_1_1.csv). A rule with more markers than 1.1 is listed only,
+# since a new routing moves the router's own markers.
+DRC_THREADS ?= $(shell nproc)
+.PHONY: check-drc-die check-drc-stock
+
+check-drc-die: $(BUILD)/6_final.gds $(STAMPS)/check-drc-die.stamp
+	@mkdir -p $(BUILD)/drc
+	$(PYTHON_EXE) scripts/check_drc_die.py --out $(BUILD)/drc --name die --threads $(DRC_THREADS) \
+		--against flow/drc_release_1_1.csv --rules-only --zero V1.S.3,M4.S.3,M4.S.4 --counts $(BUILD)/drc/counts.csv $<
+
+# The report of check-drc-die judged again against the rules that the stock gcd breaks (record Whole-die DRC with
+# the kit's deck, Stock baseline). Not part of make signoff, and it fails on every layout so far.
+check-drc-stock:
+	$(PYTHON_EXE) scripts/check_drc_die.py --out $(BUILD)/drc --name die --report-only
 
 # Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
 NETSIM := build/netsim
@@ -299,10 +311,10 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
 
 # Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
-# checks. Every check runs even after a failure; the summary names what failed, and so
+# checks and the whole-die DRC. Every check runs even after a failure; the summary names what failed, and so
 # does the exit status. The run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate
+PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate check-drc-die
 .PHONY: signoff
 
 signoff: final

@@ -260,30 +260,41 @@ def read_counts(path, expected):
     return counts
 
 
-def compare(counts, before, zero, report):
-    """Fails where a rule gains a marker against the earlier layout, or a rule of the zero list has one."""
+def compare(counts, before, zero, report, rules_only):
+    """Fails where a rule of the zero list has a marker, and where a rule gains a marker against the earlier
+    layout or, with rules_only, has markers where the earlier layout has none."""
     for rule in zero:
         if rule not in counts:
             raise CheckError(f"rule {rule} is not in the deck's report")
     failed = []
-    print(f"{'rule':<24} {'before':>8} {'after':>8}")
+    quiet = 0
+    print(f"{'rule':<24} {'earlier':>8} {'this':>8}")
     for rule in sorted(set(counts) | set(before)):
         old, new = before.get(rule, 0), counts.get(rule, 0)
-        if not old and not new:
+        if not old and not new and rule not in zero:
+            quiet += 1
             continue
         note = ""
-        if new > old:
+        if new > old and rules_only and old:
+            note = "more"
+        elif new > old and rules_only:
+            note = "NEW RULE"
+            failed.append(f"{rule} has {new}, the earlier layout none")
+        elif new > old:
             note = "GAINED"
             failed.append(f"{rule} gained {new - old}")
         if rule in zero and new:
             note = (note + " NOT ZERO").strip()
             failed.append(f"{rule} has {new}")
         print(f"{rule:<24} {old:>8} {new:>8}  {note}")
-    print(f"check_drc_die: {sum(counts.values())} markers against {sum(before.values())} before, report {report}")
+    print(f"check_drc_die: the other {quiet} rules have no marker on either layout")
+    print(f"check_drc_die: {sum(counts.values())} markers against {sum(before.values())} on the earlier layout, "
+          f"report {report}")
     if failed:
         print(f"FAIL check_drc_die: {', '.join(failed)}")
         return 1
-    print(f"PASS check_drc_die: no rule gained a marker, and {', '.join(zero) or 'no rule'} at zero")
+    kept = "no rule beyond the earlier layout's" if rules_only else "no rule gained a marker"
+    print(f"PASS check_drc_die: {kept}, and {', '.join(zero) or 'no rule'} at zero")
     return 0
 
 
@@ -303,6 +314,8 @@ def main():
     parser.add_argument("--counts", type=Path, help="write the markers of every rule to this file")
     parser.add_argument("--against", type=Path, help="markers of every rule on an earlier layout: fail where a "
                         "rule gains a marker, in place of the stock list")
+    parser.add_argument("--rules-only", action="store_true", help="with --against, fail only on a rule that has "
+                        "markers where the earlier layout has none, and list the rules that gained")
     parser.add_argument("--label", help="what the layout is, for the header of --counts")
     parser.add_argument("--zero", default="", help="with --against, rules that must have no marker (comma list)")
     args = parser.parse_args()
@@ -369,7 +382,7 @@ def main():
                     table.write(f"{rule},{counts[rule]}\n")
         if args.against:
             return compare(counts, read_counts(args.against, expected), [r for r in args.zero.split(",") if r],
-                           report)
+                           report, args.rules_only)
     except CheckError as error:
         print(f"FAIL check_drc_die: {error}")
         return 1

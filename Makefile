@@ -311,18 +311,22 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
 
 # Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
-# checks and the whole-die DRC. Every check runs even after a failure; the summary names what failed, and so
-# does the exit status. The run writes its figures to runs/signoff.csv.
+# checks and the whole-die DRC. Every check runs even after a failure; the summary names what failed, and so does
+# the exit status. The run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate check-drc-die
 .PHONY: signoff
+
+# The checks are called through a name of their own, not $(MAKE). Make runs a recipe line that names $(MAKE)
+# even under -n, so a dry run of this target would start the whole sign-off command.
+CHECK_MAKE = $(MAKE)
 
 signoff: final
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
 	for check in $(PROJECT_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
+		$(CHECK_MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
 		tail -4 $(LOGS)/$$check.out; \
 	done; \
 	echo "project checks: $(PROJECT_CHECKS)"; \

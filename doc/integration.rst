@@ -229,7 +229,7 @@ Figures and the runs that gave them
      - ``make sim-scan``, record "Netlist simulations and the scan-input hold check"
    * - DRC over the whole die
      - M4.S.3 and M4.S.4 at 0 (42 and 14 on 1.0), no rule with more markers than on 1.0
-     - ``make check-drc-eco``, record "Metal-only ECO of release 1.0: the grid's M4 pads"
+     - whole-die comparison of the release run, record "Metal-only ECO of release 1.0: the grid's M4 pads"
    * - sign-off
      - SIGNOFF PASS at both levels, 28 and 29 checks
      - ``make signoff``, record "Releases", section Release 1.1
@@ -237,7 +237,7 @@ Figures and the runs that gave them
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the ECO's layout into handoff/ under the ECO's build folder (build/eco1 by default), all for the top cell ``citron_bic``, and ``make check-handoff`` then checks them.
+``make handoff`` writes the views of the final layout into handoff/ under the build folder (build/flow by default), all for the top cell ``citron_bic``, and ``make check-handoff`` then checks them. The views of release 1.1 came from the ECO's own folder of its release run, since at that commit the pad fix was a level of its own. On main it is a step of the final stage (design plan, M4 pads of the grid stacks).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ We checked the views as follows. They were built by ``make handoff`` from the EC
      - every check passed
      - pin access by a chip router
    * - GDS
-     - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-eco``, the kit's deck over the whole die against the 1.0 layout
+     - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and the release run's whole-die comparison, the kit's deck over the whole die against the 1.0 layout
      - LVS passed, DRC passed (20,454 markers in 13 rules that stock blocks break too, in 51 of 252 windows); on the whole die no rule gained a marker and M4.S.3 and M4.S.4 have none
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty

@@ -473,16 +473,16 @@ Budgets
 Levels and sign-off
 -------------------
 
-There is one design level, ``citron_bic``, configured by signoff/citron_bic.toml with the locked signoff/citron_bic.limits.toml. Its metal-only ECO has a configuration of its own with the same limits (see Metal-only ECO of release 1.0 below). We keep it flat because the tightest budgets are the clock's: one mux at the root reaching every flop and seven macros in 350 ps, and two sources within 25 ps. A partition would add abstract latency errors to those. Since the design is flat, there is no hierarchy to time across and no flat-timing script. The project's own scripts measure what the sign-off command doesn't: utilization and outline, insertion delay, the clk_a to clk_b balance and skew, the SLVT share, clock slew if the SDC limits it, the clock switch simulation, the scan shift simulation through every chain, the four-state reset simulation, and the floorplan and scan targets in CI.
+There is one design level, ``citron_bic``, configured by signoff/citron_bic.toml with the locked signoff/citron_bic.limits.toml. We keep it flat because the tightest budgets are the clock's: one mux at the root reaching every flop and seven macros in 350 ps, and two sources within 25 ps. A partition would add abstract latency errors to those. Since the design is flat, there is no hierarchy to time across and no flat-timing script. The project's own scripts measure what the sign-off command doesn't: utilization and outline, insertion delay, the clk_a to clk_b balance and skew, the SLVT share, clock slew if the SDC limits it, the clock switch simulation, the scan shift simulation through every chain, the four-state reset simulation, and the floorplan and scan targets in CI.
 
-Metal-only ECO of release 1.0
------------------------------
+M4 pads of the grid stacks
+--------------------------
 
-The kit's DRC deck, run over the whole die of release 1.0, found 42 M4.S.3 and 14 M4.S.4 markers that our grid causes. Each M1 to M5 stack of the grid has an M4 pad of 104 x 24 nm, centred on the M1 rail and so between two M4 tracks. Where a routed M4 wire ends on the next track within 40 nm of the pad's end, the deck counts two tips closer than it allows. The technology LEF has no such rule, so the router never sees it. 26 of the 14,038 stacks were affected.
+Each M1 to M5 stack of the grid has an M4 pad of 104 x 24 nm (VIA34_1_2_58_52 and VIA45_1_2_58_58, two cuts each), centred on the M1 rail and so between two M4 tracks. Where a routed M4 wire ends on the next track within 40 nm of the pad's end, the kit's DRC deck counts two tips closer than it allows (M4.S.3, and M4.S.4 where the tips form a notch). The technology LEF has no such rule, so the router never sees it. On the layout of release 1.0 this hit 26 of the 14,038 stacks, with 42 M4.S.3 and 14 M4.S.4 markers.
 
-The second level, ``citron_bic_eco1`` (signoff/citron_bic_eco1.toml), is that layout after a metal-only ECO on the 1.0 database. ``make eco`` finds the stacks on the 1.0 GDS, whose M4 holds the router's patches as well as its paths, and gives each of them one V3 and one V4 cut, the pair away from the tip, under an M4 pad of at least 84 nm (the LEF's minimum area of M4 with one 24 nm cut). The pad then ends 40 nm or more from the tip. The RTL, the constraints and the flow of 1.0 are unchanged, so ``make final`` still builds the 1.0 database, and the ECO runs on a copy of it in its own folder. No cell and no signal wire changes. The sign-off configuration freezes everything but the M3 to M5 layers and their vias, and the hand-off views are built from the ECO's database.
+The final stage therefore shortens those pads after fill. flow/finish.tcl writes the filled database and DEF, and the GDS is streamed from them. flow/grid_pads_find.py reads M4 and V4 of that GDS, since its M4 holds the router's patches as well as its paths, and lists every stack pad that a routed tip on the next track approaches closer than 40 nm. flow/grid_pads_apply.py gives each listed stack one V3 and one V4 cut, the pair away from the tip, under an M4 pad of at least 84 nm (the LEF's minimum area of M4 with one 24 nm cut), so that the pad ends 40 nm or more from the tip. It takes the shapes of the new vias from the grid's own vias in the database. flow/final.tcl checks both supply grids again and writes the final database, DEF and netlist, from which the final GDS is streamed. No cell and no signal wire changes in this step. A stack for which no such pad exists stops the flow.
 
-The next full build takes the same step into its final stage. finish.tcl writes the filled database, the GDS is streamed from it, the two ECO scripts run on that pair, and finish writes 6_final from their result, so that no stack reaches sign-off with a tip beside it. A routing blockage at the grid stage (each stack's pad plus 40 nm along the two neighbouring tracks) would keep the router's tips away instead, but it takes M4 capacity at every stack and has not been tried.
+Release 1.1 made the same change as a metal-only ECO on the 1.0 database, a sign-off level of its own. A routing blockage at the grid stage (each stack's pad plus 40 nm along the two neighbouring tracks) would keep the router's tips away instead, but it takes M4 capacity at every stack and has not been tried.
 
 RTL freeze
 ----------

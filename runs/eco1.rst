@@ -1,6 +1,9 @@
 Metal-only ECO of release 1.0: the grid's M4 pads
 =================================================
 
+The scripts, make targets and sign-off level named in this record are those of release 1.1 (commit 1ebae1b). On
+main the same step is part of the flow's final stage (design plan, M4 pads of the grid stacks).
+
 Release 1.0 passes the sign-off command, but the kit's DRC deck run over its whole die found 42 M4.S.3 and 14 M4.S.4
 markers that our own power grid causes (runs/drc_die.rst, section Closing layout). We fixed them with a metal-only ECO
 on the 1.0 database, which is the level ``citron_bic_eco1`` (signoff/citron_bic_eco1.toml, ``make eco``). The first

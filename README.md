@@ -10,7 +10,13 @@ The picture is the routed and filled layout of release 1.0's closing run (macros
 
 ## Release 1.1
 
-Release 1.1 is commit 1ebae1b, the commit of its release run; the commits after it add only the run's records and documents. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. `make eco` gives those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changes, and every slack stays as it was (runs/eco1.rst). On the whole die both rules are now at 0 and no rule gained a marker (`make check-drc-eco`). The RTL, the constraints and the flow of 1.0 are unchanged, so `make final` still builds the 1.0 database, and the hand-off views are built from the ECO's. `signoff run signoff/citron_bic_eco1.toml --release` passes on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is still missed.
+Release 1.1 is commit 1ebae1b, the commit of its release run; the commits after it add only the run's records and documents. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. In 1.1 a metal-only ECO level, `citron_bic_eco1` (`make eco` at that commit), gave those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changed, and every slack stayed as it was (runs/eco1.rst). On the whole die both rules went to 0 and no rule gained a marker. The RTL, the constraints and the flow of 1.0 were unchanged, and the hand-off views were built from the ECO's database. `signoff run signoff/citron_bic_eco1.toml --release` passed on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is still missed.
+
+Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1ebae1b (tag `release-1.1`) in a clean clone with an empty build folder and run `make signoff` there. It builds the 1.0 layout under build/flow and the ECO's under build/eco1, signs off both levels and runs the project's checks on the ECO's database, as its release run did in 2 h 34 min on 8 threads (record Releases, section Release 1.1).
+
+## After release 1.1
+
+On main the pad fix is a step of the flow's final stage, and the ECO level is gone (design plan, M4 pads of the grid stacks). `make final` writes the database, DEF, netlist and GDS with the shortened pads, and `make signoff` signs off the one level `citron_bic` on that layout, with the whole-die DRC among the project's checks (`make check-drc-die`). The final stage has run once on the routed database of release 1.0. It changed the same 26 stacks as the ECO, wrote the DEF and netlist of 1.1 again, left no M4.S.3 or M4.S.4 marker on the whole die, and the sign-off command passed the layout with 28 checks (record Whole-die DRC with the kit's deck, section Final stage with the pad step). A clean `make signoff` of main in this form, with the project's checks on the new database, has not been run yet.
 
 ## Release 1.0
 
@@ -46,13 +52,13 @@ Figures come from the release run of 1.1, the clean `make signoff` of commit 1eb
 | coverage of lines and branches | 90% | 94.8% and 91.8% | `signoff run` (coverage), runs/coverage.rst |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 (M2 to M7) | `make route`, `signoff run` (routing) |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,454 markers in 13 rules that stock blocks break too, in the 51 windows sampled; on the whole die M4.S.3 and M4.S.4 went from 42 and 14 markers to 0, no rule gained one, and every rule left is one that the sign-off counts as stock | `signoff run` (drc, lvs), `make check-drc-eco`, runs/eco1.rst |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,454 markers in 13 rules that stock blocks break too, in the 51 windows sampled; on the whole die M4.S.3 and M4.S.4 went from 42 and 14 markers to 0, no rule gained one, and every rule left is one that the sign-off counts as stock | `signoff run` (drc, lvs), the release run's whole-die comparison against 1.0, runs/eco1.rst |
 | all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS** at both levels, `citron_bic` and `citron_bic_eco1` (frozen included) | `make signoff` |
 
 ## Open
 
 - The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is now a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f, which took that leaf from 426 to 447 ps at SS. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but nine of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.4-5, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-die`, whose stock list is gcd's, still fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, V6.M7.AUX.2 from the M7 arrays, and the one M1.S.4-5 marker was not traced (runs/drc_die.rst). The two that our grid caused, M4.S.3 and M4.S.4, are fixed in release 1.1.
+- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but nine of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.4-5, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, still fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, V6.M7.AUX.2 from the M7 arrays, and the one M1.S.4-5 marker was not traced (runs/drc_die.rst). The two that our grid caused, M4.S.3 and M4.S.4, are fixed in release 1.1.
 - Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. On the new worst path (the FFT's W8 twiddle multiplier), the placement's buffering of one select costs 22 ps more and the faster BUFx12f tree 8 ps more skew than in the previous clean run (runs/closure.rst, Timing).
 - Two mutants survive the bench, one judged equivalent and one that the interface specification does not tell apart (runs/bench_mutants.rst).
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
@@ -65,10 +71,10 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 |---|---|
 | `make ci` | the test command: the model's self-check, the unit benches of the control units, the ROM generators' checks, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default) |
-| `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, applies the ECO, runs the whole `signoff run` on both levels (`signoff/citron_bic.toml` for the 1.0 layout, `signoff/citron_bic_eco1.toml` for the ECO's) and the project's checks on the ECO's database (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`, `check-drc-eco`); took 2 h 34 min on 8 threads in the release run of 1.1. While the clock switch stays in signoff/pending it ends with `make signoff: failed: sim-clock-switch` and a non-zero exit status (make's 2), which is expected; every other check passes |
-| `make eco` | the metal-only ECO of release 1.0 in build/eco1: its database, DEF, netlist, GDS and the timing of each mode with its SPEF (runs/eco1.rst) |
-| `make check-drc-eco` | the kit's DRC deck over the whole die of the ECO's GDS, one tile a core, against the counts of the 1.0 layout in eco/drc_release_1_0.csv: fails where a rule gains a marker or M4.S.3 or M4.S.4 has one |
-| `make handoff` | the hand-off views of the ECO's layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
+| `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run signoff/citron_bic.toml` on the final layout and then the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`, `check-drc-die`). While the clock switch stays in signoff/pending it ends with `make signoff: failed: sim-clock-switch` and a non-zero exit status (make's 2), which is expected |
+| `make check-drc-die` | the kit's DRC deck over the whole die of build/flow/6_final.gds, one 25 um tile a core (`DRC_THREADS`, all cores by default): fails on any marker of V1.S.3, M4.S.3 or M4.S.4 and on any rule that has no marker on the whole die of release 1.1 (flow/drc_release_1_1.csv), and lists every rule's count beside 1.1's; 25 to 35 min on 6 cores |
+| `make check-drc-stock` | judges the report of `check-drc-die` again against the rules that the stock gcd breaks; not part of `make signoff` |
+| `make handoff` | the hand-off views of the final layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
 | `make check-handoff` | checks the hand-off views: LEF against GDS and pin order, each Liberty view against the block's own timing, and the netlist, SPEF and SDC read by OpenSTA alone against the flow's report |
 | `python3 model/check_model.py` | the bit-accurate model's self-check |
 | `python3 tests/cases/gen_cases.py` | writes the bench's vectors from the model |

@@ -19,7 +19,7 @@ def rect(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-# Shapes of the old vias, read from the database so that a change of the grid's via rules carries over
+# Shapes of the old vias, as pdngen made them
 def via_shapes(name):
     via = block.findVia(name)
     if via is None:

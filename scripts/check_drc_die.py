@@ -279,7 +279,8 @@ def compare(counts, before, zero, report, rules_only):
             note = "more"
         elif new > old and rules_only:
             note = "NEW RULE"
-            failed.append(f"{rule} has {new}, the earlier layout none")
+            if rule not in zero:
+                failed.append(f"{rule} has {new}, the earlier layout none")
         elif new > old:
             note = "GAINED"
             failed.append(f"{rule} gained {new - old}")

@@ -347,3 +347,158 @@ sign-off counts as broken by stock blocks too::
 
 The counts of the rules beside the table above: M4.S.3 42, M4.S.4 14, M4.S.5 702, M5.S.5 22, M1.S.6 332, V1.S.4
 2,276, V5.M6.AUX.2 3,959, and the rest as on the layout of 2616232.
+
+Final stage with the pad step
+-----------------------------
+
+The pad fix of release 1.1 is now a step of the final stage (design plan, M4 pads of the grid stacks), and
+``make check-drc-die`` judges the whole die against the rules that release 1.1 breaks. We ran both once on the
+routed database of release 1.0. The flow folder of 1.0's release build was copied whole into the build folder, so
+5_eco.odb and every stage before it are those that 1.1 was built from. ``make -n final`` listed the final stage
+alone, and each step then ran in a make call of its own with FLOW_THREADS=6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - flow/finish.tcl
+     - 6_filled.odb and .def, 13,954 um2 at 62%, no supply pin left open
+     - 24 s
+   * - GDS of the filled layout
+     - 6_filled.gds, gds_vias PASS
+     - 18 s
+   * - flow/grid_pads_find.py
+     - 16,144 stack pads, 26 with a tip closer than 40 nm, 26 given a one-cut pad, 0 without one
+     - 20 s
+   * - flow/grid_pads_apply.py
+     - 26 of 14,038 grid stacks changed, 2 via variants
+     - 5 s
+   * - flow/final.tcl
+     - 6_final.odb, .def and .v, both grids connected (PSM-0040)
+     - 37 s
+   * - GDS of the final layout
+     - 6_final.gds, gds_vias PASS with 26 V3 and 26 V4 cuts fewer than the filled GDS
+     - 17 s
+   * - reports of fast, slow and shift
+     - setup at SS / hold at FF: fast +10.2 / +9.0, slow +230.4 / +9.0, shift +393.2 / +4.7 ps
+     - 114, 99 and 103 s
+
+The first run of the apply step stopped with ``grid_pads_apply: VIA34_1_2_58_52 and VIA45_1_2_58_58 do not share
+one pad``. The script now takes the shapes of the new vias from pdngen's vias in the database, and its check wanted
+the two M4 boxes to be equal. They are not: VIA34_1_2_58_52 has 92 nm of M4 and VIA45_1_2_58_58 104 nm, at one
+height. The check now asks for the one height only, and the step ran as above.
+
+The step changed the same 26 stacks as the ECO of 1.1. Its table of pads equals the ECO's, the final DEF equals the
+ECO's DEF from 1.1's release run apart from its header, the netlist is equal byte for byte, the filled DEF equals
+1.0's final DEF, and the three reports give the slacks of 1.1's reports line for line.
+
+The counts of 1.1 in flow/drc_release_1_1.csv were written by the script from the ECO's GDS of 1.1's release build
+in 1,524 s on six cores (71 s to cut the tiles)::
+
+   scripts/check_drc_die.py --out <folder> --name die --threads 6 --counts flow/drc_release_1_1.csv \
+       --label "the GDS of release 1.1 (commit 1ebae1b, make eco), build/eco1/6_final.gds of its release run" \
+       <release build of 1.1>/eco1/6_final.gds
+
+They equal the counts of that release run's own whole-die check rule for rule. ``make check-drc-die DRC_THREADS=6``
+then passed on the new final GDS in 2,108 s. The run was slowed by the sign-off command, which a dry run started
+beside it (see below). The rows of the three zero rules are printed since a later change of the script, whose
+``--report-only`` judged the same report again::
+
+   M4.S.3                          0        0
+   M4.S.4                          0        0
+   V1.S.3                          0        0
+   check_drc_die: the other 240 rules have no marker on either layout
+   check_drc_die: 100714 markers against 100714 on the earlier layout, report build/flow/drc/die.lyrdb
+   PASS check_drc_die: no rule beyond the earlier layout's, and V1.S.3, M4.S.3, M4.S.4 at zero
+
+The same script, with the arguments of ``make check-drc-die``, ran on the GDS of release 1.0 in its release build
+(read in place) in 1,525 s on six cores, and failed as it must::
+
+   M4.S.3                          0       42  NEW RULE NOT ZERO
+   M4.S.4                          0       14  NEW RULE NOT ZERO
+   V4.M5.AUX.2                 32262    32288  more
+   check_drc_die: 100796 markers against 100714 on the earlier layout, report build/drc10/die.lyrdb
+   FAIL check_drc_die: M4.S.3 has 42, the earlier layout none, M4.S.3 has 42, M4.S.4 has 14, the earlier layout
+   none, M4.S.4 has 14
+
+A rule of the zero list is now named once in the FAIL line. Judged again with ``--report-only``, the same report
+gives ``FAIL check_drc_die: M4.S.3 has 42, M4.S.4 has 14``, and with V1.S.3 alone as the zero list
+``FAIL check_drc_die: M4.S.3 has 42, the earlier layout none, M4.S.4 has 14, the earlier layout none``.
+
+Every rule with a marker on any of the three layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - 1.0
+     - 1.1 (ECO)
+     - final stage
+   * - M4.S.3
+     - 42
+     - 0
+     - 0
+   * - M4.S.4
+     - 14
+     - 0
+     - 0
+   * - V4.M5.AUX.2
+     - 32,288
+     - 32,262
+     - 32,262
+   * - GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M1.S.4-5, M1.S.6, M4.S.5, M5.S.5, V0.S.1,
+       V1.S.4, V2.M3.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2
+     - 9, 1,608, 10,990, 14, 11,678, 1, 332, 702, 22, 423, 2,276, 14,038, 3,959, 22,400
+     - the same
+     - the same
+
+V1.S.3 and the other 240 rules have no marker on any of them. Bad inputs of the comparison, each judged with
+``--report-only`` on the report of the final stage's GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - 1.1's counts with M1.S.6 at 0
+     - ``FAIL check_drc_die: M1.S.6 has 332, the earlier layout none``
+   * - 1.1's counts with M4.S.5 at 700
+     - PASS, M4.S.5 listed as ``more``
+   * - 1.1's counts without V9.AUX.1, or no counts file
+     - ``FAIL ... 1 rules of the deck absent from ..., first V9.AUX.1``, ``FAIL ... no counts at ...``
+   * - M4.S.33 in the zero list
+     - ``FAIL check_drc_die: rule M4.S.33 is not in the deck's report``
+
+``make check-drc-stock`` on the same report fails on the nine rules beyond gcd's, as the closing layout did.
+
+``make -n signoff`` was meant to list the sign-off's commands, but it ran them. The recipe line that starts the
+sign-off command also named ``$(MAKE)`` for the project's checks, and make runs such a line even under -n. So
+``signoff run signoff/citron_bic.toml -j 8 -D flow=build/flow --record`` ran on the new final layout, beside the
+whole-die run on six cores (19:35 to 20:00), while the checks' own make calls only printed. It passed with the
+figures of 1.1 (setup +10.2 ps, hold +1.9 ps, 20,454 markers in 13 stock rules in the 51 windows) and left
+runs/signoff.csv unchanged::
+
+   SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The loop now calls make through ``CHECK_MAKE``, and ``make -n signoff`` prints the sign-off and the loop over
+check-clocks, check-cells, check-scan-hold, sim-clock-switch, sim-scan, sim-xstate and check-drc-die without running
+them. The line was the same at 1.1, where a dry run would have started both levels.
+
+tests/stage_stamps.sh now fakes the outputs up to ``make final`` and checks that an edit of the pad step or of the
+fill reruns exactly the steps after it. It passes. Given the Makefile with 6_final as a grouped target again, it
+fails, since make 4.4 under -n stops the dry run at a grouped target::
+
+   FAIL pad step edit: make -n final runs grid_pads_apply final, expected grid_pads_apply final gds_vias report
+
+The log check of the final stage, ``check_flow_log.py final``, passes on the new logs and fails on those of 1.0's
+release build, which lack 6_gds_vias_filled.log, 6_final.log and 6_gds_vias_final.log.
+
+Not checked in this run: the project's checks (check-clocks, check-cells, check-scan-hold and the netlist
+simulations), ``make handoff`` and ``make check-handoff`` on the new final database. Its netlist and DEF equal those
+of 1.1's ECO, on which 1.1's release run ran them. A clean ``make signoff`` of main and the flow step of ``make ci``
+were not run. The comparison with 1.1 lets a rule that 1.1 breaks gain markers, and prints the count as ``more``,
+because a new routing moves the router's own markers. The search still takes the pad's 104 x 24 nm and the V4
+offset from constants, while the apply step reads the via shapes from the database and stops when the new pad
+misses a kept cut. ``DRC_THREADS`` defaults to every core, so a shared machine must set it.

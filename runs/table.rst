@@ -539,6 +539,66 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; counts of 1.1, in a build folder of its own
+     - 2026-12-25 18:56 to 19:22
+     - working tree of 972cce1
+     - the deck over the whole die of 1.1's ECO GDS (release build of 1.1), 42 tiles on 6 cores: counts equal to that release run's, written to flow/drc_release_1_1.csv
+     - -
+     - -
+     - -
+     - -
+     - 100,714 markers in 15 rules
+     - -
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; a copy of 1.0's release build, first run
+     - 2026-12-25 19:22 to 19:24
+     - working tree of 972cce1
+     - fill, filled GDS and the search (26 stacks) ran; the apply step stopped, its check wanting the two vias' M4 boxes equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; the same copy
+     - 2026-12-25 19:27 to 19:34
+     - 57de50e
+     - apply (26 of 14,038 stacks), final database, DEF, netlist and GDS, reports of three modes; DEF and netlist equal to 1.1's
+     - +10.2 / +230.4 / +393.2 ps
+     - 0
+     - +9.0 / +9.0 / +4.7 ps at FF
+     - -
+     - -
+     - 13,954 um2, 62%
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; signoff run started by ``make -n signoff`` on the same copy
+     - 2026-12-25 19:35 to 20:00
+     - working tree of 57de50e
+     - SIGNOFF PASS, 28 passed (the project's checks only printed)
+     - +10.2 ps fast
+     - 0
+     - +1.9 ps
+     - -
+     - sign-off drc: 0 beyond 13 stock rules in 51 windows (20,454 markers)
+     - sign-off's cell area 12,188 um2
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; ``make check-drc-die`` on the same copy
+     - 2026-12-25 19:35 to 20:11
+     - working tree of 57de50e
+     - PASS on 6 cores: no rule beyond 1.1's, V1.S.3, M4.S.3 and M4.S.4 at 0
+     - -
+     - -
+     - -
+     - -
+     - 100,714 markers in 15 rules, equal to 1.1 rule for rule
+     - -
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step; the check on 1.0's release GDS, in a build folder of its own
+     - 2026-12-25 20:11 to 20:37
+     - working tree of 57de50e
+     - the arguments of ``make check-drc-die`` on 6 cores: FAIL, M4.S.3 has 42, M4.S.4 has 14, both none on 1.1
+     - -
+     - -
+     - -
+     - -
+     - 100,796 markers in 17 rules
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
@@ -580,3 +640,5 @@ Runs that decided something
      - the 26 grid stacks beside a router tip get one V3 and one V4 cut under a shorter M4 pad, as a metal-only ECO on the 1.0 database; [frozen] lists the layers that the ECO leaves alone
    * - *Releases*, Release 1.1
      - release 1.1 is commit 1ebae1b, with the hand-off views from the ECO's database
+   * - *Whole-die DRC with the kit's deck*, Final stage with the pad step
+     - the pad fix is a step of the final stage and the ECO level is retired; make signoff's whole-die DRC fails on V1.S.3, M4.S.3, M4.S.4 and on any rule that 1.1 does not break

@@ -10,7 +10,7 @@ The picture is the routed and filled layout of release 1.0's closing run (macros
 
 ## Release 1.1
 
-Release 1.1 is commit 1ebae1b, the commit of its release run; the commits after it add only the run's records and documents. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. In 1.1 a metal-only ECO level, `citron_bic_eco1` (`make eco` at that commit), gave those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changed, and every slack stayed as it was (runs/eco1.rst). On the whole die both rules went to 0 and no rule gained a marker. The RTL, the constraints and the flow of 1.0 were unchanged, and the hand-off views were built from the ECO's database. `signoff run signoff/citron_bic_eco1.toml --release` passed on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is still missed.
+Release 1.1 is commit 1ebae1b, the commit of its release run, whose records and documents were added in the next few commits. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. In 1.1 a metal-only ECO level, `citron_bic_eco1` (`make eco` at that commit), gave those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changed, and every slack stayed as it was (runs/eco1.rst). On the whole die both rules went to 0 and no rule gained a marker. The RTL, the constraints and the flow of 1.0 were unchanged, and the hand-off views were built from the ECO's database. `signoff run signoff/citron_bic_eco1.toml --release` passed on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is still missed.
 
 Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1ebae1b (tag `release-1.1`) in a clean clone with an empty build folder and run `make signoff` there. It builds the 1.0 layout under build/flow and the ECO's under build/eco1, signs off both levels and runs the project's checks on the ECO's database, as its release run did in 2 h 34 min on 8 threads (record Releases, section Release 1.1).
 

@@ -14,6 +14,10 @@ Release 1.1 is commit 1ebae1b, the commit of its release run, whose records and 
 
 Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1ebae1b (tag `release-1.1`) in a clean clone with an empty build folder and run `make signoff` there. It builds the 1.0 layout under build/flow and the ECO's under build/eco1, signs off both levels and runs the project's checks on the ECO's database, as its release run did in 2 h 34 min on 8 threads (record Releases, section Release 1.1).
 
+## Release 1.2, in progress
+
+Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. On main the RTL gates 22 groups through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The expected power on the workload is 86.2 mW against a goal of 90.0 mW (runs/power.rst). The figures of the table below are still those of release 1.1 until the release run of 1.2 is recorded.
+
 ## After release 1.1
 
 On main the pad fix is a step of the flow's final stage, and the ECO level is gone (design plan, M4 pads of the grid stacks). `make final` writes the database, DEF, netlist and GDS with the shortened pads, and `make signoff` signs off the one level `citron_bic` on that layout, with the whole-die DRC among the project's checks (`make check-drc-die`). The final stage has run once on the routed database of release 1.0. It changed the same 26 stacks as the ECO, wrote the DEF and netlist of 1.1 again, left no M4.S.3 or M4.S.4 marker on the whole die, and the sign-off command passed the layout with 28 checks (record Whole-die DRC with the kit's deck, section Final stage with the pad step). A clean `make signoff` of main in this form, with the project's checks on the new database, has not been run yet.

@@ -10,7 +10,8 @@ ungated.
 Both runs below are ``make cts FLOW_THREADS=4`` in a build folder of their own, and run 2 repeated only the tree
 stage, on run 1's placed database. Their figures are placement estimates at SS with the late derate, from the
 stage's insertion report and ``flow/report.tcl`` in each mode. Run 1 built the tree with the flow of commit 40bd05c,
-run 2 with that of commit 3108d15 (whose comment above the gate swap was reworded after the run).
+run 2 with that of commit 3108d15. The later commits to flow/cts.tcl reword a comment and merge the two SRAM feed
+lookups into one without changing what they do, and were not run again.
 
 Tree stage
 ----------
@@ -31,10 +32,10 @@ now only reports each gate's distance from its centroid.
 In run 1 the tree missed the insertion limit. The RTL's ICGx1 RVT took 37 to 45 ps at SS with a 53 ps slew into its
 subtree, and the eight groups of 80 flops had subtrees of 102 to 115 ps. The builder balanced the whole core tree against
 them with delay buffers, four of them (73 ps) at the top of the flop tree. The gated SRAM pins came last, at 357 to
-362 ps, behind an ICGx1 RVT of 53 ps. Swapped in place on run 1's database, the gates took 45 ps (ICGx1 RVT), 27 ps
+362 ps. Swapped in place on run 1's database, the gates took 45 ps (ICGx1 RVT), 27 ps
 (ICGx1 SLVT), 22 ps (ICGx2 SLVT), 23 ps (ICGx3 SLVT) and 18 ps (ICGx4DC SLVT) on ``u_lockin.integrator[7]``. The
-stage now swaps every gate of the RTL to ICGx2_ASAP7_75t_SL before the tree (run 2), which is where most of the gain
-lies. The builder's settings are unchanged.
+stage now swaps every gate of the RTL to ICGx2_ASAP7_75t_SL before the tree (run 2), which gets most of what the
+largest size tried gets. The builder's settings are unchanged.
 
 .. list-table:: Core tree from clk_a (clk_b in brackets), SS
    :header-rows: 1

@@ -213,7 +213,8 @@ unrouted clock nets, and passes the rest.
 Not run
 -------
 
-Routing and the routed checks were not run on either tree, so every figure here is a placement estimate, and the
-check's routed figures, the clock slew at TT and the clock switch on extracted parasitics are still to come. The
+Neither tree was routed, so every figure here is a placement estimate, and the check's routed figures, the clock
+slew at TT and the clock switch on extracted parasitics are still to come. flow/route.tcl on run 2's 4_cts.odb (4
+threads) was stopped after 66 minutes, in the detailed router's third optimization pass with 863 violations left. The
 sign-off command was not run on the new tree, so the equivalence check has not yet seen the gates swapped from
 ICGx1 RVT to ICGx2 SLVT. The power of the swapped gates was not measured.

@@ -11,7 +11,8 @@ Both runs below are ``make cts FLOW_THREADS=4`` in a build folder of their own, 
 stage, on run 1's placed database. Their figures are placement estimates at SS with the late derate, from the
 stage's insertion report and ``flow/report.tcl`` in each mode. Run 1 built the tree with the flow of commit 40bd05c,
 run 2 with that of commit 3108d15. The later commits to flow/cts.tcl reword a comment and merge the two SRAM feed
-lookups into one without changing what they do, and were not run again.
+lookups into one, two levels above the nearest leaf for every SRAM. The stage of commit 20c7bb9, run again on the
+same placed database up to its insertion report, gave run 2's tree figures exactly.
 
 Tree stage
 ----------

@@ -10,7 +10,9 @@ ungated.
 Both runs below are ``make cts FLOW_THREADS=4`` in a build folder of their own, and run 2 repeated only the tree
 stage, on run 1's placed database. Their figures are placement estimates at SS with the late derate, from the
 stage's insertion report and ``flow/report.tcl`` in each mode. Run 1 built the tree with the flow of commit 40bd05c,
-run 2 with that of commit 3108d15 (whose comment above the gate swap was reworded after the run).
+run 2 with that of commit 3108d15. The later commits to flow/cts.tcl reword a comment and merge the two SRAM feed
+lookups into one, two levels above the nearest leaf for every SRAM. The stage of commit 20c7bb9, run again on the
+same placed database up to its insertion report, gave run 2's tree figures exactly.
 
 Tree stage
 ----------
@@ -31,10 +33,10 @@ now only reports each gate's distance from its centroid.
 In run 1 the tree missed the insertion limit. The RTL's ICGx1 RVT took 37 to 45 ps at SS with a 53 ps slew into its
 subtree, and the eight groups of 80 flops had subtrees of 102 to 115 ps. The builder balanced the whole core tree against
 them with delay buffers, four of them (73 ps) at the top of the flop tree. The gated SRAM pins came last, at 357 to
-362 ps, behind an ICGx1 RVT of 53 ps. Swapped in place on run 1's database, the gates took 45 ps (ICGx1 RVT), 27 ps
+362 ps. Swapped in place on run 1's database, the gates took 45 ps (ICGx1 RVT), 27 ps
 (ICGx1 SLVT), 22 ps (ICGx2 SLVT), 23 ps (ICGx3 SLVT) and 18 ps (ICGx4DC SLVT) on ``u_lockin.integrator[7]``. The
-stage now swaps every gate of the RTL to ICGx2_ASAP7_75t_SL before the tree (run 2), which is where most of the gain
-lies. The builder's settings are unchanged.
+stage now swaps every gate of the RTL to ICGx2_ASAP7_75t_SL before the tree (run 2), which gets most of what the
+largest size tried gets. The builder's settings are unchanged.
 
 .. list-table:: Core tree from clk_a (clk_b in brackets), SS
    :header-rows: 1
@@ -212,7 +214,8 @@ unrouted clock nets, and passes the rest.
 Not run
 -------
 
-Routing and the routed checks were not run on either tree, so every figure here is a placement estimate, and the
-check's routed figures, the clock slew at TT and the clock switch on extracted parasitics are still to come. The
+Neither tree was routed, so every figure here is a placement estimate, and the check's routed figures, the clock
+slew at TT and the clock switch on extracted parasitics are still to come. flow/route.tcl on run 2's 4_cts.odb (4
+threads) was stopped after 66 minutes, in the detailed router's third optimization pass with 863 violations left. The
 sign-off command was not run on the new tree, so the equivalence check has not yet seen the gates swapped from
 ICGx1 RVT to ICGx2 SLVT. The power of the swapped gates was not measured.

@@ -1,4 +1,5 @@
-"""Gives the grid stacks of a table (flow/grid_pads_find.py) one V3 and one V4 cut under a shorter M4 pad."""
+"""Gives the grid stacks of a table (flow/grid_pads_find.py) one V3 and one V4 cut under a shorter M4 pad, or both
+cuts under a longer one."""
 import sys
 
 import odb
@@ -60,7 +61,7 @@ for line in open(TABLE):
     if line.startswith("#") or not line.strip():
         continue
     x, y, side, x0, x1 = line.split()[:5]
-    if side not in ("left", "right"):
+    if side not in ("left", "right", "both"):
         sys.exit(f"grid_pads_apply: unreadable row {line.strip()!r}")
     rows.append((int(x), int(y), side, int(x0), int(x1)))
 
@@ -73,7 +74,7 @@ def variant(side, left, right):
     key = (side, left, right)
     if key in made:
         return made[key]
-    sign = 1 if side == "right" else -1
+    sign = {"right": 1, "left": -1, "both": 0}[side]
     tag = f"{side[0].upper()}_{left}_{right}".replace("-", "m")
     pair = []
     for name in (LOWER, UPPER):
@@ -81,10 +82,11 @@ def variant(side, left, right):
         if via is None:
             sys.exit(f"grid_pads_apply: via {tag} exists already")
         old = shapes[name]
-        cut_layer, cut = next(c for c in old["cuts"] if (c[1][0] + c[1][2]) * sign > 0)
-        if cut[0] < left or cut[2] > right:
-            sys.exit(f"grid_pads_apply: the pad {left} to {right} misses the kept {cut_layer.getName()} cut of {name}")
-        for layer, box in (old["bottom"], (cut_layer, cut), old["top"]):
+        kept = [c for c in old["cuts"] if sign == 0 or (c[1][0] + c[1][2]) * sign > 0]
+        for cut_layer, cut in kept:
+            if cut[0] < left or cut[2] > right:
+                sys.exit(f"grid_pads_apply: the pad {left} to {right} misses the kept {cut_layer.getName()} cut of {name}")
+        for layer, box in [old["bottom"], *kept, old["top"]]:
             if layer.getName() == pad[0].getName():
                 box = (left, box[1], right, box[3])
             odb.dbBox_create(via, layer, *box)

@@ -101,10 +101,29 @@ def choose(pad, neighbours):
     return best
 
 
+# Where no one-cut pad clears the tips, the pad keeps both cuts and grows along its track until it runs
+# beside each facing wire for 44 nm, so the tips no longer face each other
+MAX_OVERHANG = 200
+
+
+def extend(pad, faults, neighbours):
+    start, end = pad[0], pad[2]
+    for n in faults:
+        if n[0] + n[2] < pad[0] + pad[2]:
+            start = min(start, n[2] - PARALLEL_RUN)
+        else:
+            end = max(end, n[0] + PARALLEL_RUN)
+    new = (start, pad[1], end, pad[3])
+    overhang = pad[0] - start + end - pad[2]
+    if overhang > MAX_OVERHANG or not acceptable(new, pad, neighbours):
+        return None
+    return ((overhang, 0, 0), "both", new)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
-    parser.add_argument("table", help="stacks to change: centre x y, cut kept, pad x0 x1 (nm)")
+    parser.add_argument("table", help="stacks to change: centre x y, cut kept (left, right or both), pad x0 x1 (nm)")
     args = parser.parse_args()
 
     pads, others = read_m4(args.gds)
@@ -122,7 +141,7 @@ def main():
         faults = tip_faults(pad, near)
         if not faults:
             continue
-        best = choose(pad, near)
+        best = choose(pad, near) or extend(pad, faults, near)
         centre = ((pad[0] + pad[2]) // 2, (pad[1] + pad[3]) // 2)
         if best is None:
             unsolved.append(centre)
@@ -135,7 +154,8 @@ def main():
         for row in sorted(rows, key=lambda r: (r[1], r[0])):
             table.write(" ".join(str(value) for value in row) + "\n")
     print(f"grid_pads_find: {len(pads)} stack pads, {len(rows) + len(unsolved)} with a tip closer than "
-          f"{TIP_SPACING} nm, {len(rows)} given a one-cut pad, {len(unsolved)} without one")
+          f"{TIP_SPACING} nm, {sum(1 for row in rows if row[2] != 'both')} given a one-cut pad, "
+          f"{sum(1 for row in rows if row[2] == 'both')} a longer two-cut pad, {len(unsolved)} without either")
     for x, y in unsolved:
         print(f"grid_pads_find: no pad clears the tips at ({x / 1000:.3f}, {y / 1000:.3f})")
     return 1 if unsolved else 0

@@ -6,7 +6,7 @@ read_verilog $build/1_synth.v
 link_design $design
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 
-# Outline from the synthesized area
+# Outline of the first synthesis, with the start utilization of this one
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -14,13 +14,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set site_width 0.054
-
-# Core height in steps of 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um) meet, so that macros flush
-# with the north edge keep their pins on track
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Floorplan: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import sys
+from pathlib import Path
 
 import klayout.db as db
 
@@ -120,6 +121,13 @@ def extend(pad, faults, neighbours):
     return ((overhang, 0, 0), "both", new)
 
 
+def write_table(path, rows):
+    with open(path, "w") as table:
+        table.write("# x_nm y_nm cut pad_x0_nm pad_x1_nm overhang_nm tips\n")
+        for row in sorted(rows, key=lambda r: (r[1], r[0])):
+            table.write(" ".join(str(value) for value in row) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
@@ -149,10 +157,11 @@ def main():
         key, side, new = best
         rows.append((centre[0], centre[1], side, new[0], new[2], key[0], len(faults)))
 
-    with open(args.table, "w") as table:
-        table.write("# x_nm y_nm cut pad_x0_nm pad_x1_nm overhang_nm tips\n")
-        for row in sorted(rows, key=lambda r: (r[1], r[0])):
-            table.write(" ".join(str(value) for value in row) + "\n")
+    # No table at all where a stack is left, so that no later make call builds the final stage from part of one
+    if unsolved:
+        Path(args.table).unlink(missing_ok=True)
+    else:
+        write_table(args.table, rows)
     print(f"grid_pads_find: {len(pads)} stack pads, {len(rows) + len(unsolved)} with a tip closer than "
           f"{TIP_SPACING} nm, {sum(1 for row in rows if row[2] != 'both')} given a one-cut pad, "
           f"{sum(1 for row in rows if row[2] == 'both')} a longer two-cut pad, {len(unsolved)} without either")

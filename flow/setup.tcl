@@ -61,6 +61,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 # Floorplan: start utilization of cells and macros, outline width over height, SRAM channels
 set utilization 0.54
 set aspect_ratio 1.3
+
+# The outline was set from the first synthesis at 54% and 1.3:1 (release 1.0) and stays fixed for the chip.
+# The gated RTL of release 1.2 is smaller, so the outline is no longer derived from each synthesis.
+set frozen_core_width 170.100
+set frozen_core_height 131.760
 set core_margin 2.16
 set pin_channel 6.0
 set side_channel 2.0

@@ -78,9 +78,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$synth_cells == 0} { stop "no cells read from [file tail $synth]" }
+# The outline is the one set from the first synthesis at the target utilization (release 1.0), and this
+# synthesis must not need more of it
 set start [expr {100.0 * $synth_area / $area(core)}]
-verdict [expr {abs($start - $target_utilization) <= $utilization_tolerance}] start_utilization [format %.1f $start] % \
-    [format "target %.0f +- %.0f; %d cells of %.1f um2 over %.1f um2 of core" $target_utilization $utilization_tolerance \
+verdict [expr {abs($width(core) - $frozen_core_width) < 0.001 && abs($height(core) - $frozen_core_height) < 0.001}] \
+    core_outline [format "%.3f x %.3f" $width(core) $height(core)] um \
+    [format "the first synthesis's %.3f x %.3f um" $frozen_core_width $frozen_core_height]
+verdict [expr {$start <= $target_utilization + $utilization_tolerance}] start_utilization [format %.1f $start] % \
+    [format "at most %.0f; %d cells of %.1f um2 over %.1f um2 of core" [expr {$target_utilization + $utilization_tolerance}] \
     $synth_cells $synth_area $area(core)]
 
 # Outline, wide in x

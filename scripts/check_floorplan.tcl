@@ -49,9 +49,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$synth_area == 0} { error "check_floorplan: no cells read from 1_synth.v" }
+# The outline is the one set from the first synthesis at the target utilization, and this synthesis must not
+# need more of it
 set start [expr {$synth_area / ($core_width * $core_height)}]
-verdict [expr {abs($start - $target_utilization) <= 0.01}] \
-    [format "start utilization %.1f%% (synthesis %.0f um2 over core %.0f um2)" [expr {100 * $start}] $synth_area [expr {$core_width * $core_height}]]
+verdict [expr {abs($core_width - $frozen_core_width) < 0.001 && abs($core_height - $frozen_core_height) < 0.001}] \
+    [format "outline of the first synthesis, core %.3f x %.3f um" $frozen_core_width $frozen_core_height]
+verdict [expr {$start <= $target_utilization + 0.01}] \
+    [format "start utilization %.1f%% (synthesis %.0f um2 over core %.0f um2), at most %.0f%%" [expr {100 * $start}] \
+    $synth_area [expr {$core_width * $core_height}] [expr {100 * $target_utilization + 1}]]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $target_aspect) <= 0.05}] [format "outline %.1f x %.1f um, %.2f:1" $core_width $core_height $aspect]
 

@@ -386,4 +386,66 @@ mode, nor on any workload but the bench's.
 Release 1.2
 -----------
 
-The figures of release 1.2 will come from its release run, with the two commands above on its own build folder.
+The first measurement of the gated design is the sign-off's power check (``signoff run --only power``, 4 min 38 s)
+on the final layout of the first release run of 1.2 (commit 7cc06cd, record *Releases*, section Release 1.2). That
+run stopped in the final stage's pad search, and its final database was later written from the part of the pad
+table that the search had left, so three grid stacks kept their old pads and the die was 173.83 x 133.92 um instead
+of 1.1's outline. Neither changes the power by more than the width of a few straps. The two scripts above then ran
+on its database and report:
+
+.. code-block:: text
+
+   openroad -python -exit scripts/power_nets.py RUN1/flow/6_final.odb build/power/nets_rc1.tsv
+   python3 scripts/power_groups.py build/signoff/power_rc1 build/power/nets_rc1.tsv --json build/power/groups_rc1.json
+   python3 scripts/gating_share.py build/signoff/power_rc1 build/power/nets_rc1.tsv
+
+.. list-table:: Release 1.1 against the gated design, workload in mode fast at TT (mW)
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (release run)
+     - 1.2 (first release run's layout)
+     - change
+   * - total
+     - 98.93
+     - 86.00
+     - -12.92
+   * - clock network
+     - 14.18
+     - 10.09
+     - -4.09
+   * - flops
+     - 17.65
+     - 13.77
+     - -3.88
+   * - logic
+     - 16.60
+     - 16.66
+     - +0.06
+   * - macros (14.00 added in both)
+     - 50.49
+     - 45.48
+     - -5.01
+   * - leakage
+     - 1.04
+     - 1.05
+     - +0.01
+
+The saving is 12.92 mW against the 12.75 mW that the estimate above expected, and the total is 4.0 mW under the goal
+of 90.0 mW. The macros saved what their four gated pins were expected to save (5.01 against 5.04 mW), the clock
+network and the flops together 7.97 mW. The logic did not lose the hold muxes' power, because the smaller netlist
+has the same logic around the transforms, which dominate that figure.
+
+The gates are open for the share of cycles that the estimate used (the "gate duty" column of power_groups.py equals the
+enable's duty to within 0.06 points). The sign-off's activity gives this gating coverage of the core clock on the
+workload:
+
+.. code-block:: text
+
+   gating_share: flops: 3927 of 10021 behind a clock gate (39.2%), 38.6% of their edges gated off
+   gating_share: SRAM clock pins: 4 of 12 behind a clock gate (33.3%), 14.1% of their edges gated off
+   gating_share: all sinks: 3931 of 10033 behind a clock gate (39.2%), 38.6% of their edges gated off
+
+Release 1.1 had 912 of 10,022 core sinks behind a gate (9.1%), on the same script. power_groups.py's last line
+("Expected with the gating") subtracts the groups' savings again and means nothing on a gated layout. The final
+figures of 1.2 come from its release run.

@@ -390,7 +390,8 @@ The first measurement of the gated design is the sign-off's power check (``signo
 on the final layout of the first release run of 1.2 (commit 7cc06cd, record *Releases*, section Release 1.2). That
 run stopped in the final stage's pad search, and its final database was later written from the part of the pad
 table that the search had left, so three grid stacks kept their old pads and the die was 173.83 x 133.92 um instead
-of 1.1's outline. Neither changes the power by more than the width of a few straps. The two scripts above then ran
+of 1.1's outline. Neither touches a cell or a clock net, and the figures of the release run's own layout replace these once
+they are recorded. The two scripts above then ran
 on its database and report:
 
 .. code-block:: text
@@ -433,8 +434,8 @@ on its database and report:
 
 The saving is 12.92 mW against the 12.75 mW that the estimate above expected, and the total is 4.0 mW under the goal
 of 90.0 mW. The macros saved what their four gated pins were expected to save (5.01 against 5.04 mW), the clock
-network and the flops together 7.97 mW. The logic did not lose the hold muxes' power, because the smaller netlist
-has the same logic around the transforms, which dominate that figure.
+network and the flops together 7.97 mW. Logic power stayed level (+0.06 mW), so the hold muxes that the gates
+replaced do not show in it.
 
 The gates are open for the share of cycles that the estimate used (the "gate duty" column of power_groups.py equals the
 enable's duty to within 0.06 points). The sign-off's activity gives this gating coverage of the core clock on the

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gates clocks for power (design plan, Clock gating). It has not been released yet. Two release runs were
+started, each a ``make signoff`` from a fresh clone with an empty build folder, followed in the same folder by
+``make handoff``, ``make check-handoff`` and ``signoff run signoff/citron_bic.toml --release``.
+
+The first, of commit 7cc06cd (flow on 8 threads, from 20:39 UTC), stopped at 22:14 in the final stage's pad search:
+
+.. code-block:: text
+
+   grid_pads_find: 15888 stack pads, 30 with a tip closer than 40 nm, 27 given a one-cut pad, 3 without one
+   grid_pads_find: no pad clears the tips at (99.852, 106.650)
+   grid_pads_find: no pad clears the tips at (116.052, 56.430)
+   grid_pads_find: no pad clears the tips at (99.852, 7.290)
+   make signoff exit 2
+
+At each of the three stacks a routed tip on one neighbouring track ended 15 or 21 nm from the pad, and a shorter pad
+would have faced a wire end on the other track or left a parallel run under 44 nm. Up to that point the run had met
+its targets at the flow's own timing: routed fast setup +13.6 ps and hold +8.0 ps before the ECO rounds, one shift
+hold endpoint at -9.0 ps that the shift round repaired with two buffers, no routing violation. It also showed that
+the outline had moved: the floorplan derived the core from each synthesis at 54%, and the gated RTL, 2% smaller, got
+a die of 173.83 x 133.92 um instead of 1.1's 174.42 x 136.08 um. The search had written its table before it
+failed, so the ``make handoff`` that the run script called next built a final database from 27 of the 30 stacks.
+Those views and the steps after them judged a layout that the flow had refused, and none of their figures is used
+here apart from the power measurement of runs/power.rst, which does not depend on the pads or the outline.
+
+Commits cdf9e52 and 487808d fix the three causes: a stack that no one-cut pad clears keeps both cuts under a longer
+pad that runs 44 nm beside the facing wire (the three stacks above get 59, 65 and 59 nm of overhang), the floorplan
+takes 1.1's core of 170.10 x 131.76 um, and the search writes no table when a stack is left.
+
+The second release run, of commit 487808d (flow on 14 threads, from 22:31 UTC), was still running when this record
+was written.
+
 Release 1.1
 -----------
 

@@ -16,7 +16,7 @@ Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1eba
 
 ## Release 1.2, in progress
 
-Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. On main the RTL gates 22 groups through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The expected power on the workload is 86.2 mW against a goal of 90.0 mW (runs/power.rst). The figures of the table below are still those of release 1.1 until the release run of 1.2 is recorded.
+Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. On main the RTL gates 22 groups through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The sign-off's power check measured 86.00 mW on the workload (1.1: 98.93 mW) against the goal of 90.0 mW, on the layout of the first release run of 1.2 (runs/power.rst, section Release 1.2). That run, of commit 7cc06cd, stopped in the final stage's pad search at three grid stacks that no one-cut pad could clear, and it showed that the outline had followed the smaller synthesis. Commits cdf9e52 and 487808d fix both, and a second release run of 487808d was started (runs/release.rst, section Release 1.2). Release 1.2 is therefore **not released yet**, and the figures of the table below are still those of release 1.1.
 
 ## After release 1.1
 

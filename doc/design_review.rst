@@ -1,7 +1,7 @@
 Citron-BIC design review
 ========================
 
-The faults below were found in the plan before design work, each with a concrete failing case, and the plan was fixed for each. Cases 11 to 16 came from a second reading of the fixed plan. Cases 17 to 21 came from a reading of the clock gating plan of release 1.2 (design plan, Clock gating). Their tests belong to the gating bench and the runs of release 1.2, none of which has run yet. The test or run column names what covers the case, and the state column gives its result in the release, from the clean ``make signoff`` of commit c1ad91e unless it says otherwise. The bench runs are described in the testbench plan (tb/README.rst), and all nine of them passed in that run.
+The faults below were found in the plan before design work, each with a concrete failing case, and the plan was fixed for each. Cases 11 to 16 came from a second reading of the fixed plan. Cases 17 to 21 came from a reading of the clock gating plan of release 1.2 (design plan, Clock gating). Their tests belong to the gating bench and the runs of release 1.2. The test or run column names what covers the case, and the state column gives its result in the release, from the clean ``make signoff`` of commit c1ad91e unless it says otherwise. The bench runs are described in the testbench plan (tb/README.rst), and all nine of them passed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -114,30 +114,30 @@ The faults below were found in the plan before design work, each with a concrete
      - With the core reset left out of the snapshot gate's enable, a 20 ns core reset keeps the last period's integrals in ``result_i`` and ``result_q``. An underrun restart before the next period ends then sends them to RESULT and SNAPSHOT_COUNT, where 1.1 sends zeros. After power-on the same sequence sends X.
      - The synchronized core reset is part of the enable of every gated group with a reset value.
      - Gating bench run ``+test=reset_snapshot`` and the netlist X-state simulation (``make sim-xstate``).
-     - not run yet (release 1.2)
+     - passes (gating bench, function checks of 19b1c0a); the X-state simulation of the gated netlist is still to run
    * - 18
      - high
      - Gated on FIT_BUSY alone, the fitter loses the edge that accepts a start, so ``phase``, ``step`` and ``count`` never load and FIT_BUSY stays 1 until a reset. At the end of a fit the edge that returns ``fit_done`` to 0 is gated too, so the coefficient store re-arms the swap in every cycle and the banks alternate block by block.
      - The gated fitter flops are enabled by ``busy``, ``accept`` or the core reset. ``busy``, the start and ``fit_done`` stay on the ungated clock.
      - Gating bench run ``+test=fits_back_to_back``.
-     - not run yet (release 1.2)
+     - passes (gating bench, function checks of 19b1c0a)
    * - 19
      - high
      - With one enable for the derotator's input register and its six-stage pipeline, the pipeline moves only on watched bins while the match tags move in every cycle. With channels on the bins at stream positions 20 and 80, channel 0 integrates the bin of block b-3 and channel 1 that of block b-2.
      - Each stage is gated with the watched tag delayed to it (or only the input register is gated), and each integrator is enabled by its own match at the derotator's output.
      - Gating bench run ``+test=channels_apart``.
-     - not run yet (release 1.2)
+     - passes (gating bench, function checks of 19b1c0a)
    * - 20
      - medium
      - Gated on its load, the output register keeps ``out_valid`` at 1 and ``out_data`` at output 111 through the 32-cycle gap between blocks, and a core reset during the output window leaves ``out_valid`` high.
      - ``out_valid`` stays on the ungated clock. The enable of ``out_data`` covers the kept outputs, the cycle after the last one and the reset.
      - Gating bench run ``+test=output_gaps``.
-     - not run yet (release 1.2)
+     - passes (gating bench, function checks of 19b1c0a)
    * - 21
      - medium
      - An ICGx1 driving an SRAM clock pin (about 25 fF) takes about 184 ps and gives a rising slew of 357 ps at SS. Fed from the tree's second level, it reaches the pin at about 381 ps against the 350 ps budget, and its slew is over the 320 ps limit and the 227 ps to which the macro is characterized.
      - Each macro's ICG drives its pin through a BUFx12f of the tree's kind and takes its clock at the macro's feed point or above.
      - The insertion report of ``make check-clocks`` over all 12 SRAM clock pins, and the gated SRAM pin in ``make sim-clock-switch``.
-     - not run yet (release 1.2)
+     - at the tree stage the gated pins are reached at 307 to 310 ps (record Clock tree with the clock gates of release 1.2); routed figures still to come
 
 The framer's start margin of two samples has no slack at one phase of the valid pattern, where the word holding new samples 94 and 95 becomes readable in the cycle in which it is first read. The margin counts samples that can be read, not writes issued, and the bench drives every phase of the three-in-four pattern.

@@ -609,6 +609,86 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - 100,796 markers in 17 rules
      - -
+   * - ``signoff run --only lock,design,bench`` on the gated RTL, build/signoff/rtl_bench
+     - 2026-12-25 18:58 to 18:59
+     - working tree of 89500c1
+     - locked bench 9 of 9 runs and the lock passed (15 of 15 items); 128 cycles a block, latency 336
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tb/release/run.sh: the gated fitter and lock-in against 1.1's modules, build/release_twins
+     - 2026-12-25 19:01 to 19:05
+     - c269b4b
+     - both pass, 476 signals over 120,000 cycles and 615 over 100,000 cycles; with ``--fault`` the lock-in twin fails in cycle 903
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - build/flow/logs (project build): synthesis and placement of the gated RTL
+     - 2026-12-25 19:06 to 19:19
+     - 89500c1
+     - placement; 75,803 cells from synthesis (1.1: 78,458), 27 ICGx1 RVT
+     - -3.0 / +217.2 / +719.8 ps
+     - -19.3 ps
+     - -9.7 ps before the tree
+     - -
+     - -
+     - 12,878 um2, 59% (outline from this synthesis)
+   * - build/flow/logs (project build): tree and routing with the RTL's ICGx1
+     - 2026-12-25 19:24 to 20:01
+     - a4d06b9
+     - tree: insertion 297.4 to 361.8 ps (clk_a), skew 64.4 ps, over the 350 ps limit; global route without overflow; detailed routing killed by the kernel for memory at 80%, beside two other routing runs
+     - -0.7 ps fast at global route
+     - -0.8 ps
+     - +15.0 ps
+     - 0
+     - -
+     - 13,808 um2, 63% after the tree
+   * - *Clock tree with the clock gates of release 1.2*, runs 1 and 2 (build folder of their own)
+     - 2026-12-25 19:10 to 20:25
+     - 40bd05c, 3108d15
+     - tree stage; ICGs swapped to ICGx2 SLVT in run 2: insertion 276.7 to 316.8 ps, skew 40.1 ps; routing of run 2 stopped after 66 min
+     - +0.1 / +220.3 / +390.8 ps after the tree
+     - -
+     - +11.4 ps
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, niced beside the first release run of 1.2
+     - 2026-12-25 20:44 to 21:02
+     - 9eae5e7
+     - CI passed in 1,095 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.2, first release run (clean clone, flow on 8 threads)
+     - 2026-12-25 20:39 to 22:14
+     - 7cc06cd
+     - stopped in the final stage's pad search (3 of 30 stacks without a one-cut pad); die 173.83 x 133.92 um; the run script's make handoff then built a final database from the partial table, which is not used
+     - +13.6 ps fast, routed, before the ECO rounds
+     - 0
+     - +8.0 ps fast; shift -9.0 ps, repaired by the shift round
+     - 0
+     - 0 router violations
+     - -
+   * - *Power of release 1.1 and the clock gating estimate*, Release 1.2: ``signoff run --only power`` on the first release run's final database, build/signoff/power_rc1
+     - 2026-12-25 22:34 to 22:39
+     - 487808d
+     - power check passed; 86.00 mW (clock 10.09, flops 13.77, logic 16.66, macros 45.48, leakage 1.05); 39.2% of the core clock's sinks behind a gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

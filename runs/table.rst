@@ -620,7 +620,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - tb/release/run.sh: the gated fitter and lock-in against 1.1's modules, build/release_twins
-     - 2026-12-25 19:01 to 19:05
+     - 2026-12-25 19:11 to 19:13
      - c269b4b
      - both pass, 476 signals over 120,000 cycles and 615 over 100,000 cycles; with ``--fault`` the lock-in twin fails in cycle 903
      - -
@@ -640,7 +640,7 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - 12,878 um2, 59% (outline from this synthesis)
    * - build/flow/logs (project build): tree and routing with the RTL's ICGx1
-     - 2026-12-25 19:24 to 20:01
+     - 2026-12-25 19:24 to 19:48
      - a4d06b9
      - tree: insertion 297.4 to 361.8 ps (clk_a), skew 64.4 ps, over the 350 ps limit; global route without overflow; detailed routing killed by the kernel for memory at 80%, beside two other routing runs
      - -0.7 ps fast at global route

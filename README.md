@@ -73,13 +73,15 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-check, the unit benches of the control units, the ROM generators' checks, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: the model's self-check, the unit benches of the control units and of the clock gating, the ROM generators' checks, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default) |
 | `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run signoff/citron_bic.toml` on the final layout and then the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`, `check-drc-die`). While the clock switch stays in signoff/pending it ends with `make signoff: failed: sim-clock-switch` and a non-zero exit status (make's 2), which is expected |
 | `make check-drc-die` | the kit's DRC deck over the whole die of build/flow/6_final.gds, one 25 um tile a core (`DRC_THREADS`, all cores by default): fails on any marker of V1.S.3, M4.S.3 or M4.S.4 and on any rule that has no marker on the whole die of release 1.1 (flow/drc_release_1_1.csv), and lists every rule's count beside 1.1's; 25 to 35 min on 6 cores |
 | `make check-drc-stock` | judges the report of `check-drc-die` again against the rules that the stock gcd breaks; not part of `make signoff` |
 | `make handoff` | the hand-off views of the final layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
 | `make check-handoff` | checks the hand-off views: LEF against GDS and pin order, each Liberty view against the block's own timing, and the netlist, SPEF and SDC read by OpenSTA alone against the flow's report |
+| `bash tb/release/run.sh` | the gated fitter and lock-in beside release 1.1's modules (taken from commit 1ebae1b, so it needs the repository's history), every common signal compared at every step; `--fault` must fail |
+| `python3 scripts/power_groups.py`, `python3 scripts/gating_share.py` | power of a sign-off run by kind, unit and clock gating group, and the gating coverage of the core clock (runs/power.rst gives the command lines) |
 | `python3 model/check_model.py` | the bit-accurate model's self-check |
 | `python3 tests/cases/gen_cases.py` | writes the bench's vectors from the model |
 

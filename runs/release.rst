@@ -32,8 +32,41 @@ Commits cdf9e52 and 487808d fix the three causes: a stack that no one-cut pad cl
 pad that runs 44 nm beside the facing wire (the three stacks above get 59, 65 and 59 nm of overhang), the floorplan
 takes 1.1's core of 170.10 x 131.76 um, and the search writes no table when a stack is left.
 
-The second release run, of commit 487808d (flow on 14 threads, from 22:31 UTC), was still running when this record
-was written.
+The second release run, of commit 487808d (flow on 14 threads, from 22:31 UTC), built the layout on 1.1's outline
+(die 174.42 x 136.08 um, start utilization 52.9%), and the sign-off command passed it at 00:06:
+
+.. code-block:: text
+
+   grid_pads_find: 16144 stack pads, 18 with a tip closer than 40 nm, 17 given a one-cut pad, 1 a longer two-cut pad, 0 without either
+   SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv holds the figures that run wrote with ``--record``. The project's checks ran beside the sign-off
+command on the same final database, each as ``make signoff`` calls it (a second ``make`` in the run's folder, with
+the whole-die DRC on 6 cores), since ``make signoff`` runs them only after the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clocks``
+     - passes: insertion 305.4 / 309.1 ps, balance 3.7 ps, skew 37.0 ps over 10,014 flops and 12 SRAM clock pins; 27 clock gates, 4,702 of 11,021 flops behind one, 4 of 12 SRAM clock pins gated
+   * - ``make check-cells``
+     - passes: SLVT 5.5% (4,785 of 86,469 placed cells), core 170.10 x 131.76 um as set by the first synthesis, start utilization 52.9%
+   * - ``make check-scan-hold``
+     - passes: every scan input timed, worst +9.5 ps
+   * - ``make sim-clock-switch``
+     - fails, as listed: 453 ps high at the mux output, 447 ps low at the leaf ``u_framer.restart_sample[12]``, 450 ps low at the gated pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps; no point worse than 1.1's 453 / 447 ps; longest switch 5.72 clk_b cycles
+   * - ``make sim-scan``
+     - passes: 16 of 16 chains
+   * - ``make sim-xstate``
+     - passes
+   * - ``make check-drc-die``
+     - still running when this record was written
+
+At the time of this record ``make signoff`` itself was running the same checks again, and ``make handoff``, ``make
+check-handoff`` and ``signoff run --release`` had not started, so release 1.2 is not released. Its next run repeats
+the commit's ``make signoff`` and completes those steps.
 
 Release 1.1
 -----------

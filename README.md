@@ -16,7 +16,24 @@ Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1eba
 
 ## Release 1.2, in progress
 
-Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. On main the RTL gates 22 groups through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The sign-off's power check measured 86.00 mW on the workload (1.1: 98.93 mW) against the goal of 90.0 mW, on the layout of the first release run of 1.2 (runs/power.rst, section Release 1.2). That run, of commit 7cc06cd, stopped in the final stage's pad search at three grid stacks that no one-cut pad could clear, and it showed that the outline had followed the smaller synthesis. Commits cdf9e52 and 487808d fix both, and a second release run of 487808d was started (runs/release.rst, section Release 1.2). Release 1.2 is therefore **not released yet**, and the figures of the table below are still those of release 1.1.
+Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. Main gates 22 groups in the RTL through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The flow swaps the gates to ICGx2 SLVT before the tree, and the grid's M4 pad fix is a step of the final stage.
+
+The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/release.rst, section Release 1.2), gives **SIGNOFF PASS** (28 checks) with **86.01 mW** on the workload against the goal of 90.0 mW. Its project checks pass except the clock switch, which stays listed. When this was written the run had not yet finished its whole-die DRC, the hand-off views and `signoff run --release`, so release 1.2 is **not released**, and the table of targets below still gives release 1.1. The figures of that run:
+
+| target | limit | 1.2 (second release run, commit 487808d) | 1.1 |
+|---|---|---|---|
+| power on the workload, mode fast, TT | at most 90.0 mW | 86.01 mW (clock 10.09, flops 13.75, logic 16.68, macros 45.49, leakage 1.06) | 98.93 mW |
+| setup at SS, fast / slow / shift | 0, fast at least 1.1's | +14.7 / +234.9 / +393.6 ps | +10.2 / +230.4 / +396.1 ps |
+| hold at FF, worst | 0 | +8.0 ps | +9.0 ps (+1.9 at SS in shift) |
+| clock gating checks, worst setup at SS / hold at FF | 0 | +129.9 / +59.9 ps (flow reports) | - |
+| insertion from clk_a / clk_b, balance, skew at SS | 350, 25, 80 ps | 305.4 / 309.1, 3.7, 37.0 ps | 284.3 / 287.0, 2.7, 33.4 ps |
+| gating coverage | - | 4,702 of 11,021 flops, 4 of 12 SRAM clock pins; 38.6% of the core clock's edges gated off on the workload (first run's layout) | 912 flops |
+| SLVT share | at most 25% | 5.5% | 5.5% |
+| die, start utilization | 23,736 um2, 1.1's outline | 23,735 um2 (174.42 x 136.08 um), 52.9% | 23,735 um2, 54.0% |
+| IR drop, worst rail | 3% | 2.34% | 2.43% |
+| clock switch, shortest pulse (SS) | 455 ps | 453 ps at the mux, 447 ps at a leaf, 450 ps at a gated SRAM pin | 453 / 447 ps |
+| scan, four-state reset, scan-input hold | pass | 16 of 16 chains, pass, worst +9.5 ps | pass |
+| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | not finished | - |
 
 ## After release 1.1
 

@@ -114,7 +114,7 @@ The faults below were found in the plan before design work, each with a concrete
      - With the core reset left out of the snapshot gate's enable, a 20 ns core reset keeps the last period's integrals in ``result_i`` and ``result_q``. An underrun restart before the next period ends then sends them to RESULT and SNAPSHOT_COUNT, where 1.1 sends zeros. After power-on the same sequence sends X.
      - The synchronized core reset is part of the enable of every gated group with a reset value.
      - Gating bench run ``+test=reset_snapshot`` and the netlist X-state simulation (``make sim-xstate``).
-     - passes (gating bench, function checks of 19b1c0a); the X-state simulation of the gated netlist is still to run
+     - passes (gating bench, function checks of 19b1c0a; make sim-xstate on the second release run of 1.2)
    * - 18
      - high
      - Gated on FIT_BUSY alone, the fitter loses the edge that accepts a start, so ``phase``, ``step`` and ``count`` never load and FIT_BUSY stays 1 until a reset. At the end of a fit the edge that returns ``fit_done`` to 0 is gated too, so the coefficient store re-arms the swap in every cycle and the banks alternate block by block.
@@ -138,6 +138,6 @@ The faults below were found in the plan before design work, each with a concrete
      - An ICGx1 driving an SRAM clock pin (about 25 fF) takes about 184 ps and gives a rising slew of 357 ps at SS. Fed from the tree's second level, it reaches the pin at about 381 ps against the 350 ps budget, and its slew is over the 320 ps limit and the 227 ps to which the macro is characterized.
      - Each macro's ICG drives its pin through a BUFx12f of the tree's kind and takes its clock at the macro's feed point or above.
      - The insertion report of ``make check-clocks`` over all 12 SRAM clock pins, and the gated SRAM pin in ``make sim-clock-switch``.
-     - at the tree stage the gated pins are reached at 307 to 310 ps (record Clock tree with the clock gates of release 1.2); routed figures still to come
+     - passes: on the routed layout of the second release run of 1.2 every sink, the 12 SRAM clock pins included, is reached within 305.4 ps from clk_a and 309.1 ps from clk_b, and the gated pin u_coef.u_bank0.u_macro/clk gives 460 / 450 ps in the clock switch simulation
 
 The framer's start margin of two samples has no slack at one phase of the valid pattern, where the word holding new samples 94 and 95 becomes readable in the cycle in which it is first read. The margin counts samples that can be read, not writes issued, and the bench drives every phase of the three-in-four pattern.

@@ -447,6 +447,8 @@ workload:
    gating_share: SRAM clock pins: 4 of 12 behind a clock gate (33.3%), 14.1% of their edges gated off
    gating_share: all sinks: 3931 of 10033 behind a clock gate (39.2%), 38.6% of their edges gated off
 
-Release 1.1 had 912 of 10,022 core sinks behind a gate (9.1%), on the same script. power_groups.py's last line
+Release 1.1 had 912 of 10,022 core sinks behind a gate (9.1%), on the same script. The sign-off run of the second
+release run of 1.2 (commit 487808d, on 1.1's outline and with every grid stack fixed) measured 86.01 mW: clock 10.09,
+flops 13.75, logic 16.68, macros 45.49 and leakage 1.06 mW. power_groups.py's last line
 ("Expected with the gating") subtracts the groups' savings again and means nothing on a gated layout. The final
 figures of 1.2 come from its release run.

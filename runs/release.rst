@@ -30,7 +30,9 @@ here apart from the power measurement of runs/power.rst, which does not depend o
 
 Commits cdf9e52 and 487808d fix the three causes: a stack that no one-cut pad clears keeps both cuts under a longer
 pad that runs 44 nm beside the facing wire (the three stacks above get 59, 65 and 59 nm of overhang), the floorplan
-takes 1.1's core of 170.10 x 131.76 um, and the search writes no table when a stack is left.
+takes 1.1's core of 170.10 x 131.76 um, and the search writes no table when a stack is left. check_floorplan, which
+now holds the core to that outline, fails on the first run's placed database (``FAIL outline of the first synthesis,
+core 170.100 x 131.760 um``).
 
 The second release run, of commit 487808d (flow on 14 threads, from 22:31 UTC), built the layout on 1.1's outline
 (die 174.42 x 136.08 um, start utilization 52.9%), and the sign-off command passed it at 00:06:

@@ -689,6 +689,26 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, niced beside the second release run of 1.2
+     - 2026-12-25 23:13 to 23:39
+     - 6923938
+     - CI passed in 1,551 s on a loaded machine; check_floorplan holds the core to 170.100 x 131.760 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.2, second release run (clean clone, flow on 14 threads), with the project's checks run beside it
+     - 2026-12-25 22:31 to 00:06 (sign-off), checks to 00:10
+     - 487808d
+     - GDS with 18 grid stacks fixed in the final stage; SIGNOFF PASS, 28 passed; 86.01 mW; project checks pass but the clock switch (453 / 447 / 450 ps); whole-die DRC, hand-off and --release not finished when recorded
+     - +14.7 / +234.9 / +393.6 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0 router violations; sign-off drc passed
+     - placed cells 86,469; die 23,735 um2
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

@@ -581,11 +581,11 @@ M4 pads of the grid stacks
 
 Each M1 to M5 stack of the grid has an M4 pad of 104 x 24 nm (VIA34_1_2_58_52 and VIA45_1_2_58_58, two cuts each), centred on the M1 rail and so between two M4 tracks. Where a routed M4 wire ends on the next track within 40 nm of the pad's end, the kit's DRC deck counts two tips closer than it allows (M4.S.3, and M4.S.4 where the tips form a notch). The technology LEF has no such rule, so the router never sees it. On the layout of release 1.0 this hit 26 of the 14,038 stacks, with 42 M4.S.3 and 14 M4.S.4 markers.
 
-The final stage therefore shortens those pads after fill. flow/finish.tcl writes the filled database and DEF, and the GDS is streamed from them. flow/grid_pads_find.py reads M4 and V4 of that GDS, since its M4 holds the router's patches as well as its paths, and lists every stack pad that a routed tip on the next track approaches closer than 40 nm. flow/grid_pads_apply.py gives each listed stack one V3 and one V4 cut, the pair away from the tip, under an M4 pad of at least 84 nm (the LEF's minimum area of M4 with one 24 nm cut), so that the pad ends 40 nm or more from the tip. It takes the shapes of the new vias from the grid's own vias in the database. flow/final.tcl checks both supply grids again and writes the final database, DEF and netlist, from which the final GDS is streamed. No cell and no signal wire changes in this step. A stack for which no such pad exists stops the flow.
+The final stage therefore shortens those pads after fill. flow/finish.tcl writes the filled database and DEF, and the GDS is streamed from them. flow/grid_pads_find.py reads M4 and V4 of that GDS, since its M4 holds the router's patches as well as its paths, and lists every stack pad that a routed tip on the next track approaches closer than 40 nm. flow/grid_pads_apply.py gives each listed stack one V3 and one V4 cut, the pair away from the tip, under an M4 pad of at least 84 nm (the LEF's minimum area of M4 with one 24 nm cut), so that the pad ends 40 nm or more from the tip. It takes the shapes of the new vias from the grid's own vias in the database. flow/final.tcl checks both supply grids again and writes the final database, DEF and netlist, from which the final GDS is streamed. No cell and no signal wire changes in this step. Where tips face both ends of the pad, so that no one-cut pad clears them, the stack keeps both cuts and its pad grows towards the facing tip until it runs 44 nm beside that wire (the deck's parallel run), by 200 nm at most; the first release run of 1.2 met three such stacks. A stack for which neither pad exists stops the flow, and the search then writes no table.
 
 Release 1.1 made the same change as a metal-only ECO on the 1.0 database, a sign-off level of its own. A routing blockage at the grid stage (each stack's pad plus 40 nm along the two neighbouring tracks) would keep the router's tips away instead, but it takes M4 capacity at every stack and has not been tried.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it.
+The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it.

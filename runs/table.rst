@@ -700,9 +700,9 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - *Releases*, Release 1.2, second release run (clean clone, flow on 14 threads), with the project's checks run beside it
-     - 2026-12-25 22:31 to 00:06 (sign-off), checks to 00:10
+     - 2026-12-25 22:31 to 00:06 (sign-off), checks to 00:17
      - 487808d
-     - GDS with 18 grid stacks fixed in the final stage; SIGNOFF PASS, 28 passed; 86.01 mW; project checks pass but the clock switch (453 / 447 / 450 ps); whole-die DRC, hand-off and --release not finished when recorded
+     - GDS with 18 grid stacks fixed in the final stage; SIGNOFF PASS, 28 passed; 86.01 mW; project checks pass but the clock switch (453 / 447 / 450 ps), whole-die DRC included (100,851 markers, none in V1.S.3, M4.S.3, M4.S.4); hand-off and --release not run when recorded
      - +14.7 / +234.9 / +393.6 ps
      - 0
      - +8.0 ps at FF

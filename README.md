@@ -18,7 +18,7 @@ Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1eba
 
 Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. Main gates 22 groups in the RTL through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The flow swaps the gates to ICGx2 SLVT before the tree, and the grid's M4 pad fix is a step of the final stage.
 
-The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/release.rst, section Release 1.2), gives **SIGNOFF PASS** (28 checks) with **86.01 mW** on the workload against the goal of 90.0 mW. Its project checks pass except the clock switch, which stays listed. When this was written the run had not yet finished its whole-die DRC, the hand-off views and `signoff run --release`, so release 1.2 is **not released**, and the table of targets below still gives release 1.1. The figures of that run:
+The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/release.rst, section Release 1.2), gives **SIGNOFF PASS** (28 checks) with **86.01 mW** on the workload against the goal of 90.0 mW. Its project checks pass except the clock switch, which stays listed. Its whole-die DRC passes as well. When this was written the run had not yet built the hand-off views or run `signoff run --release`, so release 1.2 is **not released**, and the table of targets below still gives release 1.1. The figures of that run:
 
 | target | limit | 1.2 (second release run, commit 487808d) | 1.1 |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/re
 | IR drop, worst rail | 3% | 2.34% | 2.43% |
 | clock switch, shortest pulse (SS) | 455 ps | 453 ps at the mux, 447 ps at a leaf, 450 ps at a gated SRAM pin | 453 / 447 ps |
 | scan, four-state reset, scan-input hold | pass | 16 of 16 chains, pass, worst +9.5 ps | pass |
-| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | not finished | - |
+| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | passes: those three at 0, 100,851 markers in 1.1's rules (1.1: 100,714), nine rules with a few more (M1.S.6 382 against 332) | M4.S.3 and S.4 at 0 after the ECO |
 
 ## After release 1.1
 

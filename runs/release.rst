@@ -64,7 +64,7 @@ the whole-die DRC on 6 cores), since ``make signoff`` runs them only after the s
    * - ``make sim-xstate``
      - passes
    * - ``make check-drc-die``
-     - passes: 42 tiles on 6 cores in 1,628 s, V1.S.3, M4.S.3 and M4.S.4 at 0, no rule beyond 1.1's; 100,851 markers against 100,714, with a few more in nine of 1.1's rules (for example M1.S.6 382 against 332, V0.S.1 445 against 423) and fewer in M4.S.5 (666 against 702)
+     - passes: 42 tiles on 6 cores in 1,628 s, V1.S.3, M4.S.3 and M4.S.4 at 0, no rule beyond 1.1's; 100,851 markers against 100,714, with a few more in eight of 1.1's rules (for example M1.S.6 382 against 332, V0.S.1 445 against 423) and fewer in M4.S.5 (666 against 702)
 
 At the time of this record ``make signoff`` itself was running the same checks again, and ``make handoff``, ``make
 check-handoff`` and ``signoff run --release`` had not started, so release 1.2 is not released. Its next run repeats

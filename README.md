@@ -33,7 +33,7 @@ The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/re
 | IR drop, worst rail | 3% | 2.34% | 2.43% |
 | clock switch, shortest pulse (SS) | 455 ps | 453 ps at the mux, 447 ps at a leaf, 450 ps at a gated SRAM pin | 453 / 447 ps |
 | scan, four-state reset, scan-input hold | pass | 16 of 16 chains, pass, worst +9.5 ps | pass |
-| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | passes: those three at 0, 100,851 markers in 1.1's rules (1.1: 100,714), nine rules with a few more (M1.S.6 382 against 332) | M4.S.3 and S.4 at 0 after the ECO |
+| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | passes: those three at 0, 100,851 markers in 1.1's rules (1.1: 100,714), eight rules with a few more (M1.S.6 382 against 332) | M4.S.3 and S.4 at 0 after the ECO |
 
 ## After release 1.1
 

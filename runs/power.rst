@@ -386,60 +386,207 @@ mode, nor on any workload but the bench's.
 Release 1.2
 -----------
 
-The first measurement of the gated design is the sign-off's power check (``signoff run --only power``, 4 min 38 s)
-on the final layout of the first release run of 1.2 (commit 7cc06cd, record *Releases*, section Release 1.2). That
-run stopped in the final stage's pad search, and its final database was later written from the part of the pad
-table that the search had left, so three grid stacks kept their old pads and the die was 173.83 x 133.92 um instead
-of 1.1's outline. Neither touches a cell or a clock net, and the figures of the release run's own layout replace these once
-they are recorded. The two scripts above then ran
-on its database and report:
+Release 1.2 was measured by the sign-off's power check of its release run (record *Releases*, section Release 1.2):
+the same workload, mode, corner and macro addition as 1.1, on the gated layout. The two scripts above then ran on
+that run's database and sign-off folder (``RELEASE`` is its build folder):
 
 .. code-block:: text
 
-   openroad -python -exit scripts/power_nets.py RUN1/flow/6_final.odb build/power/nets_rc1.tsv
-   python3 scripts/power_groups.py build/signoff/power_rc1 build/power/nets_rc1.tsv --json build/power/groups_rc1.json
-   python3 scripts/gating_share.py build/signoff/power_rc1 build/power/nets_rc1.tsv
+   openroad -python -exit scripts/power_nets.py RELEASE/flow/6_final.odb build/power/nets_1_2.tsv
+   python3 scripts/power_groups.py RELEASE/signoff/citron_bic build/power/nets_1_2.tsv --json build/power/groups_1_2.json
+   python3 scripts/gating_share.py RELEASE/signoff/citron_bic build/power/nets_1_2.tsv
 
-.. list-table:: Release 1.1 against the gated design, workload in mode fast at TT (mW)
+power_groups.py's last line ("Expected with the gating") subtracts the groups' savings again and means nothing on a
+gated layout, so it is not quoted.
+
+.. list-table:: By kind, workload in mode fast at TT (mW)
    :header-rows: 1
 
    * - figure
-     - 1.1 (release run)
-     - 1.2 (first release run's layout)
+     - 1.1
+     - 1.2
      - change
+     - cause
    * - total
      - 98.93
-     - 86.00
-     - -12.92
+     - 86.01
+     - -12.91
+     - the sum of the rows below
    * - clock network
      - 14.18
      - 10.09
      - -4.09
+     - leaf buffers of the gated flops stop with their ICG (3.95 mW of leaf share in 1.1, 0.13 in 1.2); the 22 ICGs and the buffers behind them take part of it back
    * - flops
      - 17.65
-     - 13.77
-     - -3.88
+     - 13.75
+     - -3.90
+     - the gated flops' internal clock power (4.01 mW in 1.1, 0.12 in 1.2)
    * - logic
      - 16.60
-     - 16.66
-     - +0.06
+     - 16.68
+     - +0.08
+     - the hold muxes that the gates replaced were quiet, since their select and data change only when the group loads; the rebuilt placement and repair move the rest
    * - macros (14.00 added in both)
      - 50.49
-     - 45.48
+     - 45.49
      - -5.01
+     - four gated SRAM clock pins: 11.84 mW of clock pin power in 1.1, 6.83 in 1.2
    * - leakage
      - 1.04
-     - 1.05
+     - 1.06
+     - +0.02
+     - 22 ICGx2 and more clock buffers (part of the rows above; shown apart by the report)
+
+.. list-table:: By unit (mW; flops, logic, clock tree and macros summed)
+   :header-rows: 1
+
+   * - unit
+     - 1.1
+     - 1.2
+     - change
+     - cause
+   * - u_framer
+     - 8.98
+     - 6.93
+     - -2.05
+     - the input buffer's write port is clocked 35.5% of the time and its read port 94.6%
+   * - u_fft
+     - 32.28
+     - 32.30
+     - +0.02
+     - not gated; a new placement and tree
+   * - u_binmul
+     - 3.08
+     - 3.17
+     - +0.10
+     - not gated; its clock tree share rose 0.05 mW and its logic 0.05 mW with the new placement
+   * - u_coef
+     - 10.26
+     - 7.31
+     - -2.95
+     - each bank's clock runs only while it is written or read (68.6% and 32.1% of the time)
+   * - u_lockin
+     - 6.10
+     - 1.07
+     - -5.03
+     - integrators, snapshot, block settings and derotator clocked only on their loads (0.7% to 1.5% of cycles)
+   * - u_fitter
+     - 3.38
+     - 0.21
+     - -3.17
+     - the data path is clocked only in a fit, its reset and the 8-cycle tail, and the workload runs no fit
+   * - u_ifft
+     - 34.19
+     - 34.32
+     - +0.14
+     - not gated; its tree share rose 0.16 mW with the new tree (logic -0.04 mW)
+   * - u_output
+     - 0.14
+     - 0.21
+     - +0.07
+     - the out_data gate is open 72.5% of the time, and its ICG and the buffers behind it cost more than the 28% of edges it stops
+   * - u_regs
+     - 0.35
+     - 0.32
+     - -0.03
+     - not changed in the RTL; its share of the tree fell with the new tree
+   * - rest (clock mux, reset synchronizers, top-level flops, ports, unattributed)
+     - 0.16
+     - 0.17
      - +0.01
+     -
 
-The saving is 12.92 mW against the 12.75 mW that the estimate above expected, and the total is 4.0 mW under the goal
-of 90.0 mW. The macros saved what their four gated pins were expected to save (5.01 against 5.04 mW), the clock
-network and the flops together 7.97 mW. Logic power stayed level (+0.06 mW), so the hold muxes that the gates
-replaced do not show in it.
+.. list-table:: By clock gating group (mW): the group's flop power, SRAM clock pin power and clock tree share
+   :header-rows: 1
 
-The gates are open for the share of cycles that the estimate used (the "gate duty" column of power_groups.py equals the
-enable's duty to within 0.06 points). The sign-off's activity gives this gating coverage of the core clock on the
-workload:
+   * - group
+     - 1.1 flops + pins
+     - 1.2 flops + pins
+     - 1.1 tree, leaf / path
+     - 1.2 tree, leaf / path
+     - gate open
+   * - coefficient bank 0
+     - 2.959
+     - 2.031
+     - 0.022 / 0.022
+     - 0.014 / 0.017
+     - 68.63%
+   * - coefficient bank 1
+     - 2.959
+     - 0.951
+     - 0.021 / 0.022
+     - 0.007 / 0.009
+     - 32.14%
+   * - input buffer write port
+     - 2.959
+     - 1.052
+     - 0.017 / 0.017
+     - 0.007 / 0.010
+     - 35.54%
+   * - input buffer read port
+     - 2.959
+     - 2.799
+     - 0.017 / 0.017
+     - 0.020 / 0.023
+     - 94.59%
+   * - 8 integrators
+     - 0.808
+     - 0.008
+     - 0.829 / 1.009
+     - 0.008 / 0.081
+     - 0.73% each
+   * - snapshot
+     - 0.809
+     - 0.016
+     - 0.853 / 1.032
+     - 0.013 / 0.027
+     - 1.45%
+   * - block settings
+     - 0.092
+     - 0.001
+     - 0.093 / 0.117
+     - 0.001 / 0.011
+     - 0.77%
+   * - derotator input and stages 2 to 6
+     - 0.721
+     - 0.022
+     - 0.689 / 0.853
+     - 0.011 / 0.120
+     - 0.73% (input), 1.45% (stages)
+   * - fitter data path
+     - 1.518
+     - 0.017
+     - 1.379 / 1.740
+     - 0.015 / 0.048
+     - 0.77%
+   * - output data
+     - 0.059
+     - 0.049
+     - 0.029 / 0.037
+     - 0.032 / 0.102
+     - 72.55%
+   * - total
+     - 15.845
+     - 6.949
+     - 3.951 / 4.867
+     - 0.128 / 0.450
+     -
+
+The "gate open" column is the duty of the ICG's ``ENA`` pin on the workload, from the sign-off's activity. It equals
+the enable's duty that the estimate used to within 0.06 points; the derotator stages show none because their ICGs'
+enables are the delayed load, whose duty the script does not read. The 1.2 path share of a flop group includes its
+ICG and every buffer between the ICG and the flops, which is why it stays well above the leaf share.
+
+The saving is 12.91 mW against the 12.75 mW that the estimate expected (12.78 saved, 0.03 added), and the total is
+3.99 mW under the goal of 90.0 mW. The SRAM pins saved 5.01 mW, as expected (5.04); the flop groups' flops and leaf
+buffers fell by 7.72 mW, against 7.74 expected (flops 4.01 to 0.12 mW, leaf share 3.95 to 0.13 mW). The output data gate is the one group that costs more than it saves on this
+workload (+0.07 mW on u_output), since its enable is high 72.5% of the time; the plan's table gated it for the
+workloads in which the output is idle, and it is kept. The lock-in and fitter savings, 8.2 mW of the total, rest on
+this workload, which runs no fit and keeps the lock-in loading once a block: a workload that fits continuously would
+keep the fitter's data path clocked and take back about 2.9 mW.
+
+The gating coverage of the core clock on the workload:
 
 .. code-block:: text
 
@@ -447,8 +594,9 @@ workload:
    gating_share: SRAM clock pins: 4 of 12 behind a clock gate (33.3%), 14.1% of their edges gated off
    gating_share: all sinks: 3931 of 10033 behind a clock gate (39.2%), 38.6% of their edges gated off
 
-Release 1.1 had 912 of 10,022 core sinks behind a gate (9.1%), on the same script. The sign-off run of the second
-release run of 1.2 (commit 487808d, on 1.1's outline and with every grid stack fixed) measured 86.01 mW: clock 10.09,
-flops 13.75, logic 16.68, macros 45.49 and leakage 1.06 mW. power_groups.py's last line
-("Expected with the gating") subtracts the groups' savings again and means nothing on a gated layout. The final
-figures of 1.2 come from its release run.
+Release 1.1 had 912 of 10,022 core sinks behind a gate (9.1%), on the same script. On both clocks, with the register
+block's five gates, ``make check-clocks`` counts 4,702 of 11,021 flops behind an ICG.
+
+Before the release run, the same check on the first release run's layout (commit 7cc06cd, a die of 173.83 x 133.92
+um and three grid stacks with their old pads) gave 86.00 mW, and the second release run (commit 487808d) 86.01 mW,
+with the same breakdown to 0.02 mW.

@@ -388,7 +388,9 @@ Release 1.2
 
 Release 1.2 was measured by the sign-off's power check of its release run (record *Releases*, section Release 1.2):
 the same workload, mode, corner and macro addition as 1.1, on the gated layout. The two scripts above then ran on
-that run's database and sign-off folder (``RELEASE`` is its build folder):
+that run's final database and on the sign-off folder of its ``signoff run --release`` (``RELEASE`` is its build
+folder). The tables below were first written from the same scripts on the second release run's database (commit
+487808d), and the release run gave every figure of them again:
 
 .. code-block:: text
 

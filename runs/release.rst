@@ -4,9 +4,58 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 gates clocks for power (design plan, Clock gating). It has not been released yet. Two release runs were
-started, each a ``make signoff`` from a fresh clone with an empty build folder, followed in the same folder by
-``make handoff``, ``make check-handoff`` and ``signoff run signoff/citron_bic.toml --release``.
+Release 1.2 is commit 242adcd (tag ``release-1.2``). It gates clocks for power (design plan, Clock gating). Its
+release run is the fourth release run of 1.2: ``make signoff`` from a fresh clone of 242adcd with an empty build
+folder (flow on 14 threads, 02:25 to 04:30 UTC), followed in the same clone and build folder, at the same commit, by
+``make handoff``, ``make check-handoff`` and ``signoff run signoff/citron_bic.toml --release`` (04:33 to 05:06).
+
+.. code-block:: text
+
+   grid_pads_find: 16144 stack pads, 18 with a tip closer than 40 nm, 17 given a one-cut pad, 1 a longer two-cut pad, 0 without either
+   make signoff                SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run ... --release   SIGNOFF PASS citron_bic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside release 1.1's verdicts (section Release 1.1), 1.2 has one level, ``citron_bic``, since the pad fix of 1.1's ECO
+level is now a step of the final stage; 1.1's ``make signoff`` passed at both of its levels (28 and 29 checks) and
+its ``--release`` at the ECO level (30 checks).
+
+The flow inputs of 242adcd equal those of 487808d, the second release run below, and the release run reproduced it:
+runs/signoff.csv, which the release run wrote again with ``--record``, is unchanged byte for byte, and every project
+check gave the second run's figures again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clocks``
+     - passes: insertion 305.4 / 309.1 ps, balance 3.7 ps, skew 37.0 ps over 10,014 flops and 12 SRAM clock pins; 27 clock gates, 4,702 of 11,021 flops behind one (42.7%), 4 of 12 SRAM clock pins gated; longest gate subtree 123.4 ps (``u_fitter.u_datapath_gate``, 1,097 sinks)
+   * - ``make check-cells``
+     - passes: core 170.10 x 131.76 um, the first synthesis's outline; start utilization 52.9%; core aspect 1.291
+   * - ``make check-scan-hold``
+     - passes: 11,001 of 11,001 scan inputs timed, worst +9.5 ps at ``u_lockin.integrator[2].integral_i[9]/SI``
+   * - ``make sim-clock-switch``
+     - fails, as listed: 453 ps high at the mux output, 447 ps low at the leaf flop, 450 ps low at the gated SRAM clock pin, against 455 ps; no point worse than 1.1's 453 / 447 ps; longest switch 6,508 ps, 5.72 clk_b cycles (8 allowed)
+   * - ``make sim-scan``
+     - passes: 16 of 16 chains, 11,001 scan flops (714 to 717 on the core tree, 490 and 499 on the register tree)
+   * - ``make sim-xstate``
+     - passes: no control output unknown after reset, ID 0x0B1C0128
+   * - ``make check-drc-die``
+     - passes: 42 tiles on 15 cores in 776 s; V1.S.3, M4.S.3 and M4.S.4 at 0; no rule beyond 1.1's; 100,851 markers against 100,714, with more in eight of 1.1's rules (GATE.ACTIVE.S.4 11 against 9, LIG.S.4-5, M1.S.2, M1.S.6 382 against 332, V0.S.1 445 against 423, V1.S.4, V4.M5.AUX.2, V5.M6.AUX.2) and fewer in M1.S.4-5, M4.S.5 and M5.S.5
+   * - ``make handoff``, ``make check-handoff``
+     - pass (04:33 to 04:52): 14 views; LEF against GDS and pin order (20 checks), 384 Liberty figures within 1.02 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC against the flow's report: setup at SS +14.7 ps in fast and +234.9 ps in slow, equal; hold at FF +8.8 ps in both against the flow's +9.5 ps (1 ps allowed)
+
+``make signoff`` took 2 h 5 min (final GDS at 03:32, SIGNOFF PASS at 03:50, the project's checks to 04:30) and ended
+with ``make signoff: failed:  sim-clock-switch`` and exit status 2 from make, as the README says it will while that
+row is listed. The design is therefore not signed off in full, as for 1.0 and 1.1: the sign-off command passes, and
+so does its release bar, but the clock switch's pulse limit, the project's own check (row ``clock_switch_pulse`` of
+signoff/pending), fails at 447 ps against 455 ps.
+
+Earlier release runs of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four release runs of 1.2 were started, each a ``make signoff`` from a fresh clone with an empty build folder, to be
+followed in the same folder by the hand-off and ``--release``.
 
 The first, of commit 7cc06cd (flow on 8 threads, from 20:39 UTC), stopped at 22:14 in the final stage's pad search:
 
@@ -66,9 +115,14 @@ the whole-die DRC on 6 cores), since ``make signoff`` runs them only after the s
    * - ``make check-drc-die``
      - passes: 42 tiles on 6 cores in 1,628 s, V1.S.3, M4.S.3 and M4.S.4 at 0, no rule beyond 1.1's; 100,851 markers against 100,714, with a few more in eight of 1.1's rules (for example M1.S.6 382 against 332, V0.S.1 445 against 423) and fewer in M4.S.5 (666 against 702)
 
-At the time of this record ``make signoff`` itself was running the same checks again, and ``make handoff``, ``make
-check-handoff`` and ``signoff run --release`` had not started, so release 1.2 is not released. Its next run repeats
-the commit's ``make signoff`` and completes those steps.
+The release run above gave these figures again. This run's hand-off views were built afterwards in its build
+folder (``make handoff`` and ``make check-handoff``, both passing, 00:38 to 01:03 UTC), and doc/integration.rst and
+runs/power.rst were first written from them; the release run's views and its power figures are the same (the
+Liberty views' clock tree figures, the check figures above, and every figure that runs/power.rst quotes).
+
+The third release run, of commit 31d2a40 (flow on 14 threads, from 00:38 UTC), was cut off in the final ECO round of
+the shift mode when its machine was shut down. Every stage log that it had written by then was equal to the second
+run's; none of its results was kept.
 
 Release 1.1
 -----------

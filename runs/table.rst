@@ -709,6 +709,66 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - 0
      - 0 router violations; sign-off drc passed
      - placed cells 86,469; die 23,735 um2
+   * - ``make handoff`` and ``make check-handoff`` in the second release run's build folder of 1.2 (doc/integration.rst)
+     - 2026-12-26 00:38 to 01:03
+     - 487808d
+     - 14 hand-off views; every check passed: 384 Liberty figures within 1.02 ps, OpenSTA alone on netlist, SPEF and SDC: setup equal, hold +8.8 against +9.5 ps
+     - +14.7 / +234.9 / - ps (OpenSTA alone)
+     - -
+     - +8.8 ps at FF (OpenSTA alone)
+     - -
+     - -
+     - -
+   * - *Power of release 1.1 and the clock gating estimate*, Release 1.2: power_nets.py, power_groups.py and gating_share.py on the second release run's database (logs lost with the machine)
+     - 2026-12-26, after 01:03
+     - 487808d
+     - power by kind, unit and group; 3,927 of 10,021 core flops behind a gate, 38.6% of their edges gated off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.2, third release run (clean clone, flow on 14 threads)
+     - 2026-12-26 00:38 to after 01:48
+     - 31d2a40
+     - cut off in the final ECO round of shift when its machine was shut down; the stage logs written by then equal the second run's; no result kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.2, the release run (clean clone, flow on 14 threads), then ``make handoff``, ``make check-handoff`` and ``signoff run --release`` in the same folder
+     - 2026-12-26 02:25 to 04:30 (make signoff), to 05:06 (--release)
+     - 242adcd
+     - GDS with 18 grid stacks fixed in the final stage; SIGNOFF PASS, 28 passed, --release 29 passed; 86.01 mW; project checks pass but the clock switch (453 / 447 / 450 ps); whole-die DRC passes (100,851 markers, none in V1.S.3, M4.S.3, M4.S.4); hand-off checks pass; runs/signoff.csv unchanged from the second run
+     - +14.7 / +234.9 / +393.6 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0 router violations; sign-off drc passed
+     - placed cells 86,469; die 23,735 um2
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, beside the release run's hand-off
+     - 2026-12-26 04:33 to 04:51
+     - 242adcd
+     - CI passed in 1,053 s, apt packages installed on a new machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Power of release 1.1 and the clock gating estimate*, Release 1.2: the three power scripts on the release run's database and its --release sign-off folder
+     - 2026-12-26 05:06
+     - 242adcd
+     - every figure that the record quotes equal to the second run's; 86.011 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
@@ -752,3 +812,5 @@ Runs that decided something
      - release 1.1 is commit 1ebae1b, with the hand-off views from the ECO's database
    * - *Whole-die DRC with the kit's deck*, Final stage with the pad step
      - the pad fix is a step of the final stage and the ECO level is retired; make signoff's whole-die DRC fails on V1.S.3, M4.S.3, M4.S.4 and on any rule that 1.1 does not break
+   * - *Releases*, Release 1.2
+     - release 1.2 is commit 242adcd: 22 clock gating groups, 86.01 mW on the workload against 1.1's 98.93 mW, hand-off views from its release run's database

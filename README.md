@@ -2,42 +2,58 @@
 
 Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes 14-bit complex samples at 825 MS/s, cuts them into 128-point blocks that overlap by 32 samples, and runs each block through a pipelined FFT, a per-bin complex multiply and a pipelined inverse FFT, giving 96 equalized 16-bit samples every 128 cycles. Eight lock-in channels measure the guard-band pilot tones and a sequential fitter turns them into the 128 coefficients of the multiply. The core runs on a glitch-free mux of clk_a (1.1 GHz) and clk_b (880 MHz). It is one flat ASAP7 block with seven SRAM macros, timed at SS (0.63 V, 100 C) in the modes fast, slow and shift.
 
-<img src="runs/route.png" width="360" alt="Routed layout of citron_bic">
+<img src="runs/route.png" width="360" alt="Routed layout of citron_bic, release 1.2">
 
-The picture is the routed and filled layout of release 1.0's closing run (macros grey along the north edge). Release 1.1 differs from it only in the M4 pads and cuts of 26 grid stacks.
+The picture is the routed and filled layout of release 1.2's release run (macros grey along the north edge).
 
-**Status.** Release 1.1 is commit 1ebae1b: release 1.0 with a metal-only ECO of its power grid (level `citron_bic_eco1`). From one clean `make signoff` of that commit, the sign-off command gives **SIGNOFF PASS** at both levels, the 1.0 layout and the ECO's, in the modes fast, slow and shift at SS, TT and FF. The design is nevertheless **not accepted in full**, because one target of the specification is still missed: the clock switch's shortest pulse is 453 ps (high) at the mux output and 447 ps (low) at a leaf flop in netlist simulation with the clock network's SDF at SS, against 455 ps. Every other project check passes. The RTL has been frozen since commit c81eddc, apart from the clock mux's root cells (commit 91fc5eb).
+**Status.** Release 1.2 is commit 242adcd (tag `release-1.2`). It gates the clocks of 22 groups for power, on release 1.1's outline, pins, grid and modes. From its release run, one clean `make signoff` in a fresh clone with an empty build folder, the sign-off command gives **SIGNOFF PASS** in the modes fast, slow and shift at SS, TT and FF, with **86.01 mW** on the workload against the goal of 90.0 mW (1.1: 98.93 mW), and `signoff run --release` passes on the same layout. The design is nevertheless **not accepted in full**, because one target of the specification is still missed: the clock switch's shortest pulse is 453 ps (high) at the mux output, 447 ps (low) at a leaf flop and 450 ps (low) at a gated SRAM clock pin in netlist simulation with the clock network's SDF at SS, against 455 ps. Every other project check passes.
+
+## Targets
+
+Figures come from the release run of 1.2 (runs/release.rst, section Release 1.2): `make signoff` from a fresh clone of commit 242adcd with an empty build folder, flow on 14 threads, and then, in the same clone and build folder, `make handoff`, `make check-handoff` and `signoff run --release`. The sign-off figures are in runs/signoff.csv, written by that run. Release 1.1's figures stand beside them.
+
+| target (specification) | limit | release 1.2 | 1.1 | run |
+|---|---|---|---|---|
+| throughput, mean spacing of output blocks | 128 cycles | 128 | 128 | bench `+test=workload` in `signoff run` |
+| input-to-output latency | at most 350 core cycles | 336 | 336 | bench `+test=workload` |
+| power on the workload, mode fast, TT, 2 mW added to each macro | at most 90.0 mW | **86.01 mW**: clock 10.09, flops 13.75, logic 16.68, macros 45.49, leakage 1.06 | 98.93 mW | `signoff run` (power, goals), runs/power.rst |
+| setup at SS with extracted parasitics, fast (clk_a 909 ps) / slow (clk_b 1136 ps) / shift | 0; fast at least 1.1's | +14.7 / +234.9 / +393.6 ps | +10.2 / +230.4 / +396.1 ps | `signoff run` (slack) |
+| hold, every mode and corner | 0 | +8.0 ps worst (fast and slow at FF, an input port); shift +9.5 ps at FF | +1.9 ps (shift at SS) | `signoff run` (slack) |
+| clock gating checks, worst setup at SS / hold at FF, every mode | 0 | +129.9 / +59.9 ps | - | flow report of the final database (`6_report_*.log`) |
+| setup and hold uncertainty | 3% of the period, 8 ps | in the SDC of every mode | same | `signoff run` (sdc) |
+| clock insertion from clk_a / clk_b through the mux to every flop, ICG and SRAM clock pin at SS | at most 350 ps | 305.4 / 309.1 ps | 284.3 / 287.0 ps | `make check-clocks` |
+| clk_a to clk_b insertion balance | 25 ps | 3.7 ps | 2.7 ps | `make check-clocks` |
+| skew | 80 ps | 37.0 ps | 33.4 ps | `make check-clocks` |
+| clock gating coverage | recorded | 4,702 of 11,021 flops behind an ICG, 4 of 12 SRAM clock pins; 38.6% of the core clock's edges at its sinks gated off on the workload | 912 flops | `make check-clocks`, scripts/gating_share.py (runs/power.rst) |
+| clock slew at TT | 60 ps | 25.3 ps | 15.6 ps | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits (320 ps) | 281.7 ps worst (FF), 0 pins over | 253.1 ps | `signoff run` (electrical) |
+| SLVT share of cells | at most 25% | 5.5% (4,785 of 86,469 placed cells) | 5.5% | `make check-cells` |
+| outline, starting utilization | 1.1's core, at most 55% | core 170.10 x 131.76 um, 52.9% | same core, 54.0% | `make check-cells` |
+| die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | 23,735 um2 | `signoff run` (goals) |
+| placed cells | about 52,000 (an estimate), at most 104,000 | 86,469 as placed, 66% over the estimate (75,796 from synthesis; design plan, Size) | 87,056 | `signoff run`, `make check-cells` |
+| static IR drop per rail at 2 mW a macro | 3% | 2.34% VDD, 2.34% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.24%, 2.43% | `signoff run` (ir) |
+| clock switch over 200 switches in netlist simulation: shortest pulse, completion | 455 ps, 8 clk_b cycles | **453 ps** high at the mux output, **447 ps** low at the leaf u_framer.restart_sample[12], **450 ps** low at the gated pin u_coef.u_bank0.u_macro/clk, with the clock network's SDF at SS; 5.72 cycles | 453 / 447 ps, 5.66 cycles | `make sim-clock-switch`, runs/clock_switch.rst |
+| scan shift through every chain | all 16 chains, every ICG open in shift | 16 of 16 pass (11,001 scan flops) | 16 of 16 | `make sim-scan` |
+| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | none | `make sim-xstate` |
+| every scan input has a timed hold check in shift at FF | all | 11,001 of 11,001, worst +9.5 ps | 10,990, +4.7 ps | `make check-scan-hold` |
+| coverage of lines and branches | 90% | 94.9% and 91.8% | 94.8%, 91.8% | `signoff run` (coverage) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
+| routing: overflow, router violations | 0, 0 | 0, 0 | 0, 0 | `signoff run` (routing) |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,889 markers in 12 rules that stock blocks break too, in the 51 windows sampled | LVS, DRC pass | `signoff run` (drc, lvs) |
+| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | passes: those three at 0, 100,851 markers in 1.1's rules (1.1: 100,714), eight rules with a few more | 0 M4.S.3 and M4.S.4 | `make check-drc-die` |
+| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` 29 checks | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+
+## Release 1.2
+
+Release 1.1 drew 98.9 mW on the bench's workload, half of it in the SRAM macros, whose views charge every edge of every clock pin. Release 1.2 gates 22 groups in the RTL through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The locked bench passes unchanged, a second bench and unit benches test the gating, and `bash tb/release/run.sh` compares the gated fitter and lock-in with 1.1's modules signal by signal. The flow swaps the gates to ICGx2 SLVT before the tree, feeds each gated SRAM pin from its ICG through a BUFx12f, times the enables as clock gating checks in every mode, and keeps 1.1's core outline. The grid's M4 pad fix, a metal-only ECO level in 1.1, is a step of the final stage, and the whole-die DRC runs in `make signoff`. The same RTL round split the select register of the FFT's W8 multiplier per half, which removed 1.1's worst fast-mode path; the worst is now in the inverse FFT's W32 multiplier (+14.7 ps).
+
+The saving is 12.9 mW: 5.0 mW at the four gated SRAM clock pins, 8.0 mW in the clock tree and the flops of the gated groups, with logic power level (runs/power.rst). The hand-off views were built from the release run's database (doc/integration.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 1ebae1b, the commit of its release run, whose records and documents were added in the next few commits. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. In 1.1 a metal-only ECO level, `citron_bic_eco1` (`make eco` at that commit), gave those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changed, and every slack stayed as it was (runs/eco1.rst). On the whole die both rules went to 0 and no rule gained a marker. The RTL, the constraints and the flow of 1.0 were unchanged, and the hand-off views were built from the ECO's database. `signoff run signoff/citron_bic_eco1.toml --release` passed on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is still missed.
+Release 1.1 is commit 1ebae1b (tag `release-1.1`), the commit of its release run, whose records and documents were added in the next few commits. The kit's DRC deck, run over the whole die of 1.0, found 42 M4.S.3 and 14 M4.S.4 markers where the M4 pad of one of our grid's M1 to M5 stacks ended within 40 nm of a routed M4 tip on the next track. In 1.1 a metal-only ECO level, `citron_bic_eco1` (`make eco` at that commit), gave those 26 stacks one V3 and one V4 cut under a shorter pad, on a copy of the 1.0 database. No cell and no signal wire changed, and every slack stayed as it was (runs/eco1.rst). On the whole die both rules went to 0 and no rule gained a marker. The hand-off views were built from the ECO's database. `signoff run signoff/citron_bic_eco1.toml --release` passed on the same layout (30 checks), and the release run is described in runs/release.rst. Like 1.0, the release is **not signed off in full**, because the clock switch limit is missed.
 
-Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1ebae1b (tag `release-1.1`) in a clean clone with an empty build folder and run `make signoff` there. It builds the 1.0 layout under build/flow and the ECO's under build/eco1, signs off both levels and runs the project's checks on the ECO's database, as its release run did in 2 h 34 min on 8 threads (record Releases, section Release 1.1).
-
-## Release 1.2, in progress
-
-Release 1.2 gates clocks for power. Release 1.1 draws 98.9 mW on the bench's workload in mode fast, half of it in the SRAM macros, whose views charge every edge of every clock pin. Main gates 22 groups in the RTL through `bic_clock_gate` (ICGs with their test enable on `scan_en`): the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's integrators, snapshot, block settings and derotator stages, the fitter's data path and the output data. Each gate replaces its group's load enable, and every port and register keeps 1.1's behaviour cycle for cycle (design plan, Clock gating). The flow swaps the gates to ICGx2 SLVT before the tree, and the grid's M4 pad fix is a step of the final stage.
-
-The second release run of 1.2, a clean `make signoff` of commit 487808d (runs/release.rst, section Release 1.2), gives **SIGNOFF PASS** (28 checks) with **86.01 mW** on the workload against the goal of 90.0 mW. Its project checks pass except the clock switch, which stays listed. Its whole-die DRC passes as well. When this was written the run had not yet built the hand-off views or run `signoff run --release`, so release 1.2 is **not released**, and the table of targets below still gives release 1.1. The figures of that run:
-
-| target | limit | 1.2 (second release run, commit 487808d) | 1.1 |
-|---|---|---|---|
-| power on the workload, mode fast, TT | at most 90.0 mW | 86.01 mW (clock 10.09, flops 13.75, logic 16.68, macros 45.49, leakage 1.06) | 98.93 mW |
-| setup at SS, fast / slow / shift | 0, fast at least 1.1's | +14.7 / +234.9 / +393.6 ps | +10.2 / +230.4 / +396.1 ps |
-| hold at FF, worst | 0 | +8.0 ps | +9.0 ps (+1.9 at SS in shift) |
-| clock gating checks, worst setup at SS / hold at FF | 0 | +129.9 / +59.9 ps (flow reports) | - |
-| insertion from clk_a / clk_b, balance, skew at SS | 350, 25, 80 ps | 305.4 / 309.1, 3.7, 37.0 ps | 284.3 / 287.0, 2.7, 33.4 ps |
-| gating coverage | - | 4,702 of 11,021 flops, 4 of 12 SRAM clock pins; 38.6% of the core clock's edges gated off on the workload (first run's layout) | 912 flops |
-| SLVT share | at most 25% | 5.5% | 5.5% |
-| die, start utilization | 23,736 um2, 1.1's outline | 23,735 um2 (174.42 x 136.08 um), 52.9% | 23,735 um2, 54.0% |
-| IR drop, worst rail | 3% | 2.34% | 2.43% |
-| clock switch, shortest pulse (SS) | 455 ps | 453 ps at the mux, 447 ps at a leaf, 450 ps at a gated SRAM pin | 453 / 447 ps |
-| scan, four-state reset, scan-input hold | pass | 16 of 16 chains, pass, worst +9.5 ps | pass |
-| whole-die DRC | no V1.S.3, M4.S.3, M4.S.4, no rule beyond 1.1's | passes: those three at 0, 100,851 markers in 1.1's rules (1.1: 100,714), eight rules with a few more (M1.S.6 382 against 332) | M4.S.3 and S.4 at 0 after the ECO |
-
-## After release 1.1
-
-On main the pad fix is a step of the flow's final stage, and the ECO level is gone (design plan, M4 pads of the grid stacks). `make final` writes the database, DEF, netlist and GDS with the shortened pads, and `make signoff` signs off the one level `citron_bic` on that layout, with the whole-die DRC among the project's checks (`make check-drc-die`). The final stage has run once on the routed database of release 1.0. It changed the same 26 stacks as the ECO, wrote the DEF and netlist of 1.1 again, left no M4.S.3 or M4.S.4 marker on the whole die, and the sign-off command passed the layout with 28 checks (record Whole-die DRC with the kit's deck, section Final stage with the pad step). A clean `make signoff` of main in this form, with the project's checks on the new database, has not been run yet.
+Release 1.1 is rebuilt from its own commit, not from main. Check out commit 1ebae1b in a clean clone with an empty build folder and run `make signoff` there. It builds the 1.0 layout under build/flow and the ECO's under build/eco1, signs off both levels and runs the project's checks on the ECO's database, as its release run did in 2 h 34 min on 8 threads (record Releases, section Release 1.1).
 
 ## Release 1.0
 
@@ -45,44 +61,16 @@ Release 1.0 is commit 20f8bdb (tag `release-1.0`). Its clean `make signoff` repr
 
 The release holds the frozen RTL with the NAND root of the clock mux, the flow from synthesis to GDS (`make final`), the constraints of the modes fast, slow and shift, the sign-off configuration with its pending list, and the scripts that build and check the hand-off views (`make handoff`, `make check-handoff`): GDS, abstract LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, the SDC of each functional mode with the reasons of its exceptions, the pin order and the integration notes (doc/integration.rst). None of the views is committed.
 
-## Targets
-
-Figures come from the release run of 1.1, the clean `make signoff` of commit 1ebae1b (a fresh clone with an empty build folder, flow on 8 threads), on the ECO's layout where the two levels differ. The ECO changed none of the figures of 1.0 but the DRC row. The sign-off figures of both levels are in runs/signoff.csv, written by that run, and the closure of 1.0 is described in runs/closure.rst.
-
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| throughput, mean spacing of output blocks | 128 cycles | 128 | bench `+test=workload` in `signoff run` |
-| input-to-output latency | at most 350 core cycles | 336 | bench `+test=workload` |
-| setup at SS with extracted parasitics, fast (clk_a 909 ps) / slow (clk_b 1136 ps) / shift | 0 | +10.2 / +230.4 / +396.1 ps | `signoff run` (slack 72 of 72), runs/paths/ |
-| hold, every mode and corner | 0 | +1.9 ps worst (shift at SS); +9.0 / +9.0 / +3.3 ps at FF | `signoff run` |
-| setup and hold uncertainty | 3% of the period, 8 ps | in the SDC of every mode | `signoff run` (sdc passes) |
-| clock insertion from clk_a / clk_b through the mux to every flop and SRAM at SS | at most 350 ps | 284.3 / 287.0 ps | `make check-clocks` |
-| clk_a to clk_b insertion balance | 25 ps | 2.7 ps | `make check-clocks` |
-| skew | 80 ps | 33.4 ps | `make check-clocks` |
-| clock slew at TT | 60 ps | 15.6 ps | `signoff run` (clocks 21 of 21) |
-| slew and capacitance | Liberty's limits (320 ps) | 253.1 ps worst, 0 pins over | `signoff run` (electrical), runs/electrical.rst |
-| SLVT share of cells | at most 25% | 5.5% (4,747 of 87,056 placed cells) | `make check-cells` |
-| starting utilization, outline | 54%, about 1.3:1 wide in x | 54.0%, core 170.10 x 131.76 um (1.29:1) | `make check-cells` |
-| die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | `signoff run` (goals) |
-| placed cells | about 52,000 (an estimate), at most 104,000 | 87,056 as placed, 67% over the estimate (78,451 from synthesis), since the multipliers, the lock-in and the fitter are larger than estimated and layout added 5,890 hold buffers in the first pass (design plan, Size) | `signoff run`, `make check-cells` |
-| static IR drop per rail at 2 mW a macro | 3% | 2.24% VDD, 2.43% VSS (worst at u_ifft.u_delay32) | `signoff run` (ir) |
-| clock switch over 200 switches in netlist simulation: shortest pulse, completion | 455 ps, 8 clk_b cycles | **453 ps** high at the mux output, **447 ps** low at the leaf u_output.out_data[31], with the clock network's SDF at SS; 5.66 cycles | `make sim-clock-switch`, runs/clock_switch.rst |
-| scan shift through every chain | all 16 chains | 16 of 16 pass (10,990 scan flops) | `make sim-scan` |
-| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | `make sim-xstate` |
-| every scan input has a timed hold check in shift at FF | all | 10,990 of 10,990, worst +4.7 ps | `make check-scan-hold` |
-| coverage of lines and branches | 90% | 94.8% and 91.8% | `signoff run` (coverage), runs/coverage.rst |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run` (mutants), runs/bench_mutants.rst |
-| routing: overflow, router violations | 0, 0 | 0, 0 (M2 to M7) | `make route`, `signoff run` (routing) |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,454 markers in 13 rules that stock blocks break too, in the 51 windows sampled; on the whole die M4.S.3 and M4.S.4 went from 42 and 14 markers to 0, no rule gained one, and every rule left is one that the sign-off counts as stock | `signoff run` (drc, lvs), the release run's whole-die comparison against 1.0, runs/eco1.rst |
-| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS** at both levels, `citron_bic` and `citron_bic_eco1` (frozen included) | `make signoff` |
-
 ## Open
 
-- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is now a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f, which took that leaf from 426 to 447 ps at SS. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but nine of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.4-5, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, still fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, V6.M7.AUX.2 from the M7 arrays, and the one M1.S.4-5 marker was not traced (runs/drc_die.rst). The two that our grid caused, M4.S.3 and M4.S.4, are fixed in release 1.1.
-- Fast-mode setup is +10.2 ps, 7.1 ps less than the first pass. On the new worst path (the FFT's W8 twiddle multiplier), the placement's buffering of one select costs 22 ps more and the faster BUFx12f tree 8 ps more skew than in the previous clean run (runs/closure.rst, Timing).
+- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst): 453 ps at the mux output, 447 ps at a leaf and 450 ps at a gated SRAM clock pin in release 1.2, no point worse than 1.1. clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
+- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst). `make check-drc-die` lets a rule of 1.1 gain markers and lists it: on 1.2's die eight rules have a few more than on 1.1's (M1.S.6 382 against 332).
+- The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and take back about 2.9 mW. The output data gate is open 72.5% of the time on the workload and costs 0.07 mW more than it saves there (runs/power.rst).
+- The gate subtrees are 48 to 123 ps at SS (the largest the fitter's 1,101 flops), so the builder balances the ungated flops to them with delay buffers, and insertion rose from 284 to 309 ps.
+- The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
 - Two mutants survive the bench, one judged equivalent and one that the interface specification does not tell apart (runs/bench_mutants.rst).
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
+- The final stage's pad search draws its pads at fixed sizes in its code, not from the kit's rules.
 
 ## Use
 

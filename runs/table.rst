@@ -769,6 +769,16 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the records of release 1.2
+     - 2026-12-26 05:07 to 05:24
+     - 30016db
+     - CI passed in 1,006 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

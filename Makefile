@@ -219,6 +219,7 @@ clean:
 ci:
 	python3 model/check_model.py
 	bash tb/unit/bic_control_units.sh
+	python3 tb/unit/bic_coef_store_test.py
 	bash tb/unit/bic_gating_units.sh
 	python3 scripts/gen_twiddle_rom.py --check
 	python3 scripts/gen_fitter_roms.py --check

@@ -280,6 +280,8 @@ Coefficients
 
 The fitter writes the idle bank when FIT_ENABLE is 1. With FIT_ENABLE 0 the host can load the idle bank itself: it writes COEF_INDEX once, then COEF_DATA for each bin, waiting after each for STATUS.COEF_PENDING to read 0 (about 5 reg_clk cycles), then issues SWAP. Before it writes COEF_DATA again, the host waits until STATUS.ACTIVE_BANK has changed, because a coefficient write into a bank whose swap is still waiting withdraws that swap, so that a half-written bank is never made active. A host-written word fills both halves of the bank word with the same value. SWAP marks the idle bank valid and makes it active at the next block boundary. Until a valid bank is active the multiply uses unity (16384, 0), so the output is twice the input.
 
+A fit clears the idle bank's valid flag in the cycle after it starts, since its writes leave that bank without a whole set until the fit ends, and marks the bank valid again when it ends. STATUS shows the flag low by the first or second read that shows FIT_BUSY high, as the two bits cross separately. One case differs: if the idle bank still waits for its swap when the fit starts, the start clears nothing, and the fit's first write clears the flag of the bank that it writes, which withdraws that swap if it has not yet been made.
+
 Resets
 ------
 

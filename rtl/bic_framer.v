@@ -220,7 +220,8 @@ module bic_framer (
             stage_first <= grid_running & (position == 7'd0);
             stage_zero <= ~read_enable;
             stage_odd <= read_sample[0];
-            stage_flush <= grid_running & (position == 7'd0) & first_block;
+            // first_block holds through the empty slots after a run's first block, so only a live slot flushes
+            stage_flush <= grid_running & (position == 7'd0) & first_block & live;
         end
     end
 

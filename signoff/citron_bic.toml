@@ -91,9 +91,11 @@ figure = "combinational_power_mw"
 [[goal]]
 figure = "macro_power_mw"
 
-# Clock gating cases at the ports, a second bench of the same top
+# Clock gating cases at the ports, and the cases that answer earlier survivors of the mutation check,
+# a second bench of the same top
 [[extra_bench]]
 top = "citron_bic_gating_tb"
 files = ["tb/citron_bic_gating_tb.sv"]
 timescale = "1ps/1ps"
-plusargs = ["+test=reset_snapshot", "+test=fits_back_to_back", "+test=channels_apart", "+test=output_gaps"]
+plusargs = ["+test=reset_snapshot", "+test=fits_back_to_back", "+test=channels_apart", "+test=output_gaps",
+            "+test=fit_clears_idle", "+test=pauses", "+test=rounding"]

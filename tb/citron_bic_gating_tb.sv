@@ -1,6 +1,7 @@
 `timescale 1ps/1ps
 
-// Second top-level testbench: the corner cases of the clock gating plan, at the ports only
+// Second top-level testbench, at the ports only: the corner cases of the clock gating plan, and the
+// cases that answer mutants which the main bench lets through (the testbench plan, Mutation check)
 module citron_bic_gating_tb;
 
   // Clocks, reset lengths and limits
@@ -173,6 +174,17 @@ module citron_bic_gating_tb;
     load_tables("tests/gating/", "apart");
   endtask
 
+  // Noise whose derotated sums lie one unit below the rounding point, for a run restarted at run_mem[0]
+  logic [31:0] run_mem [0:1];
+
+  task automatic load_rounding();
+    load_tables("tests/gating/", "rounding");
+    run_mem[0] = 0;
+    run_mem[1] = 0;
+    $readmemh("tests/gating/rounding.run.hex", run_mem);
+    if (run_mem[0] == 0 || run_mem[1] == 0 || lockin_bins < 2) fail("rounding vectors missing or of the wrong shape");
+  endtask
+
   function automatic int table_bin(int index);
     return int'(lockin_mem[1 + index]);
   endfunction
@@ -338,6 +350,7 @@ module citron_bic_gating_tb;
   int idle_run = 1000;
   bit gap_exact = 0;
   int gaps_measured = 0;
+  int long_gaps = 0;
   longint ignore_until = 8;
 
   // Core reset watch: out_valid low from the first core edge of the reset until the next run's output
@@ -404,6 +417,7 @@ module citron_bic_gating_tb;
           gaps_measured++;
           if (idle_run != BLOCK_GAP) fail($sformatf("out_valid low for %0d cycles between blocks of steady input", idle_run));
         end
+        if (idle_run >= SLOT_CYCLES + BLOCK_GAP && idle_run < 1000) long_gaps++;
         block_first_cycle = core_cycle;
       end
       valid_run++;
@@ -872,9 +886,153 @@ module citron_bic_gating_tb;
     if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
   endtask
 
+  // A third fit, with both banks valid when it starts: the idle bank's flag falls as the fit starts
+  task automatic test_fit_clears_idle();
+    int watched [0:7];
+    logic [31:0] status;
+    logic previous_busy;
+    int rises = 0, falls = 0, reads = 0, reads_since_rise = -1, clear_read = -1, idle_bank = -1;
+    bit both_valid_before = 0;
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, int'(fit_mem[0]), int'(fit_mem[1]));
+    start_run(0);
+    drive(1 << 30, 3);
+    wait_snapshots(2, "before the fits");
+
+    next_set = 2;
+    swap_pending = 1;
+    swap_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
+    read_status(status);
+    previous_busy = status[FIT_BUSY];
+    reg_write(ADDR_CONTROL, 1 << FIT_ENABLE);
+
+    // STATUS read back to back through three fits; FIT_ENABLE is cleared once the third has started
+    while (reads < 30000 && falls < 3) begin
+      read_status(status);
+      reads++;
+      if (status[FIT_BUSY] === 1'b1 && previous_busy === 1'b0) begin
+        rises++;
+        note($sformatf("FIT_BUSY rises (fit %0d), STATUS 0x%08x", rises, status));
+        if (rises == 3) begin
+          idle_bank = status[ACTIVE_BANK] ? 0 : 1;
+          reads_since_rise = 0;
+        end
+      end else if (status[FIT_BUSY] === 1'b0 && previous_busy === 1'b1) begin
+        falls++;
+        note($sformatf("FIT_BUSY falls (fit %0d)", falls));
+      end
+      if (rises == 2 && falls == 2 && status[FIT_BUSY] === 1'b0 && status[BANK0_VALID] === 1'b1 && status[BANK1_VALID] === 1'b1)
+        both_valid_before = 1;
+      if (rises == 3 && falls == 2) begin
+        // Status bits cross one by one, so the flag may read 1 once more beside FIT_BUSY
+        if (status[ACTIVE_BANK] !== (idle_bank == 0)) fail($sformatf("ACTIVE_BANK moved during the third fit (0x%08x)", status));
+        if (status[BANK0_VALID + idle_bank] === 1'b0 && clear_read < 0) begin
+          clear_read = reads_since_rise;
+          note($sformatf("bank %0d's valid flag reads 0 %0d reads after FIT_BUSY rose", idle_bank, clear_read));
+        end
+        if (clear_read >= 0 && status[BANK0_VALID + idle_bank] !== 1'b0)
+          fail($sformatf("the idle bank's valid flag rose again during the third fit (0x%08x)", status));
+        if (clear_read < 0 && reads_since_rise > 1)
+          fail($sformatf("%0d reads after the third fit started the idle bank %0d still reads valid (0x%08x)",
+                         reads_since_rise, idle_bank, status));
+        if (reads_since_rise == 0) reg_write(ADDR_CONTROL, 0);
+        reads_since_rise++;
+      end
+      previous_busy = status[FIT_BUSY];
+    end
+
+    if (rises != 3 || falls != 3) fail($sformatf("FIT_BUSY rose %0d and fell %0d times, expected 3 and 3", rises, falls));
+    if (!both_valid_before) fail("both banks were never seen valid between the second and the third fit");
+    if (clear_read < 0) fail("the idle bank's valid flag never read 0 during the third fit");
+
+    // The third fit's bank is marked valid and swapped in
+    wait_core_cycles(4 * SLOT_CYCLES);
+    read_status(status);
+    if (status[BANK0_VALID] !== 1'b1 || status[BANK1_VALID] !== 1'b1 || status[ACTIVE_BANK] !== idle_bank[0] || status[FIT_BUSY] !== 1'b0)
+      fail($sformatf("after the third fit STATUS is 0x%08x, expected both banks valid and bank %0d active", status, idle_bank));
+    if (current_set != 2) fail("outputs do not use the fitted coefficients");
+    abandon_run();
+    if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
+  endtask
+
+  // Input that stops at block ends for several slots, so the framer's grid runs on with empty slots; the
+  // first pause comes right after the run's first block
+  task automatic test_pauses();
+    int watched [0:7];
+    logic [31:0] status;
+    int first_count, count;
+    load_apart();
+    for (int c = 0; c < 8; c++) watched[c] = table_bin(c % 2);
+    power_on();
+    configure(watched, 2, 0);
+    start_run(0);
+    long_gaps = 0;
+    snapshot_count(first_count);
+    // The first block's samples, then three blocks' at a time, each followed by nothing for about three
+    // slots; a run's block b ends with sample 96 b + 95
+    for (int burst = 0; burst < 10; burst++) begin
+      drive(burst == 0 ? 96 : 3 * 96, drive_position);
+      wait (run_samples >= drive_limit);
+      wait_core_cycles(3 * SLOT_CYCLES + 17 * burst);
+    end
+    snapshot_count(count);
+    note($sformatf("%0d snapshots during the input with pauses", (count - first_count) & 16'hFFFF));
+    if (((count - first_count) & 16'hFFFF) < 4) fail($sformatf("only %0d snapshots during the input with pauses", (count - first_count) & 16'hFFFF));
+    for (int c = 0; c < 8; c++) check_result(c, watched[c], 2, "input with pauses");
+    read_status(status);
+    if (status[UNDERRUN] !== 1'b0 || status[OVERRUN] !== 1'b0) fail($sformatf("input with pauses: STATUS 0x%08x", status));
+    note($sformatf("%0d gaps of a slot or more between blocks", long_gaps));
+    if (long_gaps < 8) fail($sformatf("only %0d gaps of a slot or more between blocks", long_gaps));
+
+    // Steady input again
+    drive(1 << 30, drive_position);
+    wait_snapshots(3, "steady input after the pauses");
+    for (int c = 0; c < 8; c++) check_result(c, watched[c], 2, "steady input after the pauses");
+    abandon_run();
+    if (run_failed_blocks != 0 || blocks_in_set[0] < 40) fail($sformatf("only %0d exact blocks", blocks_in_set[0]));
+  endtask
+
+  // Derotated sums exactly one unit below the rounding point, in a run restarted after an underrun
+  task automatic test_rounding();
+    int watched [0:7];
+    logic [31:0] status;
+    int restart;
+    load_rounding();
+    restart = int'(run_mem[0]);
+    for (int c = 0; c < 8; c++) watched[c] = table_bin(c % lockin_bins);
+    power_on();
+    configure(watched, 2, 0);
+
+    // A first run stopped within a block, so that the framer underruns and the next run starts there
+    start_run(0);
+    drive(restart, 0);
+    wait (run_samples >= drive_limit);
+    stop_input();
+    unspecified_allowance = 2;
+    wait_core_cycles(4 * SLOT_CYCLES);
+    unspecified_allowance = 0;
+    cut_run();
+    read_status(status);
+    if (status[UNDERRUN] !== 1'b1) fail($sformatf("input stopped at sample %0d: STATUS 0x%08x", restart, status));
+    reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+    if (sample_count != restart) fail($sformatf("%0d samples sent, not %0d", sample_count, restart));
+
+    start_run(0);
+    drive(1 << 30, 0);
+    wait_snapshots(3, "rounding");
+    for (int c = 0; c < 8; c++) check_result(c, watched[c], 2, $sformatf("run from sample %0d", restart));
+    wait_snapshots(2, "rounding, later periods");
+    for (int c = 0; c < lockin_bins; c++) check_result(c, watched[c], 2, $sformatf("run from sample %0d, later", restart));
+    abandon_run();
+    if (run_failed_blocks != 0 || blocks_in_set[0] < 20) fail($sformatf("only %0d exact blocks", blocks_in_set[0]));
+  endtask
+
   // Watchdog and test selection
   function automatic longint watchdog_ps(string name);
     if (name == "fits_back_to_back") return 64'd150_000_000;
+    if (name == "fit_clears_idle") return 64'd200_000_000;
     return 64'd60_000_000;
   endfunction
 
@@ -896,6 +1054,9 @@ module citron_bic_gating_tb;
     else if (test_name == "fits_back_to_back") test_fits_back_to_back();
     else if (test_name == "channels_apart") test_channels_apart();
     else if (test_name == "output_gaps") test_output_gaps();
+    else if (test_name == "fit_clears_idle") test_fit_clears_idle();
+    else if (test_name == "pauses") test_pauses();
+    else if (test_name == "rounding") test_rounding();
     else fail($sformatf("unknown test %s", test_name));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

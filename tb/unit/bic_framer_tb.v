@@ -427,6 +427,16 @@ module bic_framer_tb;
         if (runs < 4) fail("no underrun restart after the restart input");
         $display("restart input: %0d runs, %0d underruns", runs, underruns);
 
+        // A pause of two slots right after a run's first block: the empty slots flush nothing
+        start_test;
+        drive_samples(96, 0);
+        idle(300);
+        drive_samples(96 * 3, 1);
+        idle(300);
+        if (underruns != 0 || overruns != 0) fail("fault after a pause behind the first block");
+        if (runs != 1 || valid_blocks != 4) fail("not one run of 4 blocks around a pause behind the first block");
+        $display("pause behind the first block: %0d runs, %0d blocks", runs, valid_blocks);
+
         // Samples are taken only while accept is high
         start_test;
         accept = 1'b0;

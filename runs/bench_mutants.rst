@@ -84,3 +84,65 @@ Mutation check with the clock gating
 Run: ``signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 19b1c0a, the gated RTL of release 1.2 with the gating bench as an extra bench (the record *Clock gating tests of release 1.2*). The check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, one of each draw proved equivalent and replaced. The two survivors are the two above. ``fit_start`` held at 0 (here drawn as ``accept`` stuck at 0 in ``~reset & accept``) moves the fall of the idle bank's valid flag from the fit's start to its first write, which the interface specification does not tell apart, and the core-reset value of the core's FIT_ENABLE copy is equivalent at the ports. The gating changed neither: ``fit_start`` and the core's configuration copy stay on the ungated clock.
 
 A second draw (``--seed 2``) on the same commit caught 27 of 30 and 17 of 20. The gating bench's fits_back_to_back caught two of them that the main bench misses, among them the idle bank's valid flag set instead of cleared by a write, for which that run now writes one host word into the idle bank. The record *Clock gating tests of release 1.2* lists the six survivors of that draw, which have no test yet.
+
+Answers to the survivors of 1.2
+-------------------------------
+
+Runs: ``signoff run signoff/citron_bic.toml --only mutants -j 4`` and the same with ``--seed 2``, each with its own ``--out``, on commit 54e2b7f (the RTL of release 1.2). The first draw caught 29 of 30 and 19 of 20, the second 27 of 30 and 17 of 20, with the survivors of the record *Clock gating tests of release 1.2*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - draw, number
+     - mutant
+     - answer
+   * - 1, 0 and 2, 4
+     - ``accept`` stuck at 0, and the core reset stuck at 1, in ``fit_start <= ~reset & accept``: ``fit_start`` never rises
+     - gating bench run fit_clears_idle: the idle bank's valid flag must read 0 by the second STATUS read that shows a third fit busy, with both banks valid before it. The interface specification (Coefficients) now says when a fit clears the flag.
+   * - 2, 1
+     - bit 0 of ``a ^ b`` stuck at 1 in the derotator's imaginary carry-save tree (``component[1].first_level[1].adder[1]``): one unit of 2\ :sup:`-14` more in every imaginary sum
+     - gating bench run rounding. The phases of a run from sample 0 are multiples of 32, where the twiddles are 0 and 1 and no sum lies near the rounding point. A noise period (seed 185 of tests/gating/gen_gating.py) puts the unrounded imaginary sum of bin 9 and the real sum of bin 124 exactly one unit below the rounding point in every block of a run that starts at sample 417.
+   * - 2, 23
+     - ``x_valid`` stuck at 1 in ``phase_push = x_first & x_valid``: an empty slot pushes a block phase
+     - gating bench run pauses: the input stops at block ends for three slots and more, so the grid runs on with empty slots, and the lock-in results of bin 5, whose derotation differs from block to block, are checked after them.
+   * - 2, 95
+     - ``swap_waits`` stuck at 0 in ``fit_start & ~swap_waits``: a fit that starts while its predecessor's bank waits for its swap clears that bank's flag
+     - not reachable from the ports in a run (below); the coefficient store's unit bench drives the case and is now part of ``make ci``.
+   * - 1, 100
+     - the core-reset value of the core's FIT_ENABLE copy inverted
+     - equivalent at the ports (testbench plan, Mutation check), as before.
+   * - 2, 97 and 102
+     - the power-on reset synchronizer's first stage never reset; ``~restart`` stuck at 1 in the framer's ``take``
+     - no test: the first shows only in SWITCHING in the first reg_clk cycle after a power-on reset, which the interface specification leaves open, the second only when ``in_valid`` is high during a clock switch, which it forbids (testbench plan, Mutation check, with the reasoning). Found by reasoning, not by a run.
+
+Each new run was first seen to fail on a copy of the RTL outside the repository with the mutant written in, and to pass on the RTL, under Verilator with the bench's own build options (one run each, +verilator+seed+1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - copy of the RTL
+     - run
+     - result
+   * - ``fit_start <= ~reset & 1'b0``
+     - fit_clears_idle
+     - fails: "2 reads after the third fit started the idle bank 1 still reads valid (0x005b01b0)"; fits_back_to_back, pauses, rounding and channels_apart pass
+   * - ``clear_idle = idle_write | (fit_start & 1'b0)``
+     - fit_clears_idle
+     - fails the same way
+   * - ``phase_push = x_first & 1'b1``
+     - pauses
+     - fails: bin 5 reads 932 -3556, expected -2624 -4488 (2710 -3090 with the pauses of the first version of the run)
+   * - one unit added at bit 0 of that adder's ``a ^ b``
+     - rounding
+     - fails: bin 9 reads Q 228, expected 224 (one unit in each of the four blocks of the period)
+   * - ``clear_idle = idle_write | (fit_start & ~1'b0)`` (the second draw's 95)
+     - python3 tb/unit/bic_coef_store_test.py
+     - fails: 379 cycles apart from the model, the first at cycle 1447 (flags 101, expected 111). The top-level fit runs pass.
+
+Why the waiting swap is not reached. A further top-level run was written for mutant 95: fits at L = 0 with the input sent one block at a time and an empty slot after each, so that a fit might end while its bank waits for the next block. Probes of the design's nets in that bench showed that the coefficient store swaps at every slot boundary, empty slots included, that a period ends 8 cycles after a boundary, and that a fit, 22,099 cycles from start to end, ends 91 cycles into a slot, so the boundary always comes first in a run; only a restart during a fit moves the grid. The run never reached the case (0 of 5 fits) and was not kept.
+
+A fault in the framer. The first version of that run sent the first block alone and then paused, and its first output block differed from the model's (block 0 at output 16: 0xd8d1fc5b, expected 0x0000ffff). Probes showed a flush in each empty slot after the run's first block: ``first_block`` holds until the next block starts, and the flush at a slot's start did not ask for a live slot, so the transforms and the output stage dropped the first block in flight, and the lock-in's period and the phase queue restarted. Release 1.2 has this fault, and the framers of releases 1.0 and 1.1 have the same lines (read at commits 20f8bdb and 1ebae1b, not simulated). A host that pauses for a slot or more right after a run's first block loses that block's 96 outputs; steady three-in-four input is not affected, since every block then starts at the next boundary. The flush now also needs a live slot (commit 3f7f269). The pauses run sends the first block alone before its first pause, and fails on the framer of 1.2 (every block of the run differs from the model's from block 0 on, which is the first block dropped); the framer's unit bench has a case with a pause of two slots after the first block, in which its check that every flush comes with a valid ``x_first`` fails three times on the framer of 1.2 and passes on the fixed one.
+
+Run after the changes: ``signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3f7f269 (the working tree of that commit): lock, design, bench (the locked bench's nine runs and the second bench's seven) and coverage pass, lines 94.9% and branches 91.8%; the first draw catches 30 of 30 and 19 of 20 (survivor 100), the second, ``--only mutants --seed 2``, 30 of 30 and 17 of 20 (survivors 95, 97, 102). ``bash tb/unit/bic_control_units.sh`` and ``bash tb/unit/bic_gating_units.sh`` pass on the fixed framer.

@@ -52,7 +52,7 @@ The locked bench passed all nine runs on the gated RTL, with the same figures as
 
 The gating bench adds no line or branch that the main bench misses, and catches no mutant of this draw that the main bench lets through. Its worth is in the cases below, which the main bench does not reach.
 
-A second draw (``signoff run signoff/citron_bic.toml --only mutants --seed 2 -j 4 --out build/signoff/h_tests_seed2``) first gave 26 of 30 and 17 of 20 on commit ecd6db8. Two of its mutants were caught by the gating bench alone, both in fits_back_to_back: ``in_window`` stuck at 0 in the fitter's sequencer, and the idle bank's valid flag set instead of cleared by a write, which survived until the host word was added. On commit 19b1c0a the draw gives 27 of 30 and 17 of 20. Its six survivors lie outside the gating (a low bit of a derotator adder row, ``~reset`` in ``fit_start``, ``x_valid`` in the phase queue's push, ``swap_waits`` in the clearing of the idle flag, the power-on reset synchronizer's first stage, and ``~restart`` in the framer's ``take``) and have no new test; both bars are met.
+A second draw (``signoff run signoff/citron_bic.toml --only mutants --seed 2 -j 4 --out build/signoff/h_tests_seed2``) first gave 26 of 30 and 17 of 20 on commit ecd6db8. Two of its mutants were caught by the gating bench alone, both in fits_back_to_back: ``in_window`` stuck at 0 in the fitter's sequencer, and the idle bank's valid flag set instead of cleared by a write, which survived until the host word was added. On commit 19b1c0a the draw gives 27 of 30 and 17 of 20. Its six survivors lie outside the gating (a low bit of a derotator adder row, ``~reset`` in ``fit_start``, ``x_valid`` in the phase queue's push, ``swap_waits`` in the clearing of the idle flag, the power-on reset synchronizer's first stage, and ``~restart`` in the framer's ``take``) and had no new test then; both bars are met. The record *Bench and mutation check on the whole RTL*, section Answers to the survivors of 1.2, gives the tests and reasons written for them later.
 
 Gating bench
 ------------
@@ -131,7 +131,7 @@ On the gated RTL, ``bash tb/unit/bic_control_units.sh`` failed for the framer an
 Not checked
 -----------
 
-- Six survivors of the second mutant draw have no test (above).
+- Six survivors of the second mutant draw had no test when this record was written (above); four have one since (record *Bench and mutation check on the whole RTL*, section Answers to the survivors of 1.2).
 - ``make ci`` was not run whole. Its unit scripts and the sign-off's function checks were run as above, and the flow stages it ends with are not ours.
 - The layout case 21 (the insertion of the 12 SRAM clock pins and a gated pin in the clock switch simulation) and the netlist X-state simulation of the gated design are other runs.
 - The twins compare against the gated RTL with every gate held open, not against the RTL of 1.1. tb/release/run.sh compares with 1.1's own modules (design plan, Clock gating).

@@ -3,9 +3,11 @@ Citron-BIC integration notes
 
 Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (909 ps, from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
 
-The hand-off is the layout of release 1.2. Against release 1.1 it gates the clocks of 22 groups for power (design plan, Clock gating), on the same outline, pins, supply straps and modes, and every port keeps 1.1's behaviour cycle for cycle. The grid's M4 pad fix, an ECO of its own in 1.1, is now a step of the final stage, so the kit's DRC deck finds no M4 tip-to-tip marker on the whole die. The sign-off command passes the layout, and one target of the specification is missed (see Open items for the chip).
+The hand-off is the layout of release 1.3. Release 1.2 gated the clocks of 22 groups for power (design plan, Clock gating), on release 1.1's outline, pins, supply straps and modes, with every port keeping 1.1's behaviour cycle for cycle, and made the grid's M4 pad fix, an ECO of its own in 1.1, a step of the final stage, so the kit's DRC deck finds no M4 tip-to-tip marker on the whole die. Release 1.3 is 1.2 with one line of the framer changed, and a new layout built from it on the same outline, pins, straps and modes. The sign-off command passes the layout, and one target of the specification is missed (see Open items for the chip).
 
-Every figure below comes from the release run of 1.2, the clean ``make signoff`` described in the record "Releases", section Release 1.2, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
+Change in 1.3, and a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through the empty slots until the next block starts. A steady three-in-four input is not affected, since each block then starts at the next slot boundary, and neither is a pause anywhere after the first block. In 1.3 only a slot that carries a block can flush. A chip built on an earlier hand-off must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first (the framer's unit bench shows that three in four meets that boundary with no cycle to spare).
+
+Every figure below comes from the release run of 1.3, the clean ``make signoff`` described in the record "Releases", section Release 1.3, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
@@ -62,7 +64,7 @@ Clocks
 
 clk_a and clk_b come straight from PLL A and PLL B and must reach the four copies balanced, because the port budgets count from the mean clock arrival inside the block and the combiner aligns the bands with one fixed delay. The block's insertion delay from each clock pin to its registers is at most 350 ps at SS, and clk_a and clk_b are within 25 ps of each other, so the neighbours on the same PLL outputs can be balanced to it. reg_clk and scan_clk need no balancing against the core clocks.
 
-The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 305.4 ps from clk_a, 309.1 ps from clk_b, a balance of 3.7 ps and a skew of 37.0 ps. The clock gates inside the block (27 ICGs, with the mux's two) are sinks of the tree above them, and their flops and SRAM pins are counted in these arrivals.
+The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 314.8 ps from clk_a, 316.2 ps from clk_b, a balance of 1.4 ps and a skew of 32.4 ps. The clock gates inside the block (27 ICGs, with the mux's two) are sinks of the tree above them, and their flops and SRAM pins are counted in these arrivals.
 
 The Liberty views carry the tree as seen from the pin, without a driver and without derates, at every corner. The figures below are their ``max_clock_tree_path`` for the rising edge, each source taken in the mode in which it drives the core.
 
@@ -76,28 +78,28 @@ The Liberty views carry the tree as seen from the pin, without a driver and with
      - FF
    * - ``clk_a``
      - fast
-     - 278.8
-     - 217.3
-     - 186.4
+     - 288.4
+     - 223.6
+     - 189.9
    * - ``clk_b``
      - slow
-     - 281.9
-     - 219.7
-     - 188.4
+     - 290.5
+     - 225.3
+     - 191.4
    * - ``reg_clk``
      - fast and slow
-     - 204.7
-     - 157.0
-     - 132.3
+     - 207.3
+     - 158.9
+     - 134.6
 
-The views' ``min_clock_tree_path`` of clk_a and clk_b (15 to 26 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 16 to 28 ps.
+The views' ``min_clock_tree_path`` of clk_a and clk_b (15 to 25 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 16 to 27 ps.
 
 Clock gating
 ------------
 
-Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,702 of the 11,021 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +129.9 ps for setup at SS and +59.9 ps for hold at FF, the latter at the mux's own gate (the flow's report of the final database). On the workload 38.6% of the core clock's edges at its sinks are gated off.
+Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,702 of the 11,021 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +164.2 ps for setup at SS and +58.4 ps for hold at FF, the latter at the mux's own gate in mode slow (the flow's report of the final database). On the workload 38.6% of the core clock's edges at its sinks are gated off.
 
-Nothing at the ports changes: every output behaves as in 1.1 on every cycle, and no port was added. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
+The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix above, and no port was added. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
 
 Clock switch
 ------------
@@ -111,7 +113,7 @@ A switch is made as follows, in all four copies together:
 3. The host reads STATUS in every copy until SWITCHING is 0, CLOCK_ACTIVE shows the new source and READY is 1.
 4. The downconverters raise ``in_valid`` in all four bands in the same cycle, and the pilot generator restarts so that every pilot has phase zero at that sample.
 
-The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,508 ps (5.72 clk_b cycles). Its shortest pulse was 453 ps high at the mux output, 447 ps low at the leaf flop ``u_framer.restart_sample[12]`` and 450 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit, and no point is worse than in release 1.1 (453 and 447 ps). The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own 454.5 ps phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
+The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,429 ps (5.65 clk_b cycles). Its shortest pulse was 452 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.period_end`` and 447 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit, and 1 to 3 ps shorter than on release 1.2's tree (453, 447 and 450 ps). The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own 454.5 ps phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
 
 Resets and start-up
 -------------------
@@ -144,7 +146,7 @@ The register port runs on reg_clk alone and never waits on the core clock. The h
 Port timing
 -----------
 
-Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 274.0 ps late and 225.3 ps early in fast, and the register port's is 204.0 ps late and 173.8 ps early, with the derates and no driver at the pin.
+Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 283.1 ps late and 233.4 ps early in fast, and the register port's is 206.3 ps late and 173.0 ps early, with the derates and no driver at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -170,36 +172,42 @@ Every budget counts from the clock's arrival at a reference register inside the 
      -
      - 3.2 ns / 0
 
-The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +14.7 ps in fast and +234.9 ps in slow, and a worst hold slack at FF of +8.0 ps in both (at ``reg_wdata[24]``). Paths through the SRAMs are estimates.
+The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +13.0 ps in fast and +233.2 ps in slow, and a worst hold slack at FF of +8.9 ps in both (at the scan input ``u_lockin.integrator[3].integral_q[13]/SI``). Paths through the SRAMs are estimates.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 86.01 mW in mode fast at TT on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 1.1: 98.93 mW).
+``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 86.94 mW in mode fast at TT on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 1.2: 86.01 mW, release 1.1: 98.93 mW).
 
 .. list-table:: Power on the workload, mode fast, TT (mW)
    :header-rows: 1
 
    * - part
+     - 1.3
      - 1.2
      - 1.1
    * - clock network (tree buffers, ICGs, mux cells)
+     - 10.13
      - 10.09
      - 14.18
    * - flops
+     - 13.77
      - 13.75
      - 17.65
    * - logic
+     - 17.56
      - 16.68
      - 16.60
    * - SRAM macros, 14.00 of it added
      - 45.49
+     - 45.49
      - 50.49
    * - total
+     - 86.94
      - 86.01
      - 98.93
 
-Leakage, 1.06 mW, is part of these rows. The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.34% on VDD and on VSS, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
+Leakage, 1.08 mW, is part of these rows. The logic of 1.3 draws 0.88 mW more than 1.2's, in the transforms, from the new layout's timing repair (7.7% SLVT cells against 5.5%). The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.30% on VDD and 2.31% on VSS, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
 
 Test
 ----
@@ -229,7 +237,7 @@ A shift pattern is run as follows:
 3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
 4. Shift at least 717 cycles to load or unload every chain.
 
-The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,001 scan inputs has a timed hold check in shift at FF, the worst at +9.5 ps. The sign-off times shift with ``scan_en`` held at 1 (+393.6 ps setup at SS, +9.5 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
+The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,001 scan inputs has a timed hold check in shift at FF, the worst at +8.9 ps. The sign-off times shift with ``scan_en`` held at 1 (+408.6 ps setup at SS, +8.9 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
 
 Figures and the runs that gave them
 -----------------------------------
@@ -247,19 +255,19 @@ Figures and the runs that gave them
      - 336 core cycles (at most 350)
      - same run
    * - power on the workload, mode fast, TT
-     - 86.01 mW (at most 90.0): clock 10.09, flops 13.75, logic 16.68, macros 45.49
-     - ``signoff run`` (power), record "Power of release 1.1 and the clock gating estimate", section Release 1.2
+     - 86.94 mW (at most 90.0): clock 10.13, flops 13.77, logic 17.56, macros 45.49
+     - ``signoff run`` (power), record "Power of release 1.1 and the clock gating estimate", section Release 1.3
    * - clock switch, 200 switches
-     - longest 5.72 clk_b cycles, shortest pulse 453 ps at the mux output, 447 ps at a leaf and 450 ps at a gated SRAM pin (455 ps needed)
+     - longest 5.65 clk_b cycles, shortest pulse 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM pin (455 ps needed)
      - ``make sim-clock-switch`` with SDF at SS, record "Clock switch pulse width"
    * - insertion delay, balance and skew at SS
-     - 305.4 and 309.1 ps, 3.7 ps, 37.0 ps
+     - 314.8 and 316.2 ps, 1.4 ps, 32.4 ps
      - ``make check-clocks``
    * - setup at SS and hold at FF, extracted parasitics
-     - fast +14.7 / +8.0 ps, slow +234.9 / +8.0 ps, shift +393.6 / +9.5 ps
+     - fast +13.0 / +8.9 ps, slow +233.2 / +8.9 ps, shift +408.6 / +8.9 ps
      - ``signoff run``
    * - clock gating checks, setup at SS and hold at FF
-     - +129.9 / +59.9 ps
+     - +164.2 / +58.4 ps
      - the flow's report of the final database, every mode
    * - scan shift
      - 16 of 16 chains
@@ -269,7 +277,7 @@ Figures and the runs that gave them
      - ``make check-drc-die``
    * - sign-off
      - SIGNOFF PASS, 28 checks, and 29 with ``--release``
-     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 1.2
+     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 1.3
 
 Hand-off views
 --------------
@@ -304,7 +312,7 @@ Each SDC is the timer's own copy of the mode's constraints after it has read the
 
 Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 1.2, in the build folder of that run, and every figure below comes from them.
+The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 1.3, in the build folder of that run, and every figure below comes from them.
 
 .. list-table::
    :header-rows: 1
@@ -319,29 +327,29 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - pin access by a chip router
    * - GDS
      - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-die``, the kit's deck over the whole die against release 1.1's die
-     - LVS passed, DRC passed (20,889 markers in 12 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none and no rule appears that 1.1's die does not break, with 100,851 markers against 1.1's 100,714
+     - LVS passed, DRC passed (20,696 markers in 12 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none and no rule appears that 1.1's die does not break, with 100,878 markers against 1.1's 100,714
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates
-     - all 384 figures within 1.02 ps of the block, against a tolerance of 2 ps
+     - all 384 figures within 0.84 ps of the block, against a tolerance of 2 ps
      - the other ports' arcs, and the views read in a chip-level timer
    * - netlist, SPEF and SDC
      - ``make check-handoff``: OpenSTA alone reads the netlist, the SPEF and each mode's SDC with the kit's Liberty, and its worst slacks are held to the flow's report of the same database within 1 ps
-     - worst setup at SS equal to the flow's, +14.7 ps in fast and +234.9 ps in slow; worst hold at FF +8.8 ps in both against the flow's +9.5 ps, within the 1 ps allowed
+     - worst setup at SS equal to the flow's, +13.0 ps in fast and +233.2 ps in slow; worst hold at FF equal to the flow's, +8.9 ps in both
      - a comparison with the sign-off's own extraction
    * - netlist
      - the scan chain tracer
      - 16 chains, 11,001 scan flops, as in the flow's netlist
      - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
 
-The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 34.6 ps short of the block's derated figures, and the block's earliest output comes up to 71.7 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
+The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 36.0 ps short of the block's derated figures, and the block's earliest output comes up to 67.7 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
 
 The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
 
 Known risks
 -----------
 
-The specification names four risks. Each is answered below with a figure of the release run of 1.2 unless the row says otherwise.
+The specification names four risks. Each is answered below with a figure of the release run of 1.3 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -350,13 +358,13 @@ The specification names four risks. Each is answered below with a figure of the 
      - figure
      - run
    * - the mux spends part of the 350 ps insertion budget
-     - clk_a reaches the ICG output at 27 ps, the NAND2 output at 42 ps and the mux output at 63 ps at SS with the derates, of an insertion of 305.4 ps at most; the core tree then carries two delay buffers (34 ps) that balance the ungated flops against the clock gates' subtrees
+     - clk_a reaches the ICG output at 26 ps, the NAND2 output at 40 ps and the mux output at 60 ps at SS with the derates, of an insertion of 314.8 ps at most; the core tree then carries three delay buffers (49 ps) that balance the ungated flops against the clock gates' subtrees
      - sign-off's setup report of fast at SS, ``make check-clocks``
    * - scan-shift hold at FF shares the tree
-     - shift hold at FF +9.5 ps, every one of the 11,001 scan inputs timed, worst +9.5 ps; the layout has 7,611 hold buffers (1.1: 5,724), which were not traced to the scan inputs in this release
+     - shift hold at FF +8.9 ps, every one of the 11,001 scan inputs timed, worst +8.9 ps; the layout has 8,103 hold buffers (1.2: 7,611, 1.1: 5,724), which were not traced to the scan inputs
      - ``signoff run``, ``make check-scan-hold``, the final netlist
    * - the 16-bit complex multipliers close at 909 ps under the SLVT cap
-     - fast setup +14.7 ps at SS, worst path in the inverse FFT's W32 twiddle multiplier (a select register with a fanout of 40 through two placement buffers), with 5.5% SLVT cells against 25%
+     - fast setup +13.0 ps at SS, worst path in the FFT's W128 twiddle multiplier (from a twiddle register through three placement buffers and a chain of XNORs), with 7.7% SLVT cells against 25%
      - ``signoff run``, ``make check-cells``
    * - the delay-line SRAMs sit inside the butterfly loops
      - every setup and hold path passes, and the macros' own period checks keep 752 ps of slack in fast; these paths are estimates, since the macros have typical views only
@@ -368,6 +376,6 @@ The specification names four risks. Each is answered below with a figure of the 
 Open items for the chip
 -----------------------
 
-- The sign-off command passes the block (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 447 ps at a leaf and 450 ps at a gated SRAM clock pin, against 455 ps.
-- The power of 86.01 mW holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
+- The sign-off command passes the block (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM clock pin, against 455 ps.
+- The power of 86.94 mW holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

@@ -588,4 +588,4 @@ Release 1.1 made the same change as a metal-only ECO on the 1.0 database, a sign
 RTL freeze
 ----------
 
-The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating).
+The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating). Release 1.3 changes one line of the framer for a failing test: the flush at a slot's start also needs the slot to be live, since an empty slot right after a run's first block flushed that block out of the transforms (commit 3f7f269).

@@ -602,3 +602,59 @@ block's five gates, ``make check-clocks`` counts 4,702 of 11,021 flops behind an
 Before the release run, the same check on the first release run's layout (commit 7cc06cd, a die of 173.83 x 133.92
 um and three grid stacks with their old pads) gave 86.00 mW, and the second release run (commit 487808d) 86.01 mW,
 with the same breakdown to 0.02 mW.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one line of the framer (a flush only in a live slot), which the workload does not reach: it never
+pauses after a run's first block. Its layout is new, from a new synthesis. The sign-off's power check of its release
+run (record *Releases*, section Release 1.3) and the two scripts above on that run's final database and sign-off
+folder (``RELEASE`` its build folder, output in build/power/nets_1_3.tsv and groups_1_3.json) give:
+
+.. list-table:: By kind, workload in mode fast at TT (mW)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+     - change
+   * - total
+     - 86.01
+     - 86.94
+     - +0.93
+   * - clock network
+     - 10.09
+     - 10.13
+     - +0.04
+   * - flops
+     - 13.75
+     - 13.77
+     - +0.02
+   * - logic
+     - 16.68
+     - 17.56
+     - +0.88
+   * - macros (14.00 added in both)
+     - 45.49
+     - 45.49
+     - 0.00
+   * - leakage
+     - 1.06
+     - 1.08
+     - +0.02
+
+By unit the logic went up in the two transforms: u_fft 32.30 to 32.71 mW and u_ifft 34.32 to 34.79 mW, with every
+other unit within 0.04 mW. The cause is the layout's timing repair, not the RTL: the new placement started 89 ps short
+in fast (1.2's: 36 ps), and its repair swapped 1,708 cells to a faster threshold (1.2's: 79), so the final layout
+has 6,874 SLVT cells of 88,765 placed (7.7%) against 4,785 of 86,469 (5.5%) and 2,296 more cells. Where the swapped
+cells sit was not traced; the transforms hold most of the logic. The
+gated groups give the same figures as in 1.2 to within 0.03 mW a group, and the coverage is unchanged:
+
+.. code-block:: text
+
+   gating_share: flops: 3927 of 10021 behind a clock gate (39.2%), 38.6% of their edges gated off
+   gating_share: SRAM clock pins: 4 of 12 behind a clock gate (33.3%), 14.1% of their edges gated off
+   gating_share: all sinks: 3931 of 10033 behind a clock gate (39.2%), 38.6% of their edges gated off
+
+The total is 3.06 mW under the goal of 90.0 mW. The scripts first ran on the sign-off folder of the release run's
+``make signoff``, before ``signoff run --release`` wrote the same folder again.

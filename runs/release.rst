@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 3f7f269. It is release 1.2 with one line of the framer changed: the flush at a slot's start
+also needs a live slot, since an empty slot right after a run's first block flushed that block out of the transforms
+(record *Bench and mutation check on the whole RTL*, section Answers to the survivors of 1.2). Its release run is
+``make signoff`` from a fresh clone of 3f7f269 with an empty build folder (flow on 14 threads, 06:15 to 08:12 UTC),
+followed in the same clone and build folder, at the same commit, by ``make handoff``, ``make check-handoff`` and
+``signoff run signoff/citron_bic.toml --release`` (08:12 to 08:45). It is the only release run of 1.3.
+
+.. code-block:: text
+
+   grid_pads_find: 16144 stack pads, 28 with a tip closer than 40 nm, 28 given a one-cut pad, 0 a longer two-cut pad, 0 without either
+   make signoff                SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run ... --release   SIGNOFF PASS citron_bic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside release 1.2's verdicts (section Release 1.2), which were the same (28 and 29 checks), 1.3 has the same one
+level. The synthesis changed with the RTL, so the layout is new: 75,614 cells from synthesis (1.2: 75,796), 88,765
+placed (86,469). Its placement started at -89 ps in fast (1.2: -36 ps), and the repair at placement swapped 1,708
+cells to a faster threshold (1.2: 79); after the tree the worst fast slack was +0.1 ps (+0.3 ps), after routing +13.0
+ps (+15.0 ps). runs/signoff.csv was written by this run with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clocks``
+     - passes: insertion 314.8 / 316.2 ps, balance 1.4 ps, skew 32.4 ps over 10,014 flops and 12 SRAM clock pins; 27 clock gates, 4,702 of 11,021 flops behind one (42.7%), 4 of 12 SRAM clock pins gated; longest gate subtree 124.5 ps (``u_fitter.u_capture_gate``, 716 sinks)
+   * - ``make check-cells``
+     - passes: core 170.10 x 131.76 um, the first synthesis's outline; start utilization 52.8%; core aspect 1.291; SLVT 7.7% (6,874 of 88,765 placed cells)
+   * - ``make check-scan-hold``
+     - passes: 11,001 of 11,001 scan inputs timed, worst +8.9 ps at ``u_lockin.integrator[3].integral_q[13]/SI``
+   * - ``make sim-clock-switch``
+     - fails, as listed: 452 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.period_end``, 447 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps; 1 to 3 ps shorter than on 1.2's tree (453 / 447 / 450 ps); longest switch 6,429 ps, 5.65 clk_b cycles (8 allowed). The points were not traced cell by cell on this tree.
+   * - ``make sim-scan``
+     - passes: 16 of 16 chains, 11,001 scan flops (714 to 717 on the core tree, 490 and 499 on the register tree)
+   * - ``make sim-xstate``
+     - passes: no control output unknown after reset, ID 0x0B1C0128
+   * - ``make check-drc-die``
+     - passes: 42 tiles on 15 cores in 800 s; V1.S.3, M4.S.3 and M4.S.4 at 0; no rule beyond 1.1's; 100,878 markers against 100,714, with more in seven of 1.1's rules (M1.S.2 11,718 against 11,678, M1.S.6 358 against 332, M4.S.5 734 against 702, M5.S.5 38 against 22, V0.S.1 445 against 423, V1.S.4, V5.M6.AUX.2) and fewer in GATE.ACTIVE.S.4, LIG.S.4-5, M1.S.4-5 and V4.M5.AUX.2. ``make check-drc-stock`` on the same report fails on the same eight rules as before (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1, V6.M7.AUX.2).
+   * - ``make handoff``, ``make check-handoff``
+     - pass (08:12 to 08:31): 14 views; LEF against GDS and pin order (20 checks), 384 Liberty figures within 0.84 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC against the flow's report: setup at SS +13.0 ps in fast and +233.2 ps in slow, hold at FF +8.9 ps in both, all equal to the flow's (1 ps allowed)
+
+``make signoff`` took 1 h 57 min (final GDS at 07:10, SIGNOFF PASS at 07:29, the project's checks to 08:12) and ended
+with ``make signoff: failed:  sim-clock-switch`` and exit status 2 from make, as the README says it will while that
+row is listed. The design is therefore not signed off in full, as for 1.0 to 1.2: the sign-off command passes, and
+so does its release bar, but the clock switch's pulse limit, the project's own check (row ``clock_switch_pulse`` of
+signoff/pending), fails at 445 ps against 455 ps.
+
 Release 1.2
 -----------
 

@@ -779,6 +779,96 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Bench and mutation check on the whole RTL*, Answers to the survivors of 1.2: ``--only mutants``, first draw, on release 1.2's RTL
+     - 2026-12-26 05:44 to 05:49
+     - 54e2b7f
+     - mutants 29 of 30 and 19 of 20 (survivors 0 and 100)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - same record: ``--only mutants --seed 2`` on release 1.2's RTL
+     - 2026-12-26 05:44 to 05:49
+     - 54e2b7f
+     - mutants 27 of 30 and 17 of 20 (survivors 1, 4, 23, 95, 97, 102)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - same record: the second bench under Verilator on copies of the RTL outside the repository, one mutant written into each, and on the RTL (scratch builds)
+     - 2026-12-26 05:52 to 06:08
+     - 54e2b7f and working tree
+     - each new run fails on its mutant and passes on the RTL; a first paced-fit run showed the framer's flush in an empty slot and was not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - same record: ``--only lock,design,bench,mutants,coverage`` and ``--only mutants --seed 2`` with the three new runs, before the framer fix
+     - 2026-12-26 05:57 to 06:01
+     - working tree on 54e2b7f
+     - passed; 30 of 30 and 19 of 20; second draw 30 of 30 and 17 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - same record: the same two runs with the framer fix, the pauses run's first pause after block 0 and the coefficient store's unit bench
+     - 2026-12-26 06:08 to 06:13
+     - 3f7f269 (its working tree)
+     - passed: bench 15 items, lines 94.9%, branches 91.8%; 30 of 30 and 19 of 20; second draw 30 of 30 and 17 of 20; unit benches pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Releases*, Release 1.3: ``make signoff`` in a fresh clone with an empty build folder, flow on 14 threads (clean clone)
+     - 2026-12-26 06:15 to 08:12
+     - 3f7f269
+     - final GDS; SIGNOFF PASS (28 checks); project checks pass but sim-clock-switch (452 / 445 / 447 ps, listed); check-drc-die passes (100,878 markers)
+     - +13.0 / +233.2 / +408.6 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0 router violations; sign-off drc passed
+     - placed cells 88,765; die 23,735 um2
+   * - same release run: ``make handoff``, ``make check-handoff``, ``signoff run --release``
+     - 2026-12-26 08:12 to 08:45
+     - 3f7f269
+     - 14 views; check-handoff passed (384 Liberty figures within 0.84 ps, OpenSTA alone equal to the flow); ``--release`` SIGNOFF PASS, 29 checks (record 17 of 17)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - *Power of release 1.1 and the clock gating estimate*, Release 1.3: the power scripts on the release run's database and the sign-off folder of its ``make signoff``
+     - 2026-12-26 07:47
+     - 3f7f269
+     - 86.942 mW; gated groups within 0.03 mW of 1.2's; coverage unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make check-drc-stock`` on the release run's whole-die report
+     - 2026-12-26 08:16
+     - 3f7f269
+     - fails on the same eight rules as 1.1 and 1.2, as listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
@@ -824,3 +914,7 @@ Runs that decided something
      - the pad fix is a step of the final stage and the ECO level is retired; make signoff's whole-die DRC fails on V1.S.3, M4.S.3, M4.S.4 and on any rule that 1.1 does not break
    * - *Releases*, Release 1.2
      - release 1.2 is commit 242adcd: 22 clock gating groups, 86.01 mW on the workload against 1.1's 98.93 mW, hand-off views from its release run's database
+   * - *Bench and mutation check on the whole RTL*, Answers to the survivors of 1.2
+     - the framer flushes only in a live slot (an empty slot after a run's first block dropped that block); three new runs of the second bench and the coefficient store's unit bench in make ci answer the survivors of 1.2's draws
+   * - *Releases*, Release 1.3
+     - release 1.3 is commit 3f7f269, 1.2 with the framer fix on a new layout: 86.94 mW, fast setup +13.0 ps, hand-off views from its release run's database

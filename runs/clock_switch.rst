@@ -166,3 +166,35 @@ with attempt 1's 4_cts.odb standing in for the final database (compared with ``s
 through the new NANDs was checked by the clock mux unit bench (``core_clk`` equal to ``scan_clk`` in shift) and by
 the scan shift netlist simulation on attempt 1's CTS netlist, where all 16 chains passed. The unit bench needs
 models of NAND2x1 and NAND3x2 in tb/unit/bic_clock_mux_cells.v, and passed with them.
+
+Release 1.3
+-----------
+
+The clock switch simulation of release 1.3's release run (record *Releases*, section Release 1.3) gave 452 ps high
+at the mux output, 445 ps low at the leaf ``u_lockin.period_end`` and 447 ps low at the gated SRAM clock pin, 1 to 3
+ps shorter than on 1.2's tree (453, 447 and 450 ps). tb/netlist/clock_pulse_sta.tcl on the final databases of both
+release runs, with their SPEF, and tb/netlist/clock_pulse_trace.tcl (``SINK=`` the worst leaf; rise and fall arrival
+of clk_a at each cell output from the pin to that sink) give at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - 1.2 high / low
+     - 1.3 high / low
+   * - mux output
+     - 452.9 / 457.1 ps
+     - 453.0 / 457.0 ps
+   * - worst leaf, low
+     - 445.5 ps (``u_framer.restart_sample[12]``)
+     - 444.0 ps (``u_lockin.period_end``)
+
+At the mux output the two trees are equal to 0.1 ps; the 1 ps between the simulations is the simulator's rounding of
+each SDF delay to 1 ps (section Results). To the leaf, both paths run through the same root cells and the same
+kind of tree, and every BUFx12f on them falls 0.8 to 1.7 ps later than it rises at SS, so each stretches the high
+phase and shortens the low one by that much. 1.3's path has 13 cells after the mux and 1.2's 12: the tree builder
+put three delay buffers (``delaybuf_22`` to ``delaybuf_24``, +1.3, +1.2 and +1.2 ps) between the root buffer and the
+register tree, where 1.2 had two (+1.5 and +1.2 ps), to balance the ungated flops against the clock gates' subtrees
+(insertion 316.2 against 309.1 ps from clk_b). Of the 1.5 ps by which the worst leaf got shorter, the delay buffers give 1.0 ps (3.7 against 2.7 ps), the register tree's seven stages 0.3 ps (9.6 against 9.3 ps) and the root 0.1 ps.
+At FF the same leaf reads 450.9 ps low, against 448.9 ps at 1.2's worst FF leaf.
+

@@ -35,7 +35,7 @@ ps (+15.0 ps). runs/signoff.csv was written by this run with ``--record``.
    * - ``make check-scan-hold``
      - passes: 11,001 of 11,001 scan inputs timed, worst +8.9 ps at ``u_lockin.integrator[3].integral_q[13]/SI``
    * - ``make sim-clock-switch``
-     - fails, as listed: 452 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.period_end``, 447 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps; 1 to 3 ps shorter than on 1.2's tree (453 / 447 / 450 ps); longest switch 6,429 ps, 5.65 clk_b cycles (8 allowed). The points were not traced cell by cell on this tree.
+     - fails, as listed: 452 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.period_end``, 447 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps; 1 to 3 ps shorter than on 1.2's tree (453 / 447 / 450 ps); longest switch 6,429 ps, 5.65 clk_b cycles (8 allowed). The mux output is equal to 1.2's in STA (453.0 against 452.9 ps high), and the leaf is 1.5 ps shorter, 1.0 ps of it from a third delay buffer on its path (record *Clock switch pulse width*, section Release 1.3).
    * - ``make sim-scan``
      - passes: 16 of 16 chains, 11,001 scan flops (714 to 717 on the core tree, 490 and 499 on the register tree)
    * - ``make sim-xstate``

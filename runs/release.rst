@@ -45,6 +45,11 @@ ps (+15.0 ps). runs/signoff.csv was written by this run with ``--record``.
    * - ``make handoff``, ``make check-handoff``
      - pass (08:12 to 08:31): 14 views; LEF against GDS and pin order (20 checks), 384 Liberty figures within 0.84 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC against the flow's report: setup at SS +13.0 ps in fast and +233.2 ps in slow, hold at FF +8.9 ps in both, all equal to the flow's (1 ps allowed)
 
+The release run's ``make handoff`` copied the integration notes of commit 3f7f269, which still described 1.2, into
+the hand-off. ``make handoff`` and ``make check-handoff`` were therefore run again in the same clone and build folder at
+commit 3f25a10, whose notes describe 1.3 and whose flow inputs equal 3f7f269's (08:47 to 09:06): no stage was rebuilt,
+the views were written again from the same final database, and check-handoff gave the same figures.
+
 ``make signoff`` took 1 h 57 min (final GDS at 07:10, SIGNOFF PASS at 07:29, the project's checks to 08:12) and ended
 with ``make signoff: failed:  sim-clock-switch`` and exit status 2 from make, as the README says it will while that
 row is listed. The design is therefore not signed off in full, as for 1.0 to 1.2: the sign-off command passes, and

@@ -869,6 +869,36 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Clock switch pulse width*, Release 1.3: tb/netlist/clock_pulse_sta.tcl on the final databases of the release runs of 1.2 and 1.3, and the trace of the worst leaf on each
+     - 2026-12-26 08:48 to 09:02
+     - 3f25a10 (scripts), databases of 242adcd and 3f7f269
+     - mux output 452.9 / 453.0 ps high at SS; worst leaf 445.5 / 444.0 ps low; a third delay buffer on 1.3's path
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release run of 1.3: ``make handoff`` and ``make check-handoff`` again in the same clone and build folder, at the commit whose integration notes describe 1.3
+     - 2026-12-26 08:47 to 09:06
+     - 3f25a10
+     - 14 views; check-handoff passed with the same figures (384 within 0.84 ps, OpenSTA alone equal to the flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, beside the second hand-off
+     - 2026-12-26 08:46 to 09:05
+     - 3f25a10
+     - CI passed in 1,124 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

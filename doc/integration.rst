@@ -5,7 +5,7 @@ Citron-BIC equalizes one band of the four-band digitizer. The chip carries four 
 
 The hand-off is the layout of release 1.3. Release 1.2 gated the clocks of 22 groups for power (design plan, Clock gating), on release 1.1's outline, pins, supply straps and modes, with every port keeping 1.1's behaviour cycle for cycle, and made the grid's M4 pad fix, an ECO of its own in 1.1, a step of the final stage, so the kit's DRC deck finds no M4 tip-to-tip marker on the whole die. Release 1.3 is 1.2 with one line of the framer changed, and a new layout built from it on the same outline, pins, straps and modes. The sign-off command passes the layout, and one target of the specification is missed (see Open items for the chip).
 
-Change in 1.3, and a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through the empty slots until the next block starts. A steady three-in-four input is not affected, since each block then starts at the next slot boundary, and neither is a pause anywhere after the first block. In 1.3 only a slot that carries a block can flush. A chip built on an earlier hand-off must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first (the framer's unit bench shows that three in four meets that boundary with no cycle to spare).
+Change in 1.3, and a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through the empty slots until the next block starts. A steady three-in-four input is not affected, since each block then starts at the next slot boundary, and neither is a pause anywhere after the first block. In 1.3 only a slot that carries a block can flush. A chip built on an earlier hand-off must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first (the framer's unit bench shows that three in four, at every phase of the pattern and several start delays, leaves no empty slot in a run).
 
 Every figure below comes from the release run of 1.3, the clean ``make signoff`` described in the record "Releases", section Release 1.3, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 

@@ -47,7 +47,7 @@ Figures come from the release run of 1.3 (runs/release.rst, section Release 1.3)
 
 A new run of the second bench paused the input right after a run's first block and found that block missing at the output. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through empty slots until the next block starts, so a second flush dropped the first block in flight and restarted the lock-in's period. Releases 1.0 to 1.2 have the fault; a steady three-in-four input does not reach it. Release 1.3 flushes only in a live slot (rtl/bic_framer.v, one line). The framer's unit bench and the second bench's pauses run fail on the old line and pass on the new one, and the locked bench passes unchanged.
 
-The same work answered the mutants that survived release 1.2's two draws: three new runs of the second bench (a third fit that must clear the idle bank's valid flag as it starts, input paused at block ends, and a noise input whose derotated sums lie one unit below the rounding point), and the coefficient store's unit bench in `make ci`. The first draw now catches 30 of 30 and 19 of 20, the second 30 of 30 and 17 of 20; the survivors left are one equivalent mutant and two that only a host breaking the interface specification, or a read in the first cycle after a power-on reset, could see (runs/bench_mutants.rst).
+The same work answered the mutants that survived release 1.2's two draws: three new runs of the second bench (a third fit that must clear the idle bank's valid flag as it starts, input paused at block ends, and a noise input whose derotated sums lie one unit below the rounding point), and the coefficient store's unit bench in `make ci`. The first draw now catches 30 of 30 and 19 of 20, the second 30 of 30 and 17 of 20; the survivors left are one equivalent mutant in the first draw and, in the second, one that only the coefficient store's unit bench reaches and two that only a host breaking the interface specification, or a read in the first cycle after a power-on reset, could see (runs/bench_mutants.rst).
 
 The layout is new, since the synthesis changed. Its placement started 89 ps short in fast against 1.2's 36 ps and took more threshold swaps to close, so it has 7.7% SLVT cells against 5.5%, fast-mode setup is +13.0 ps against +14.7 ps, and power is 0.93 mW higher, 0.88 mW of it in the transforms (runs/power.rst, section Release 1.3). The hand-off views were built from the release run's database (doc/integration.rst).
 
@@ -71,12 +71,13 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 
 ## Open
 
-- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst): 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM clock pin in release 1.3, on its new tree (1.2: 453, 447 and 450 ps). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
+- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst): 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM clock pin in release 1.3, on its new tree (1.2: 453, 447 and 450 ps). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree; 1.3's worst leaf is 1.5 ps shorter than 1.2's, 1.0 ps of it from a third delay buffer on its path (runs/clock_switch.rst, section Release 1.3). It stays in signoff/pending.
 - Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst). `make check-drc-die` lets a rule of 1.1 gain markers and lists it: on 1.3's die seven rules have a few more than on 1.1's (M1.S.6 358 against 332).
 - The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and take back about 2.9 mW. The output data gate is open 72.5% of the time on the workload and costs 0.07 mW more than it saves there (runs/power.rst).
 - The gate subtrees are 47 to 125 ps at SS in release 1.3, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 to 309 ps in 1.2 and 316 ps in 1.3.
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
 - One mutant of the sign-off's draw survives, judged equivalent. A second draw (`--seed 2`) leaves three: one that the coefficient store's unit bench catches but that no run at the ports can reach (a fit that starts while the bank before it waits for its swap), and two that only a host breaking the interface specification, or a read in the first reg_clk cycle after a power-on reset, could see (runs/bench_mutants.rst).
+- Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Release 1.3 is fixed.
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
 - The final stage's pad search draws its pads at fixed sizes in its code, not from the kit's rules.
 

@@ -899,6 +899,16 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the records of release 1.3
+     - 2026-12-26 09:09 to 09:28
+     - 7079dff
+     - CI passed in 1,105 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

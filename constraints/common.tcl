@@ -1,10 +1,15 @@
 # Constraints common to the fast, slow and shift modes of citron_bic, in ps and fF.
-# The mode's own file sets mode (fast, slow or shift) and sources this one.
+# The mode's own file sets mode (fast, slow or shift) and grade, and sources this one.
 
-set core_period 909
+# Speed grade: the clk_a period and its setup uncertainty (3% of the period, rounded up to 0.1 ps). The core
+# period follows clk_a, so the port budgets, the crossings' bounds of one core period and the reset bound
+# follow the grade too. clk_a has the grade's period in every mode, since PLL A runs at that rate in all of them.
+if {![info exists grade]} { error "the mode's file sets grade (1100 or 1200)" }
+if {![dict exists {1100 {} 1200 {}} $grade]} { error "unknown grade $grade" }
+lassign [dict get {1100 {909 27.3} 1200 {833 25.0}} $grade] core_period clk_a_setup_uncertainty
 
 # Clocks
-create_clock -name clk_a -period 909 [get_ports clk_a]
+create_clock -name clk_a -period $core_period [get_ports clk_a]
 create_clock -name clk_b -period 1136 [get_ports clk_b]
 create_clock -name reg_clk -period 8000 [get_ports reg_clk]
 if {$mode eq "shift"} {
@@ -15,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Uncertainty: 3% of the period for setup, rounded up to 0.1 ps, and 8 ps for hold
-set_clock_uncertainty -setup 27.3 [get_clocks clk_a]
+set_clock_uncertainty -setup $clk_a_setup_uncertainty [get_clocks clk_a]
 set_clock_uncertainty -setup 34.1 [get_clocks clk_b]
 set_clock_uncertainty -setup 240 [get_clocks reg_clk]
 if {$mode eq "shift"} {

@@ -1,3 +1,4 @@
-# Mode shift of citron_bic (ps, fF)
+# Mode shift of citron_bic, speed grade of 1,100 MHz (ps, fF)
 set mode shift
+set grade 1100
 source [file join [file dirname [info script]] common.tcl]

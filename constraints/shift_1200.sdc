@@ -1,0 +1,4 @@
+# Mode shift of citron_bic_1200, speed grade of 1,200 MHz (ps, fF)
+set mode shift
+set grade 1200
+source [file join [file dirname [info script]] common.tcl]

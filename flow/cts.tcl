@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_session
 read_db $build/3_place.odb
-read_sdc $root/constraints/fast.sdc
+read_sdc [mode_sdc fast]
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set_wire_parasitics
 
@@ -273,7 +273,7 @@ write_db $build/4_cts_tree.odb
 
 # Port budgets against the propagated tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/fast.sdc
+read_sdc [mode_sdc fast]
 estimate_parasitics -placement
 report_worst_slack_by_corner "after the tree"
 

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_session
 read_db $build/3_place_global.odb
-read_sdc $root/constraints/fast.sdc
+read_sdc [mode_sdc fast]
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 
 set_wire_parasitics

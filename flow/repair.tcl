@@ -4,7 +4,7 @@ set mode $::env(MODE)
 open_session
 read_db $build/$::env(IN)
 set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set_wire_parasitics
 estimate_parasitics -placement

@@ -8,10 +8,14 @@ if {$stage ni {place cts route}} { error "unknown STAGE $stage" }
 open_session
 read_db $odb
 set ::clock_tree_built [expr {$stage ne "place"}]
-read_sdc $root/constraints/$mode.sdc
+# GRADE times another speed grade than the flow's (1100 or 1200)
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $flow_grade}]
+read_sdc [mode_sdc $mode $grade]
 set_wire_parasitics
 if {$stage eq "route"} {
-    load_routed_parasitics $build/reports/[file rootname [file tail $odb]]_$mode.spef
+    # At another grade than the flow's, the extraction goes to a file of its own, so both grades can run at once
+    set suffix [expr {$grade == $flow_grade ? "" : "_$grade"}]
+    load_routed_parasitics $build/reports/[file rootname [file tail $odb]]_$mode$suffix.spef
 } else {
     estimate_parasitics -placement
 }
@@ -34,7 +38,7 @@ close $listed
 puts "Endpoints without a bound: [llength $unbounded] [lrange $unbounded 0 9]"
 puts "check_setup: done"
 
-puts "Mode $mode, [file tail $odb], [dict get {place {ideal clocks, placement} cts {propagated clocks, placement} route {propagated clocks, extracted}} $stage] parasitics"
+puts "Mode $mode at grade $grade, [file tail $odb], [dict get {place {ideal clocks, placement} cts {propagated clocks, placement} route {propagated clocks, extracted}} $stage] parasitics"
 foreach {corner side} {ss max ff min} {
     set worst [sta::worst_slack_scene [sta::find_scene $corner] $side]
     set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_session
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $root/constraints/fast.sdc
+read_sdc [mode_sdc fast]
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set_wire_parasitics
 

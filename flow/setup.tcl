@@ -8,7 +8,21 @@ set lib_dir $platform/lib/NLDM
 file mkdir $build/lib
 
 set design citron_bic
-set core_period 909
+
+# Speed grade the whole flow closes at: 1200, clk_a at 833 ps, in every stage from synthesis to the ECO. The
+# 1,100 MHz grade (909 ps) is a second sign-off of the same database, and every 909 ps check is looser than
+# its 833 ps form. A report may time another grade (GRADE in flow/report.tcl).
+set flow_grade 1200
+set core_period [dict get {1100 909 1200 833} $flow_grade]
+
+# The SDC of a mode at a grade: constraints/MODE.sdc for 1,100 MHz, constraints/MODE_1200.sdc for 1,200 MHz
+proc mode_sdc {mode {grade ""}} {
+    if {$grade eq ""} { set grade $::flow_grade }
+    set name [expr {$grade == 1100 ? "$mode.sdc" : "${mode}_$grade.sdc"}]
+    set path $::root/constraints/$name
+    if {![file exists $path]} { error "no SDC $path" }
+    return $path
+}
 
 # Kit cells
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -57,9 +57,10 @@ set abc_libs {}
 foreach lib [cell_libs SS {L R}] {
     lappend abc_libs -liberty $lib
 }
-# ABC's target is the logic between registers: the period less the scan flop's clock-to-Q and setup, the
-# uncertainty, OCV and wire. Given the whole period, it left 870 ps paths as ripple carries in RVT.
-abc -D 700 -constr $constraints {*}$abc_libs {*}$dont_use_args
+# ABC's target is the logic between registers: the core period less 209 ps for the scan flop's clock-to-Q and
+# setup, the uncertainty, OCV and wire (700 ps at 909, 624 ps at 833). Given the whole period, it left 870 ps
+# paths as ripple carries in RVT.
+abc -D [expr {$core_period - 209}] -constr $constraints {*}$abc_libs {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge

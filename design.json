@@ -34,6 +34,7 @@
     "rtl/bic_cmul.v",
     "rtl/bic_cmul8.v",
     "rtl/bic_cmul_csa.v",
+    "rtl/bic_prefix_add.v",
     "rtl/bic_cmul_rows.v",
     "rtl/bic_twiddle_128.v",
     "rtl/bic_twiddle_32.v",

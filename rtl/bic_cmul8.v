@@ -31,24 +31,50 @@ module bic_cmul8 #(
 
     reg [3:0] use_term;
     reg [3:0] negate_term;
-    reg       odd_real;
-    reg       odd_imag;
 
     always @(posedge clk) begin
         use_term <= {own_next, cross_next, cross_next, own_next};
         negate_term <= {both_next, INVERSE != 0, INVERSE == 0, both_next};
     end
 
-    // One scale select for each half: a single flop drove 73 loads and set the
-    // worst path. The keep stops synthesis from merging the two copies.
+    // The scale select has a copy for each group of rows it steers: one flop
+    // for each half still drove 73 loads through a buffer and an OR3. The keep
+    // stops synthesis from merging the copies.
+    reg odd_real_own;
+    reg odd_real_cross;
+    reg odd_real_lead;
+    reg odd_imag_own;
+    reg odd_imag_cross;
+    reg odd_imag_lead;
+
     (* keep *)
     always @(posedge clk) begin
-        odd_real <= odd_next;
+        odd_real_own <= odd_next;
     end
 
     (* keep *)
     always @(posedge clk) begin
-        odd_imag <= odd_next;
+        odd_real_cross <= odd_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        odd_real_lead <= odd_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        odd_imag_own <= odd_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        odd_imag_cross <= odd_next;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        odd_imag_lead <= odd_next;
     end
 
     wire [PRODUCT-1:0] real_own = {PRODUCT{use_term[3]}} & (in_re ^ {PRODUCT{negate_term[3]}});
@@ -61,29 +87,30 @@ module bic_cmul8 #(
     // Rows, 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, or 2^14 alone
     // An inverted term owes its scale once, which goes into the last row with
     // the rounding half.
-    wire [PRODUCT-1:0] real_mask = {PRODUCT{odd_real}};
-    wire [PRODUCT-1:0] imag_mask = {PRODUCT{odd_imag}};
-    wire [PRODUCT-1:0] real_own_lead = odd_real ? real_own << 13 : real_own << 14;
-    wire [PRODUCT-1:0] real_cross_lead = odd_real ? real_cross << 13 : real_cross << 14;
-    wire [PRODUCT-1:0] imag_own_lead = odd_imag ? imag_own << 13 : imag_own << 14;
-    wire [PRODUCT-1:0] imag_cross_lead = odd_imag ? imag_cross << 13 : imag_cross << 14;
-    wire [PRODUCT-1:0] real_own_scaled = real_own & real_mask;
-    wire [PRODUCT-1:0] real_cross_scaled = real_cross & real_mask;
-    wire [PRODUCT-1:0] imag_own_scaled = imag_own & imag_mask;
-    wire [PRODUCT-1:0] imag_cross_scaled = imag_cross & imag_mask;
-    wire [15:0]        real_scale = odd_real ? 16'd11585 : 16'd16384;
-    wire [15:0]        imag_scale = odd_imag ? 16'd11585 : 16'd16384;
+    wire [PRODUCT-1:0] real_own_lead = odd_real_lead ? real_own << 13 : real_own << 14;
+    wire [PRODUCT-1:0] real_cross_lead = odd_real_lead ? real_cross << 13 : real_cross << 14;
+    wire [PRODUCT-1:0] imag_own_lead = odd_imag_lead ? imag_own << 13 : imag_own << 14;
+    wire [PRODUCT-1:0] imag_cross_lead = odd_imag_lead ? imag_cross << 13 : imag_cross << 14;
+    wire [PRODUCT-1:0] real_own_scaled = real_own & {PRODUCT{odd_real_own}};
+    wire [PRODUCT-1:0] real_cross_scaled = real_cross & {PRODUCT{odd_real_cross}};
+    wire [PRODUCT-1:0] imag_own_scaled = imag_own & {PRODUCT{odd_imag_own}};
+    wire [PRODUCT-1:0] imag_cross_scaled = imag_cross & {PRODUCT{odd_imag_cross}};
+    wire [15:0]        real_scale = odd_real_lead ? 16'd11585 : 16'd16384;
+    wire [15:0]        imag_scale = odd_imag_lead ? 16'd11585 : 16'd16384;
     wire [16:0]        real_owed = (real_negated[1] ? {real_scale, 1'b0} : 17'd0) + (real_negated[0] ? {1'b0, real_scale} : 17'd0) + 17'd8192;
     wire [16:0]        imag_owed = (imag_negated[1] ? {imag_scale, 1'b0} : 17'd0) + (imag_negated[0] ? {1'b0, imag_scale} : 17'd0) + 17'd8192;
     wire [PRODUCT-1:0] real_last = {{(PRODUCT-17){1'b0}}, real_owed};
     wire [PRODUCT-1:0] imag_last = {{(PRODUCT-17){1'b0}}, imag_owed};
 
-    wire [PRODUCT-1:0] real_sum;
-    wire [PRODUCT-1:0] real_carry;
+    wire [PRODUCT-1:0]   real_sum;
+    wire [PRODUCT-1:0]   real_carry;
+    wire [2*PRODUCT-1:0] unused_real_left;
+    wire [2*PRODUCT-1:0] unused_imag_left;
     wire [PRODUCT-1:0] imag_sum;
     wire [PRODUCT-1:0] imag_carry;
 
     bic_cmul_csa #(.WIDTH(PRODUCT), .ROWS(13)) u_real_tree (
+        .left  (unused_real_left),
         .rows  ({real_last,
                  real_cross_lead, real_cross_scaled << 11, real_cross_scaled << 10, real_cross_scaled << 8, real_cross_scaled << 6, real_cross_scaled,
                  real_own_lead, real_own_scaled << 11, real_own_scaled << 10, real_own_scaled << 8, real_own_scaled << 6, real_own_scaled}),
@@ -92,6 +119,7 @@ module bic_cmul8 #(
     );
 
     bic_cmul_csa #(.WIDTH(PRODUCT), .ROWS(13)) u_imag_tree (
+        .left  (unused_imag_left),
         .rows  ({imag_last,
                  imag_cross_lead, imag_cross_scaled << 11, imag_cross_scaled << 10, imag_cross_scaled << 8, imag_cross_scaled << 6, imag_cross_scaled,
                  imag_own_lead, imag_own_scaled << 11, imag_own_scaled << 10, imag_own_scaled << 8, imag_own_scaled << 6, imag_own_scaled}),
@@ -111,14 +139,49 @@ module bic_cmul8 #(
         imag_carry_q <= imag_carry;
     end
 
-    // Final adder, split at the rounding point
-    // The fraction bits only give their carry into bit 14. We keep that carry
-    // and the sum of the upper halves, and add the two in the next cycle.
-    wire [14:0]        real_fraction = {1'b0, real_sum_q[13:0]} + {1'b0, real_carry_q[13:0]};
-    wire [14:0]        imag_fraction = {1'b0, imag_sum_q[13:0]} + {1'b0, imag_carry_q[13:0]};
-    wire [ROUNDED-1:0] real_upper = real_sum_q[PRODUCT-1:14] + real_carry_q[PRODUCT-1:14];
-    wire [ROUNDED-1:0] imag_upper = imag_sum_q[PRODUCT-1:14] + imag_carry_q[PRODUCT-1:14];
-    wire [27:0]        unused_fraction = {real_fraction[13:0], imag_fraction[13:0]};
+    // Final adder, split at the rounding point, in prefix form. The fraction
+    // bits only give their carry into bit 14: we keep that carry and the sum of
+    // the upper halves, and add the two in the next cycle.
+    wire [ROUNDED-1:0] real_upper;
+    wire [ROUNDED-1:0] imag_upper;
+    wire               real_fraction_out;
+    wire               imag_fraction_out;
+    wire [13:0]        unused_real_fraction;
+    wire [13:0]        unused_imag_fraction;
+    wire               unused_real_upper_out;
+    wire               unused_imag_upper_out;
+
+    bic_prefix_add #(.WIDTH(14)) u_real_fraction (
+        .a         (real_sum_q[13:0]),
+        .b         (real_carry_q[13:0]),
+        .carry_in  (1'b0),
+        .sum       (unused_real_fraction),
+        .carry_out (real_fraction_out)
+    );
+
+    bic_prefix_add #(.WIDTH(ROUNDED)) u_real_upper (
+        .a         (real_sum_q[PRODUCT-1:14]),
+        .b         (real_carry_q[PRODUCT-1:14]),
+        .carry_in  (1'b0),
+        .sum       (real_upper),
+        .carry_out (unused_real_upper_out)
+    );
+
+    bic_prefix_add #(.WIDTH(14)) u_imag_fraction (
+        .a         (imag_sum_q[13:0]),
+        .b         (imag_carry_q[13:0]),
+        .carry_in  (1'b0),
+        .sum       (unused_imag_fraction),
+        .carry_out (imag_fraction_out)
+    );
+
+    bic_prefix_add #(.WIDTH(ROUNDED)) u_imag_upper (
+        .a         (imag_sum_q[PRODUCT-1:14]),
+        .b         (imag_carry_q[PRODUCT-1:14]),
+        .carry_in  (1'b0),
+        .sum       (imag_upper),
+        .carry_out (unused_imag_upper_out)
+    );
 
     reg [ROUNDED-1:0] real_upper_q;
     reg [ROUNDED-1:0] imag_upper_q;
@@ -128,12 +191,31 @@ module bic_cmul8 #(
     always @(posedge clk) begin
         real_upper_q <= real_upper;
         imag_upper_q <= imag_upper;
-        real_fraction_carry <= real_fraction[14];
-        imag_fraction_carry <= imag_fraction[14];
+        real_fraction_carry <= real_fraction_out;
+        imag_fraction_carry <= imag_fraction_out;
     end
 
-    wire [ROUNDED-1:0] real_rounded = real_upper_q + {{(ROUNDED-1){1'b0}}, real_fraction_carry};
-    wire [ROUNDED-1:0] imag_rounded = imag_upper_q + {{(ROUNDED-1){1'b0}}, imag_fraction_carry};
+    // Rounding add
+    wire [ROUNDED-1:0] real_rounded;
+    wire [ROUNDED-1:0] imag_rounded;
+    wire               unused_real_rounded_out;
+    wire               unused_imag_rounded_out;
+
+    bic_prefix_add #(.WIDTH(ROUNDED)) u_real_round (
+        .a         (real_upper_q),
+        .b         ({ROUNDED{1'b0}}),
+        .carry_in  (real_fraction_carry),
+        .sum       (real_rounded),
+        .carry_out (unused_real_rounded_out)
+    );
+
+    bic_prefix_add #(.WIDTH(ROUNDED)) u_imag_round (
+        .a         (imag_upper_q),
+        .b         ({ROUNDED{1'b0}}),
+        .carry_in  (imag_fraction_carry),
+        .sum       (imag_rounded),
+        .carry_out (unused_imag_rounded_out)
+    );
 
     // Saturation
     wire [WIDTH_OUT-1:0] real_result;

@@ -14,24 +14,10 @@ module bic_fitter_multiplier (
 
     localparam WIDTH = 33;
     localparam ROWS = 17;
-    localparam FIRST_LEVELS = 6;
 
     // -2^32 + 2^16 + 2^15 modulo 2^33
     localparam [WIDTH-1:0] CORRECTION = 33'h1_0001_8000;
 
-    function integer level_rows;
-        input integer level;
-        integer count;
-        integer step;
-        begin
-            count = ROWS;
-            for (step = 0; step < level; step = step + 1)
-                count = 2 * (count / 3) + count % 3;
-            level_rows = count;
-        end
-    endfunction
-
-    localparam MIDDLE_ROWS = level_rows(FIRST_LEVELS);
 
     reg  [16:0] multiplicand [0:1];
     reg  [15:0] multiplier [0:1];
@@ -45,13 +31,12 @@ module bic_fitter_multiplier (
     end
 
     genvar lane;
-    genvar level;
     genvar index;
 
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : unit
-            wire [WIDTH-1:0] tree [0:(FIRST_LEVELS + 1) * ROWS - 1];
-            reg  [WIDTH-1:0] middle [0:MIDDLE_ROWS - 1];
+            wire [WIDTH-1:0] tree [0:ROWS - 1];
+            reg  [WIDTH-1:0] middle [0:1];
             reg  [WIDTH-1:0] result;
 
             // Baugh-Wooley rows, constants folded into the last row
@@ -64,26 +49,25 @@ module bic_fitter_multiplier (
             assign tree[16] = CORRECTION;
 
             // Carry-save stage
-            for (level = 0; level < FIRST_LEVELS; level = level + 1) begin : compress
-                localparam IN = level_rows(level);
-                localparam GROUPS = IN / 3;
-                for (index = 0; index < GROUPS; index = index + 1) begin : adder
-                    wire [WIDTH-1:0] a = tree[level * ROWS + 3 * index];
-                    wire [WIDTH-1:0] b = tree[level * ROWS + 3 * index + 1];
-                    wire [WIDTH-1:0] c = tree[level * ROWS + 3 * index + 2];
-                    wire [WIDTH-2:0] majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-                    assign tree[(level + 1) * ROWS + 2 * index] = a ^ b ^ c;
-                    assign tree[(level + 1) * ROWS + 2 * index + 1] = {majority, 1'b0};
-                end
-                for (index = 3 * GROUPS; index < IN; index = index + 1) begin : pass
-                    assign tree[(level + 1) * ROWS + 2 * GROUPS + index - 3 * GROUPS] = tree[level * ROWS + index];
-                end
+            wire [ROWS*WIDTH-1:0] rows;
+            wire [2*WIDTH-1:0]    unused_left;
+            wire [WIDTH-1:0]      sum;
+            wire [WIDTH-1:0]      carry;
+
+            for (index = 0; index < ROWS; index = index + 1) begin : row_bus
+                assign rows[index * WIDTH +: WIDTH] = tree[index];
             end
 
-            for (index = 0; index < MIDDLE_ROWS; index = index + 1) begin : middle_register
-                always @(posedge clk) begin
-                    middle[index] <= tree[FIRST_LEVELS * ROWS + index];
-                end
+            bic_cmul_csa #(.WIDTH(WIDTH), .ROWS(ROWS)) u_tree (
+                .rows  (rows),
+                .left  (unused_left),
+                .sum   (sum),
+                .carry (carry)
+            );
+
+            always @(posedge clk) begin
+                middle[0] <= sum;
+                middle[1] <= carry;
             end
 
             // Final adder

@@ -17,26 +17,12 @@ module bic_lockin_derotator (
 
     localparam WIDTH = 31;
     localparam ROWS = 33;
-    localparam FIRST_LEVELS = 5;
-    localparam SECOND_LEVELS = 3;
-
     // Two products of -2^31 + 2^16 each, plus the rounding half, modulo 2^31;
     // the sum of the products stays within 2^30 in magnitude
     localparam [WIDTH-1:0] CORRECTION = 31'h0002_2000;
 
-    function integer level_rows;
-        input integer level;
-        integer count;
-        integer step;
-        begin
-            count = ROWS;
-            for (step = 0; step < level; step = step + 1)
-                count = 2 * (count / 3) + count % 3;
-            level_rows = count;
-        end
-    endfunction
-
-    localparam MIDDLE_ROWS = level_rows(FIRST_LEVELS);
+    // Three 4:2 levels take the 33 rows to 17, 9 and 5 ahead of the middle register
+    localparam MIDDLE_ROWS = 5;
 
     // Stage clocks. A stage's registers can change only in the cycle after the
     // stage ahead of it loaded, so each stage is clocked by the load delayed to it.
@@ -183,13 +169,12 @@ module bic_lockin_derotator (
     assign multiplier_1[1] = data_3[15:0];
 
     genvar part;
-    genvar level;
     genvar index;
 
     generate
         for (part = 0; part < 2; part = part + 1) begin : component
-            wire [WIDTH-1:0] first_tree [0:(FIRST_LEVELS + 1) * ROWS - 1];
-            wire [WIDTH-1:0] second_tree [0:(SECOND_LEVELS + 1) * MIDDLE_ROWS - 1];
+            wire [WIDTH-1:0]             first_tree [0:ROWS - 1];
+            wire [MIDDLE_ROWS*WIDTH-1:0] second_rows;
             reg  [WIDTH-1:0] middle [0:MIDDLE_ROWS - 1];
             reg  [16:0]      result;
 
@@ -207,49 +192,42 @@ module bic_lockin_derotator (
             assign first_tree[32] = CORRECTION;
 
             // First carry-save stage
-            for (level = 0; level < FIRST_LEVELS; level = level + 1) begin : first_level
-                localparam IN = level_rows(level);
-                localparam GROUPS = IN / 3;
-                for (index = 0; index < GROUPS; index = index + 1) begin : adder
-                    wire [WIDTH-1:0] a = first_tree[level * ROWS + 3 * index];
-                    wire [WIDTH-1:0] b = first_tree[level * ROWS + 3 * index + 1];
-                    wire [WIDTH-1:0] c = first_tree[level * ROWS + 3 * index + 2];
-                    wire [WIDTH-2:0] majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-                    assign first_tree[(level + 1) * ROWS + 2 * index] = a ^ b ^ c;
-                    assign first_tree[(level + 1) * ROWS + 2 * index + 1] = {majority, 1'b0};
-                end
-                for (index = 3 * GROUPS; index < IN; index = index + 1) begin : pass
-                    assign first_tree[(level + 1) * ROWS + 2 * GROUPS + index - 3 * GROUPS] = first_tree[level * ROWS + index];
-                end
+            wire [ROWS*WIDTH-1:0]        first_rows;
+            wire [MIDDLE_ROWS*WIDTH-1:0] first_left;
+            wire [WIDTH-1:0]             first_unused_sum;
+            wire [WIDTH-1:0]             first_unused_carry;
+
+            for (index = 0; index < ROWS; index = index + 1) begin : first_row
+                assign first_rows[index * WIDTH +: WIDTH] = first_tree[index];
             end
+
+            bic_cmul_csa #(.WIDTH(WIDTH), .ROWS(ROWS), .LEAVE(MIDDLE_ROWS)) u_first_tree (
+                .rows  (first_rows),
+                .left  (first_left),
+                .sum   (first_unused_sum),
+                .carry (first_unused_carry)
+            );
 
             for (index = 0; index < MIDDLE_ROWS; index = index + 1) begin : middle_register
                 always @(posedge stage_4_clk) begin
-                    middle[index] <= first_tree[FIRST_LEVELS * ROWS + index];
+                    middle[index] <= first_left[index * WIDTH +: WIDTH];
                 end
-                assign second_tree[index] = middle[index];
+                assign second_rows[index * WIDTH +: WIDTH] = middle[index];
             end
 
             // Second carry-save stage and the final adder
-            for (level = 0; level < SECOND_LEVELS; level = level + 1) begin : second_level
-                localparam IN = level_rows(FIRST_LEVELS + level);
-                localparam GROUPS = IN / 3;
-                for (index = 0; index < GROUPS; index = index + 1) begin : adder
-                    wire [WIDTH-1:0] a = second_tree[level * MIDDLE_ROWS + 3 * index];
-                    wire [WIDTH-1:0] b = second_tree[level * MIDDLE_ROWS + 3 * index + 1];
-                    wire [WIDTH-1:0] c = second_tree[level * MIDDLE_ROWS + 3 * index + 2];
-                    wire [WIDTH-2:0] majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-                    assign second_tree[(level + 1) * MIDDLE_ROWS + 2 * index] = a ^ b ^ c;
-                    assign second_tree[(level + 1) * MIDDLE_ROWS + 2 * index + 1] = {majority, 1'b0};
-                end
-                for (index = 3 * GROUPS; index < IN; index = index + 1) begin : pass
-                    assign second_tree[(level + 1) * MIDDLE_ROWS + 2 * GROUPS + index - 3 * GROUPS] = second_tree[level * MIDDLE_ROWS + index];
-                end
-            end
+            wire [WIDTH-1:0]   sum_row;
+            wire [WIDTH-1:0]   carry_row;
+            wire [2*WIDTH-1:0] unused_second_left;
+
+            bic_cmul_csa #(.WIDTH(WIDTH), .ROWS(MIDDLE_ROWS)) u_second_tree (
+                .rows  (second_rows),
+                .left  (unused_second_left),
+                .sum   (sum_row),
+                .carry (carry_row)
+            );
 
             // Only the carry out of the low 14 bits is kept: a + b >= 2^14 when a > ~b
-            wire [WIDTH-1:0] sum_row = second_tree[SECOND_LEVELS * MIDDLE_ROWS];
-            wire [WIDTH-1:0] carry_row = second_tree[SECOND_LEVELS * MIDDLE_ROWS + 1];
             wire             low_carry = sum_row[13:0] > ~carry_row[13:0];
             reg  [16:0]      sum_high;
             reg  [16:0]      carry_high;

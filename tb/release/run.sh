@@ -30,7 +30,7 @@ if [ $fault = 1 ]; then
 fi
 
 common="rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v"
-fitter="rtl/bic_fitter.v rtl/bic_cordic.v rtl/bic_divider.v rtl/bic_fitter_multiplier.v rtl/bic_rom_atan.v \
+fitter="rtl/bic_fitter.v rtl/bic_cordic.v rtl/bic_divider.v rtl/bic_fitter_multiplier.v rtl/bic_cmul_csa.v rtl/bic_rom_atan.v \
     rtl/bic_rom_reciprocal.v rtl/bic_rom_window.v"
 failed=0
 for twin in fitter lockin; do
@@ -39,7 +39,7 @@ for twin in fitter lockin; do
         sources="tb/release/twin_fitter_tb.v $out/release_bic_fitter.v $fitter $common"
     else
         sources="tb/release/twin_lockin_tb.v $out/release_bic_lockin.v $out/release_bic_lockin_derotator.v \
-            rtl/bic_lockin.v $derotator rtl/bic_rom_cosine.v $common"
+            rtl/bic_lockin.v $derotator rtl/bic_cmul_csa.v rtl/bic_rom_cosine.v $common"
     fi
     if iverilog -g2005 -DVCD="\"$out/$twin.vcd\"" -o "$out/$twin.vvp" $sources > "$log" 2>&1 \
         && timeout 600 vvp -n "$out/$twin.vvp" >> "$log" 2>&1 \

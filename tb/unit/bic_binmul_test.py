@@ -124,7 +124,7 @@ def simulate(lines, work):
     write_stimulus(lines, stimulus_path)
     binary = work / "binmul.vvp"
     subprocess.run(["iverilog", "-g2005", "-o", str(binary), str(ROOT / "tb/unit/bic_binmul_tb.v"),
-                    str(ROOT / "rtl/bic_binmul.v")], check=True)
+                    str(ROOT / "rtl/bic_binmul.v"), str(ROOT / "rtl/bic_cmul_csa.v")], check=True)
     run = subprocess.run(["vvp", "-n", str(binary), "+stimulus=" + str(stimulus_path), "+cycles=%d" % len(lines)],
                          check=True, capture_output=True, text=True, timeout=600)
     if "BENCH DONE" not in run.stdout or "BENCH FAIL" in run.stdout:

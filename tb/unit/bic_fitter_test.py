@@ -113,7 +113,7 @@ def simulate(listing, work):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise RuntimeError(tool + " not found")
-    sources = ["tb/unit/bic_fitter_tb.v", "rtl/bic_fitter.v", "rtl/bic_fitter_multiplier.v", "rtl/bic_cordic.v",
+    sources = ["tb/unit/bic_fitter_tb.v", "rtl/bic_fitter.v", "rtl/bic_fitter_multiplier.v", "rtl/bic_cmul_csa.v", "rtl/bic_cordic.v",
                "rtl/bic_divider.v", "rtl/bic_rom_atan.v", "rtl/bic_rom_reciprocal.v", "rtl/bic_rom_window.v",
                "rtl/bic_clock_gate.v", "tb/unit/bic_lockin_icg_model.v"]
     path = work / "fitter_cases.hex"

@@ -41,7 +41,7 @@ macros=("$nldm/fakeregfile_64x64.lib" "$nldm/fakeregfile_32x46.lib")
 
 sources=(
     rtl/bic_sdf_position.v rtl/bic_sdf_tags.v rtl/bic_sdf_stage.v rtl/bic_sdf_delay.v rtl/bic_sdf_saturate.v
-    rtl/bic_cmul.v rtl/bic_cmul8.v rtl/bic_cmul_rows.v rtl/bic_cmul_csa.v
+    rtl/bic_cmul.v rtl/bic_cmul8.v rtl/bic_cmul_rows.v rtl/bic_cmul_csa.v rtl/bic_prefix_add.v
     rtl/bic_twiddle_128.v rtl/bic_twiddle_32.v
     rtl/bic_sram_tp64x64.v rtl/bic_sram_tp32x46.v
 )

@@ -5,7 +5,8 @@ BUILD := $(FLOW_BUILD)
 export FLOW_BUILD
 LOGS := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/common.tcl constraints/fast.sdc constraints/slow.sdc constraints/shift.sdc
+SDC := constraints/common.tcl constraints/fast.sdc constraints/slow.sdc constraints/shift.sdc \
+	constraints/fast_1200.sdc constraints/slow_1200.sdc constraints/shift_1200.sdc
 OPENROAD := openroad -no_init -exit
 MODES := fast slow shift
 
@@ -122,7 +123,8 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 cts: $(BUILD)/4_cts.odb $(foreach mode,$(MODES),$(LOGS)/4_report_$(mode).log)
 route: $(BUILD)/5_route.odb $(foreach mode,$(MODES),$(LOGS)/5_report_$(mode).log)
 route-eco: $(BUILD)/5_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log)
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(LOGS)/6_report_$(mode).log) \
+	$(foreach mode,$(MODES),$(LOGS)/6_report_$(mode)_1100.log)
 
 # The tree and repair in fast, then hold repair in shift, whose scan and reset paths fast does not time
 $(BUILD)/4_cts_fast.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.stamp
@@ -198,6 +200,10 @@ $(LOGS)/5_report_%.log: $(BUILD)/5_route.odb $(STAMPS)/report.stamp
 $(LOGS)/6_report_%.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
+# The final layout timed again at the 1,100 MHz grade (the flow's stage reports are at 1,200 MHz)
+$(LOGS)/6_report_%_1100.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
+	$(call run,MODE=$* GRADE=1100 STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
+
 # Picture of the routed layout
 image-route: $(BUILD)/6_final.def
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/6_final.def runs/route.png
@@ -223,6 +229,7 @@ ci:
 	bash tb/unit/bic_gating_units.sh
 	python3 scripts/gen_twiddle_rom.py --check
 	python3 scripts/gen_fitter_roms.py --check
+	python3 scripts/gen_design_grade.py --check
 	bash tests/stage_stamps.sh
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) ci-flow
@@ -255,7 +262,8 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(STAMPS)/handoff.stamp
 # alone against the flow's report of each mode. make handoff empties the checks folder, so run it first,
 # in a make call of its own.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(foreach mode,fast slow,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+HANDOFF_MODES := fast slow fast_1200 slow_1200
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,$(mode)_$(corner)))
 .PHONY: check-handoff
 
 $(HANDOFF)/citron_bic_%.lib:
@@ -263,19 +271,21 @@ $(HANDOFF)/citron_bic_%.lib:
 
 $(HANDOFF)/checks/%.txt: $(HANDOFF)/citron_bic_%.lib $(STAMPS)/check-handoff.stamp
 	@mkdir -p $(dir $@)
-	$(call run,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
+	$(call run,MODE=$(subst _$(lastword $(subst _, ,$*)),,$*) CORNER=$(lastword $(subst _, ,$*)) OUT=$@ $(OPENROAD) \
 		scripts/compare_views.tcl,$(HANDOFF)/checks/$*.log)
 
 check-handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/checks/$(view).txt) $(LOGS)/6_report_fast.log \
-		$(LOGS)/6_report_slow.log $(STAMPS)/check-handoff.stamp
+		$(LOGS)/6_report_slow.log $(LOGS)/6_report_fast_1100.log $(LOGS)/6_report_slow_1100.log $(STAMPS)/check-handoff.stamp
 	$(call run,$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF),$(HANDOFF)/checks/check_handoff.log)
 	@grep -E '^(PASS|FAIL|INFO) |^check_handoff:' $(HANDOFF)/checks/check_handoff.log
 	$(call run,python3 scripts/compare_views.py --sdc-folder $(HANDOFF) --table $(HANDOFF)/checks/compare_views.txt \
 		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/citron_bic_$(view).lib=$(HANDOFF)/checks/$(view).txt),$(HANDOFF)/checks/compare_views.log)
 	@tail -3 $(HANDOFF)/checks/compare_views.log
-	$(call run,MODE=fast sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
-	$(call run,MODE=slow sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
-	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_fast.log $(HANDOFF)/checks/read_views_slow.log
+	$(call run,MODE=fast REPORT=$(LOGS)/6_report_fast_1100.log sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast.log)
+	$(call run,MODE=slow REPORT=$(LOGS)/6_report_slow_1100.log sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow.log)
+	$(call run,MODE=fast_1200 REPORT=$(LOGS)/6_report_fast.log sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_fast_1200.log)
+	$(call run,MODE=slow_1200 REPORT=$(LOGS)/6_report_slow.log sta -no_init -exit scripts/read_views.tcl,$(HANDOFF)/checks/read_views_slow_1200.log)
+	@grep -hE '^(PASS|FAIL) |^read_views:' $(HANDOFF)/checks/read_views_*.log
 
 # The kit's DRC deck over the whole die of the final GDS, in tiles of 25 um, one tile a core. It fails on any
 # marker of V1.S.3, M4.S.3 or M4.S.4, the rules that our grid broke before, and on any rule that has no marker
@@ -296,10 +306,14 @@ check-drc-stock:
 
 # Netlist simulations and the scan-input hold check of the final database (tb/netlist/README.rst)
 NETSIM := build/netsim
-.PHONY: sim-clock-switch sim-scan sim-xstate check-scan-hold
+.PHONY: sim-clock-switch sim-clock-switch-1200 sim-scan sim-xstate check-scan-hold
 
 sim-clock-switch: $(NETLIST)
 	NETLIST=$(NETLIST) ODB=$(ODB) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh clock_switch
+
+# The same switches with clk_a at 417/417 ps, the phases of the 1,200 MHz grade
+sim-clock-switch-1200: $(NETLIST)
+	NETLIST=$(NETLIST) ODB=$(ODB) NETSIM_BUILD=$(NETSIM)/grade_1200 HALF_PS=417 bash tb/netlist/run.sh clock_switch
 
 sim-scan: $(NETLIST)
 	NETLIST=$(NETLIST) NETSIM_BUILD=$(NETSIM) bash tb/netlist/run.sh scan_shift
@@ -312,11 +326,12 @@ check-scan-hold: $(ODB) $(STAMPS)/check-scan-hold.stamp
 	$(call run,ODB=$(ODB) FLOW_BUILD=$(NETSIM)/sta FLOW_THREADS=2 $(OPENROAD) scripts/check_scan_hold.tcl,$(NETSIM)/check_scan_hold.log)
 	@grep -E '^(PASS|FAIL)|check_scan_hold:' $(NETSIM)/check_scan_hold.log
 
-# Whole sign-off of the final layout: the sign-off command in every mode and corner, then the project's own
-# checks and the whole-die DRC. Every check runs even after a failure; the summary names what failed, and so does
+# Whole sign-off of the final layout: the sign-off command for both speed grades (citron_bic at 1,100 MHz and
+# citron_bic_1200) in every mode and corner, then the project's own checks and the whole-die DRC. Every check runs even after a failure; the summary names what failed, and so does
 # the exit status. The run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-scan sim-xstate check-drc-die
+PROJECT_CHECKS := check-clocks check-cells check-scan-hold sim-clock-switch sim-clock-switch-1200 sim-scan sim-xstate \
+	check-drc-die
 .PHONY: signoff
 
 # The checks are called through a name of their own, not $(MAKE). Make runs a recipe line that names $(MAKE)
@@ -327,6 +342,8 @@ signoff: final
 	@mkdir -p $(LOGS)
 	@failed=""; \
 	signoff run signoff/citron_bic.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	signoff run signoff/citron_bic_1200.toml -j 8 -D flow=$(BUILD) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_1200.log \
+		|| failed="$$failed signoff-1200"; \
 	for check in $(PROJECT_CHECKS); do \
 		$(CHECK_MAKE) --no-print-directory $$check > $(LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
 		tail -4 $(LOGS)/$$check.out; \

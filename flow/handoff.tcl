@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set odb $build/6_final.odb
 set gds $build/6_final.gds
 set handoff $build/handoff
-set modes {fast slow}
+# Modes fast and slow of each speed grade, named after their SDC: fast is 1,100 MHz, fast_1200 is 1,200 MHz
+set modes {fast slow fast_1200 slow_1200}
 set view_corners {ss SS tt TT ff FF}
 set view [expr {[info exists ::env(HANDOFF_VIEW)] ? $::env(HANDOFF_VIEW) : ""}]
 
@@ -59,6 +60,11 @@ proc record_exception {command operation} {
         return
     }
     error "handoff: [lindex $command 0] outside the constraint sources"
+}
+
+proc mode_title {mode} {
+    if {[regexp {^(\w+)_1200$} $mode -> base]} { return "mode $base of the 1,200 MHz grade (clk_a 833 ps)" }
+    return "mode $mode of the 1,100 MHz grade (clk_a 909 ps)"
 }
 
 # Ports as buses: in_data[0] to in_data[27] as in_data[0:27]
@@ -157,7 +163,7 @@ if {[lindex $view 0] eq "liberty"} {
     set channel [open $lib.part]
     set text [read $channel]
     close $channel
-    set comment "citron_bic, mode $mode, [dict get $view_corners $corner], from the final layout and its extracted parasitics.\
+    set comment "citron_bic, [mode_title $mode], [dict get $view_corners $corner], from the final layout and its extracted parasitics.\
         The delays are nominal, since write_timing_model sets the SDC's derates aside. The SRAM macros have typical\
         views only, used at every corner, so the clock latency at their pins and every path through them are estimates."
     if {[regsub {comment\s*:\s*"";} $text "comment : \"$comment\";" text] != 1} { error "handoff: no comment line in $lib.part" }
@@ -263,7 +269,7 @@ foreach mode $modes {
     if {![dict size $budgets]} { error "handoff: no port budget in $body" }
 
     set header {}
-    lappend header "citron_bic, mode $mode, for chip integration"
+    lappend header "citron_bic, [mode_title $mode], for chip integration"
     lappend header ""
     lappend header "The body is write_sdc's resolved copy of constraints/$mode.sdc (which sources constraints/common.tcl)"
     lappend header "on the final layout, in ps and fF. write_sdc drops comments, so this header gives the clocks, the"

@@ -1,5 +1,5 @@
 # The block's own timing of the paths that the Liberty view of one mode and corner models, for
-# scripts/compare_views.py. openroad -no_init -exit scripts/compare_views.tcl with MODE (fast or slow),
+# scripts/compare_views.py. openroad -no_init -exit scripts/compare_views.tcl with MODE (fast, slow, fast_1200 or slow_1200),
 # CORNER (ss, tt or ff) and OUT, the figures file to write.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -9,7 +9,7 @@ set out $::env(OUT)
 set handoff $build/handoff
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/6_final.odb"}]
 
-set core_clock [dict get {fast clk_a slow clk_b} $mode]
+set core_clock [dict get {fast clk_a slow clk_b} [lindex [split $mode _] 0]]
 set inputs [dict create in_valid $core_clock in_data\[0\] $core_clock in_data\[27\] $core_clock \
     reg_req reg_clk reg_we reg_clk reg_addr\[0\] reg_clk reg_wdata\[31\] reg_clk]
 set outputs [dict create out_valid $core_clock out_data\[0\] $core_clock out_data\[31\] $core_clock \

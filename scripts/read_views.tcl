@@ -1,11 +1,12 @@
 # Reads the hand-off's netlist, SPEF and one mode's SDC in OpenSTA alone, as chip integration reads them, with
 # the kit's Liberty at SS and FF, and holds their worst slacks to the flow's own report of the same database.
-# sta -no_init -exit scripts/read_views.tcl, with MODE (fast or slow)
+# sta -no_init -exit scripts/read_views.tcl, with MODE (fast, slow, fast_1200 or slow_1200) and REPORT, the flow's
+# report of that mode and grade
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set mode $::env(MODE)
 set handoff $build/handoff
-set report $build/logs/6_report_$mode.log
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/logs/6_report_$mode.log"}]
 set tolerance 1.0
 
 set failures 0

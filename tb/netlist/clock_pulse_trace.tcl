@@ -33,7 +33,9 @@ if {$spef ne ""} {
 puts "clock_pulse_sta: [file tail $odb], parasitics $parasitics"
 
 # clk_a as the bench drives it. No case analysis on the ICG enables, since OpenSTA then passes no rising edge.
-create_clock -name clk_a -period 910 -waveform {0 455} [get_ports clk_a]
+# HALF_PS sets the phase: 455 ps, or 417 ps for the 1,200 MHz grade
+set half [expr {[info exists ::env(HALF_PS)] ? $::env(HALF_PS) : 455}]
+create_clock -name clk_a -period [expr {2 * $half}] -waveform [list 0 $half] [get_ports clk_a]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 report_checks -path_delay max -group_path_count 1 > /dev/null
@@ -46,7 +48,7 @@ proc edge_delay {pin edge corner} {
         set path [$paths next]
         if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
         if {$scene ne $corner || $clock ne "clk_a"} continue
-        set time [expr {[sta::time_sta_ui [$path arrival]] - ($mark eq "^" ? 0.0 : 455.0)}]
+        set time [expr {[sta::time_sta_ui [$path arrival]] - ($mark eq "^" ? 0.0 : $::half)}]
         if {$found eq "" || $time > $found} { set found $time }
     }
     $paths finish
@@ -90,12 +92,12 @@ foreach corner {ss ff} {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} continue
         if {[catch {set rise [edge_delay $pin rise $corner]; set fall [edge_delay $pin fall $corner]}]} continue
-        set high [expr {455 + $fall - $rise}]
+        set high [expr {$half + $fall - $rise}]
         set step [expr {$last_high eq "" ? 0.0 : $high - $last_high}]
         puts [format "%s %-45s %-26s rise %6.1f fall %6.1f high %6.1f step %+5.1f" $corner $name $master $rise $fall $high $step]
         set last_high $high
     }
     set pin [sta::find_pin $sink_name]
     set rise [edge_delay $pin rise $corner]; set fall [edge_delay $pin fall $corner]
-    puts [format "%s %-45s %-26s rise %6.1f fall %6.1f high %6.1f" $corner $sink_name sink $rise $fall [expr {455 + $fall - $rise}]]
+    puts [format "%s %-45s %-26s rise %6.1f fall %6.1f high %6.1f" $corner $sink_name sink $rise $fall [expr {$half + $fall - $rise}]]
 }

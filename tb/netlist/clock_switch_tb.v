@@ -20,22 +20,30 @@
 
 module clock_switch_tb;
 
-    localparam MINIMUM_PULSE = 455;
-    // Shortest pulses of release 1.1, at the mux output and at a leaf flop
-    localparam RELEASE_MUX = 453;
-    localparam RELEASE_LEAF = 447;
+    // Shortest pulses of release 1.3 at 455 ps phases, at the mux output, a leaf flop and the SRAM clock pin
+    localparam RELEASE_MUX = 452;
+    localparam RELEASE_LEAF = 445;
+    localparam RELEASE_SRAM = 447;
     localparam CLK_B_PERIOD = 1136;
     localparam SWITCH_LIMIT = 8 * CLK_B_PERIOD;
     localparam SWITCHES = 200;
 
-    // Clocks; clk_a at 455/455 ps, since a 50% clock at exactly 1.1 GHz has 454.5 ps phases
+    // Clocks; clk_a at 455/455 ps by default, since a 50% clock at exactly 1.1 GHz has 454.5 ps phases,
+    // and +half_ps=417 for the 1,200 MHz grade. Every pulse must be at least one phase long.
+    integer half_ps;
+    integer minimum_pulse;
+    initial begin
+        if (!$value$plusargs("half_ps=%d", half_ps)) half_ps = 455;
+        minimum_pulse = half_ps;
+    end
+
     reg clk_a = 1'b0;
     reg clk_b = 1'b0;
     reg reg_clk = 1'b0;
 
     initial begin
         #137;
-        forever #455 clk_a = ~clk_a;
+        forever #(half_ps) clk_a = ~clk_a;
     end
 
     initial begin
@@ -182,7 +190,7 @@ module clock_switch_tb;
                 if (core_clock == 1'b1 && width < core_low) core_low = width;
                 if (!switching && core_clock == 1'b0 && width < core_high_steady) core_high_steady = width;
                 if (!switching && core_clock == 1'b1 && width < core_low_steady) core_low_steady = width;
-                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the mux output");
+                if (width < minimum_pulse) fail("core clock pulse shorter than a clk_a phase at the mux output");
             end
             core_edge = $time;
         end
@@ -200,7 +208,7 @@ module clock_switch_tb;
                 if (leaf_clock == 1'b1 && width < leaf_low) leaf_low = width;
                 if (!switching && leaf_clock == 1'b0 && width < leaf_high_steady) leaf_high_steady = width;
                 if (!switching && leaf_clock == 1'b1 && width < leaf_low_steady) leaf_low_steady = width;
-                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the leaf flop");
+                if (width < minimum_pulse) fail("core clock pulse shorter than a clk_a phase at the leaf flop");
             end
             leaf_edge = $time;
         end
@@ -218,7 +226,7 @@ module clock_switch_tb;
                 if (sram_clock == 1'b1 && width < sram_low) sram_low = width;
                 if (!switching && sram_clock == 1'b0 && width < sram_high_steady) sram_high_steady = width;
                 if (!switching && sram_clock == 1'b1 && width < sram_low_steady) sram_low_steady = width;
-                if (width < MINIMUM_PULSE) fail("core clock pulse under 455 ps at the SRAM clock pin");
+                if (width < minimum_pulse) fail("core clock pulse shorter than a clk_a phase at the SRAM clock pin");
             end
             sram_edge = $time;
         end
@@ -345,17 +353,18 @@ module clock_switch_tb;
         end
         read_status(1'b0);
 
-        $display("switches %0d, limit %0d ps on every pulse", switches, MINIMUM_PULSE);
+        $display("switches %0d, clk_a at %0d/%0d ps, limit %0d ps on every pulse", switches, half_ps, half_ps, minimum_pulse);
         $display("mux output: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  core_high, core_low, core_high_steady, core_low_steady);
         $display("leaf flop: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  leaf_high, leaf_low, leaf_high_steady, leaf_low_steady);
         $display("SRAM clock pin: shortest high pulse %0d ps, shortest low pulse %0d ps (between switches %0d and %0d ps)",
                  sram_high, sram_low, sram_high_steady, sram_low_steady);
-        $display("against release 1.1 (%0d ps at the mux output, %0d ps at a leaf flop): mux output %0s, leaf flop %0s, SRAM clock pin %0s",
-                 RELEASE_MUX, RELEASE_LEAF, (core_high < RELEASE_MUX || core_low < RELEASE_MUX) ? "worse" : "not worse",
-                 (leaf_high < RELEASE_LEAF || leaf_low < RELEASE_LEAF) ? "worse" : "not worse",
-                 (sram_high < RELEASE_LEAF || sram_low < RELEASE_LEAF) ? "worse" : "not worse");
+        if (half_ps == 455)
+            $display("against release 1.3 (%0d, %0d and %0d ps): mux output %0s, leaf flop %0s, SRAM clock pin %0s",
+                     RELEASE_MUX, RELEASE_LEAF, RELEASE_SRAM, (core_high < RELEASE_MUX || core_low < RELEASE_MUX) ? "worse" : "not worse",
+                     (leaf_high < RELEASE_LEAF || leaf_low < RELEASE_LEAF) ? "worse" : "not worse",
+                     (sram_high < RELEASE_SRAM || sram_low < RELEASE_SRAM) ? "worse" : "not worse");
         $display("longest switch %0d ps, %0d.%02d clk_b cycles from the acknowledging reg_clk edge (limit 8)",
                  longest_switch, longest_switch / CLK_B_PERIOD, (longest_switch % CLK_B_PERIOD) * 100 / CLK_B_PERIOD);
         if (core_high == 1000000 || leaf_high == 1000000 || sram_high == 1000000) fail("no pulse measured");

@@ -13,6 +13,7 @@ corner=${SDF_CORNER:-ss}
 leaf=${LEAF:-}
 sram=${SRAM_PIN:-u_coef.u_bank0.u_macro/clk}
 limit=${SIM_TIMEOUT:-5400}
+half=${HALF_PS:-455}
 
 fail() {
     echo "FAIL $simulation: $*"
@@ -49,7 +50,7 @@ if [ "$simulation" = clock_switch ] && [ "$timing" = sdf ]; then
 
     # Without LEAF, the flop with the shortest pulse at the corner in STA, gated or not
     if [ -z "$leaf" ]; then
-        FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" openroad -no_init -exit -threads 1 tb/netlist/clock_pulse_sta.tcl \
+        HALF_PS=$half FLOW_BUILD="$out" FLOW_THREADS=1 ODB="$odb" openroad -no_init -exit -threads 1 tb/netlist/clock_pulse_sta.tcl \
             > "$out/clock_pulse_sta.log" 2>&1 || { tail -20 "$out/clock_pulse_sta.log"; fail "no STA of the pulses (see $out/clock_pulse_sta.log)"; }
         grep -E '^(ss|ff) ' "$out/clock_pulse_sta.log"
         leaf=$(awk -v corner=$corner '$1 == corner && $2 !~ /u_macro\// && $2 ~ /\/CLK$/ {
@@ -105,7 +106,9 @@ iverilog -g2005 -gspecify $interconnect "${defines[@]}" -o "$out/sim.vvp" -s ${s
     | grep -v 'Timing checks are not supported' > "$out/compile.log"
 [ -s "$out/sim.vvp" ] && ! grep -qi 'error' "$out/compile.log" || { tail -20 "$out/compile.log"; fail "compilation failed (see $out/compile.log)"; }
 
-# SIM_ARGS passes further plusargs, such as +seed=7
+# HALF_PS sets clk_a's phase (455 ps, or 417 ps for the 1,200 MHz grade); SIM_ARGS passes further plusargs,
+# such as +seed=7
+[ "$simulation" = clock_switch ] && plusargs+=("+half_ps=$half")
 timeout "$limit" stdbuf -oL vvp -n "$out/sim.vvp" "${plusargs[@]}" $SIM_ARGS > "$out/run.log" 2>&1
 status=$?
 grep -v '^VCD info' "$out/run.log" | tail -40

@@ -166,8 +166,27 @@ module bic_lockin (
         base_q <= next_zero ? 40'd0 : integrals_q[40 * next_lowest +: 40];
     end
 
-    wire [39:0] sum_i = base_i + {{23{derotated[33]}}, derotated[33:17]};
-    wire [39:0] sum_q = base_q + {{23{derotated[16]}}, derotated[16:0]};
+    // Prefix adders, since ABC folded these 40-bit adds into ripple chains
+    wire [39:0] sum_i;
+    wire [39:0] sum_q;
+    wire        unused_sum_i_out;
+    wire        unused_sum_q_out;
+
+    bic_prefix_add #(.WIDTH(40)) u_add_i (
+        .a         (base_i),
+        .b         ({{23{derotated[33]}}, derotated[33:17]}),
+        .carry_in  (1'b0),
+        .sum       (sum_i),
+        .carry_out (unused_sum_i_out)
+    );
+
+    bic_prefix_add #(.WIDTH(40)) u_add_q (
+        .a         (base_q),
+        .b         ({{23{derotated[16]}}, derotated[16:0]}),
+        .carry_in  (1'b0),
+        .sum       (sum_q),
+        .carry_out (unused_sum_q_out)
+    );
 
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : integrator

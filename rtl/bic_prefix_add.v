@@ -1,6 +1,7 @@
-// Kogge-Stone adder with a carry in. The keep on each prefix level stops ABC
-// from folding the tree back into a ripple of MAJ cells, which its delay model
-// without wires had taken for fast enough.
+// Kogge-Stone adder with a carry in. The keep on each merged group generate
+// stops ABC from folding the tree back into a ripple of MAJ cells, which its
+// delay model without wires had taken for fast enough. Only merges are kept: a
+// kept copy of a passed-on signal costs a buffer.
 module bic_prefix_add #(
     parameter WIDTH = 18
 ) (
@@ -27,8 +28,8 @@ module bic_prefix_add #(
 
     wire [WIDTH-1:0] propagate = a ^ b;
 
-    (* keep *) wire [(LEVELS+1)*BITS-1:0] group_generate;
-    (* keep *) wire [(LEVELS+1)*BITS-1:0] group_propagate;
+    wire [(LEVELS+1)*BITS-1:0] group_generate;
+    wire [(LEVELS+1)*BITS-1:0] group_propagate;
 
     assign group_generate[BITS-1:0] = {a & b, carry_in};
     assign group_propagate[BITS-1:0] = {propagate, 1'b0};
@@ -44,7 +45,8 @@ module bic_prefix_add #(
                 if (bit_index >= SPAN) begin : g_merge
                     wire generate_below = group_generate[level * BITS + bit_index - SPAN];
                     wire propagate_below = group_propagate[level * BITS + bit_index - SPAN];
-                    assign group_generate[(level + 1) * BITS + bit_index] = generate_here | (propagate_here & generate_below);
+                    (* keep *) wire merged = generate_here | (propagate_here & generate_below);
+                    assign group_generate[(level + 1) * BITS + bit_index] = merged;
                     assign group_propagate[(level + 1) * BITS + bit_index] = propagate_here & propagate_below;
                 end else begin : g_pass
                     assign group_generate[(level + 1) * BITS + bit_index] = generate_here;

@@ -39,7 +39,7 @@ for twin in fitter lockin; do
         sources="tb/release/twin_fitter_tb.v $out/release_bic_fitter.v $fitter $common"
     else
         sources="tb/release/twin_lockin_tb.v $out/release_bic_lockin.v $out/release_bic_lockin_derotator.v \
-            rtl/bic_lockin.v $derotator rtl/bic_cmul_csa.v rtl/bic_rom_cosine.v $common"
+            rtl/bic_lockin.v $derotator rtl/bic_cmul_csa.v rtl/bic_prefix_add.v rtl/bic_rom_cosine.v $common"
     fi
     if iverilog -g2005 -DVCD="\"$out/$twin.vcd\"" -o "$out/$twin.vvp" $sources > "$log" 2>&1 \
         && timeout 600 vvp -n "$out/$twin.vvp" >> "$log" 2>&1 \

@@ -17,7 +17,7 @@ done
 icg="rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v"
 fitter="rtl/bic_fitter.v rtl/bic_fitter_multiplier.v rtl/bic_cmul_csa.v rtl/bic_cordic.v rtl/bic_divider.v rtl/bic_rom_atan.v \
     rtl/bic_rom_reciprocal.v rtl/bic_rom_window.v"
-derotator="rtl/bic_lockin_derotator.v rtl/bic_cmul_csa.v rtl/bic_rom_cosine.v"
+derotator="rtl/bic_lockin_derotator.v rtl/bic_cmul_csa.v rtl/bic_prefix_add.v rtl/bic_rom_cosine.v"
 design_files="$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
 
 declare -A sources

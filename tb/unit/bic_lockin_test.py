@@ -228,7 +228,7 @@ def simulate(lines, work):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise RuntimeError(tool + " not found")
-    sources = ["tb/unit/bic_lockin_tb.v", "rtl/bic_lockin.v", "rtl/bic_lockin_derotator.v", "rtl/bic_cmul_csa.v", "rtl/bic_rom_cosine.v",
+    sources = ["tb/unit/bic_lockin_tb.v", "rtl/bic_lockin.v", "rtl/bic_lockin_derotator.v", "rtl/bic_cmul_csa.v", "rtl/bic_prefix_add.v", "rtl/bic_rom_cosine.v",
                "rtl/bic_clock_gate.v", "tb/unit/bic_lockin_icg_model.v"]
     path = work / "lockin_stimulus.hex"
     write_stimulus(lines, path)

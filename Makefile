@@ -227,6 +227,7 @@ ci:
 	bash tb/unit/bic_control_units.sh
 	python3 tb/unit/bic_coef_store_test.py
 	bash tb/unit/bic_gating_units.sh
+	bash tb/equivalence/run.sh
 	python3 scripts/gen_twiddle_rom.py --check
 	python3 scripts/gen_fitter_roms.py --check
 	python3 scripts/gen_design_grade.py --check

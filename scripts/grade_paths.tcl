@@ -1,28 +1,34 @@
 # Setup paths of one mode at one speed grade, by class: the worst path to every failing endpoint (or every
 # endpoint within MARGIN ps of failing), counted by unit and by class, the worst path of each class with its
 # depth and threshold mix, and the cells on the failing paths against the design's SLVT share.
-# Environment: ODB (routed database), SPEF (its extraction), MODE, GRADE (1100 or 1200), OUT (report file),
-# MARGIN (ps, default 0: failing endpoints only). SS corner, propagated clocks.
+# Environment: ODB, SPEF (the extraction of a routed database; without it, placement estimates and ideal clocks),
+# MODE, GRADE (1100 or 1200), OUT (report file), MARGIN (ps, default 0: failing endpoints only), STAGE=cts for
+# propagated clocks on placement estimates. SS corner.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-foreach name {ODB SPEF MODE GRADE OUT} {
+foreach name {ODB MODE GRADE OUT} {
     if {![info exists ::env($name)]} { error "grade_paths: $name is not set" }
 }
 set odb $::env(ODB)
-set spef $::env(SPEF)
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set mode $::env(MODE)
 set grade $::env(GRADE)
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.0}]
-foreach file [list $odb $spef] {
+foreach file [concat $odb $spef] {
     if {![file exists $file]} { error "grade_paths: no file $file" }
 }
 
 open_session
 read_db $odb
-set ::clock_tree_built 1
+set propagated [expr {$spef ne "" || ([info exists ::env(STAGE)] && $::env(STAGE) eq "cts")}]
+set ::clock_tree_built $propagated
 read_sdc [mode_sdc $mode $grade]
 set_wire_parasitics
-dict for {corner tag} $corners { read_spef -corner $corner $spef }
+if {$spef ne ""} {
+    dict for {corner tag} $corners { read_spef -corner $corner $spef }
+} else {
+    estimate_parasitics -placement
+}
 
 # Class of a path by its start and end point names; the first rule that matches wins
 set classes {
@@ -74,7 +80,7 @@ set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 100000
     -slack_max [expr {$margin}] -sort_by_slack]
 
 set out [open $::env(OUT) w]
-puts $out "# grade_paths: [file tail $odb], mode $mode at grade $grade ([get_property [get_clocks clk_a] period] ps clk_a), SS, propagated clocks, SPEF [file tail $spef]"
+puts $out "# grade_paths: [file tail $odb], mode $mode at grade $grade ([format %.0f [get_property [get_clocks clk_a] period]] ps clk_a), SS, [expr {$propagated ? "propagated" : "ideal"}] clocks, [expr {$spef ne "" ? "SPEF [file tail $spef]" : "placement estimates"}]"
 puts $out "# endpoints with setup slack at most $margin ps: [llength $paths]"
 
 set cone_cells [dict create]
@@ -105,12 +111,18 @@ foreach path $paths {
 puts $out "\n## Endpoints by unit"
 foreach unit [lsort [dict keys $by_unit]] { puts $out [format "%-14s %6d" $unit [dict get $by_unit $unit]] }
 
-puts $out "\n## Endpoints by class: count, worst slack, total negative slack (ps)"
+puts $out "\n## Endpoints by class: listed, failing, worst slack, total negative slack (ps)"
 foreach class [lsort [dict keys $by_class]] {
     set slacks [dict get $class_slacks $class]
     set tns 0.0
-    foreach value $slacks { if {$value < 0} { set tns [expr {$tns + $value}] } }
-    puts $out [format "%-18s %6d %8.1f %10.1f" $class [dict get $by_class $class] [tcl::mathfunc::min {*}$slacks] $tns]
+    set failing 0
+    foreach value $slacks {
+        if {$value < 0} {
+            set tns [expr {$tns + $value}]
+            incr failing
+        }
+    }
+    puts $out [format "%-18s %6d %6d %8.1f %10.1f" $class [dict get $by_class $class] $failing [tcl::mathfunc::min {*}$slacks] $tns]
 }
 
 puts $out "\n## Worst path of each class: slack, depth in cells, threshold mix, start and end"

@@ -110,7 +110,7 @@ image: $(BUILD)/3_place.odb
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place.png
 
 # Back end: clock tree, routing, timing ECO and the final layout
-.PHONY: cts route route-eco final image-route
+.PHONY: cts route route-eco final image-route image-units
 
 DESIGN := citron_bic
 PYTHON_EXE ?= python3
@@ -204,9 +204,12 @@ $(LOGS)/6_report_%.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 $(LOGS)/6_report_%_1100.log: $(BUILD)/6_final.odb $(STAMPS)/report.stamp
 	$(call run,MODE=$* GRADE=1100 STAGE=route ODB=$< $(OPENROAD) flow/report.tcl,$@)
 
-# Picture of the routed layout
+# Picture of the routed layout, and of the placement coloured by unit
 image-route: $(BUILD)/6_final.def
 	python3 flow/layout_image.py $(FLOW_HOME) $(BUILD)/6_final.def runs/route.png
+
+image-units: $(BUILD)/3_place.def
+	python3 flow/unit_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place_units.png
 
 # CI: the flow to global placement, its log and floorplan checks, and the early sign-off
 ci-flow: global

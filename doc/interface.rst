@@ -68,7 +68,7 @@ Ports
      - 1
      - in
      -
-     - 1.1 GHz from PLL A (909 ps)
+     - 1.1 GHz from PLL A (909 ps), or 1.2 GHz (833 ps) in the 1,200 MHz grade
    * - ``clk_b``
      - 1
      - in

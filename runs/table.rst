@@ -909,6 +909,66 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *The 1,200 MHz speed grade*, Release 1.3 at 833 ps: flow/report.tcl with ``GRADE=1200 STAGE=route`` in each mode and scripts/grade_paths.tcl in fast, on the final database of 1.3's release run
+     - 2026-12-26 10:11 to 10:36
+     - 6c92685 (scripts), database of 3f7f269
+     - 780 endpoints fail in fast, all in the arithmetic; slow, shift, ports, crossings, resets and SRAM paths pass
+     - -60.7 / +233.2 / +337.1
+     - -17,412.8
+     - +8.9
+     - -
+     - -
+     - -
+   * - ``make units`` of 1.3's RTL at ABC targets of 700 and 624 ps (build folders of their own)
+     - 2026-12-26 10:40 to 10:45
+     - 3f7f269 with 4b1fad8's synthesis script
+     - the same cells in every unit at both targets (FFT 19,383, inverse FFT 21,289)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - first 2.0 round: synthesis to the tree in build/flow, flow on 14 threads (logs of the first attempt, stopped in global placement to take the later RTL, are overwritten)
+     - 2026-12-26 10:32 to 12:05
+     - d8285ae
+     - synthesis 84,547 cells (8,070 BUFx2); global placement -151.3 ps (lock-in integrator add); placement -11.3 ps, 89,474 cells; tree insertion 313.4 / 316.1 ps, skew 36.7 ps; after the tree's setup repair -4.6 ps on 4 endpoints; stopped in the tree's reports to take the next RTL
+     - -11.3 / +282.6 / - (placement)
+     - -551.4 (placement)
+     - -8.7 (placement, before hold repair)
+     - -
+     - -
+     - 13,751 um2, 61% (placement)
+   * - ``signoff run --only power`` on the first 2.0 placement, in a folder of its own
+     - 2026-12-26 11:55 to 11:59
+     - 1fd946b
+     - failed: the power check extracts the routing, and a placement has none, so 2.0's first power figure comes from its first routed layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff run --only lock,design,bench,mutants,coverage`` at 1,100 MHz and ``--only lock,design,bench`` of citron_bic_1200 on the first 2.0 RTL
+     - 2026-12-26 10:32 to 10:39
+     - d8285ae
+     - bench 15 of 15 at both periods (latency 336); coverage 95.0% lines, 91.8% branches; mutants 96.7% and 95.0%, survivor 100 as in 1.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - synthesis of the second 2.0 RTL in a folder of its own
+     - 2026-12-26 12:18 to 12:22
+     - 7be784e (working tree)
+     - 80,239 cells, 5,095 BUFx2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 

@@ -112,6 +112,8 @@ if {[lindex $view 0] eq "sdc"} {
     foreach command $exception_commands { trace add execution $command enter record_exception }
     read_sdc $root/constraints/$mode.sdc
     foreach command $exception_commands { trace remove execution $command enter record_exception }
+    # The SDC sets mode to its base name (fast for fast_1200), so the view's own name is taken again
+    set mode [lindex $view 1]
     write_sdc -no_timestamp $handoff/logs/${design}_$mode.sdc
 
     set channel [open $handoff/logs/${design}_$mode.clocks w]
@@ -157,6 +159,8 @@ if {[lindex $view 0] eq "liberty"} {
         rename ::$command {}
         rename ::sdc_$command ::$command
     }
+    # The SDC sets mode to its base name (fast for fast_1200), so the view's own name is taken again
+    set mode [lindex $view 1]
 
     set lib $handoff/${design}_${mode}_$corner.lib
     write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib.part

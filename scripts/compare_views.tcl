@@ -27,6 +27,8 @@ proc ::set_driving_cell {args} {}
 read_sdc $root/constraints/$mode.sdc
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
+# The SDC sets mode to its base name (fast for fast_1200), so the view's own name is taken again
+set mode $::env(MODE)
 
 # Parasitics again, since a set_load read after them can be timed wrongly until they are read once more
 read_spef -corner $corner $handoff/$design.spef

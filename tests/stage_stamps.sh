@@ -21,7 +21,8 @@ outputs=(1_synth.v 2_floorplan.odb 3_place_global.odb 3_place.odb 4_cts_fast.odb
     logs/5_report_fast.log logs/5_report_slow.log logs/5_report_shift.log 5_eco_fast.odb
     logs/5_eco_fast_report_shift.log 5_eco.odb 6_filled.odb 6_filled.def objects/klayout.lyt 6_filled.gds
     6_grid_pads.txt 6_pads.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
-    logs/6_report_fast.log logs/6_report_slow.log logs/6_report_shift.log)
+    logs/6_report_fast.log logs/6_report_slow.log logs/6_report_shift.log logs/6_report_fast_1100.log
+    logs/6_report_slow_1100.log logs/6_report_shift_1100.log)
 every_stage="synth floorplan global_place place cts repair route report"
 
 # Empty outputs one second apart, all newer than the stamps, as after a whole run

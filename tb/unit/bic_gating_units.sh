@@ -15,17 +15,18 @@ for tool in iverilog vvp timeout python3; do
 done
 
 icg="rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v"
-fitter="rtl/bic_fitter.v rtl/bic_fitter_multiplier.v rtl/bic_cmul_csa.v rtl/bic_cordic.v rtl/bic_divider.v rtl/bic_rom_atan.v \
+fitter="rtl/bic_fitter.v rtl/bic_fitter_multiplier.v rtl/bic_cordic.v rtl/bic_divider.v rtl/bic_rom_atan.v \
     rtl/bic_rom_reciprocal.v rtl/bic_rom_window.v"
-derotator="rtl/bic_lockin_derotator.v rtl/bic_cmul_csa.v rtl/bic_prefix_add.v rtl/bic_rom_cosine.v"
+derotator="rtl/bic_lockin_derotator.v rtl/bic_rom_cosine.v"
+arithmetic="rtl/bic_cmul_csa.v rtl/bic_prefix_add.v"
 design_files="$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")"
 
 declare -A sources
 sources[bic_gating]="tb/unit/bic_gating_tb.v tb/unit/bic_gate_monitor.v $icg rtl/bic_framer.v rtl/bic_sram_tp128x64.v \
-    rtl/bic_lockin.v $derotator $fitter rtl/bic_coef_store.v rtl/bic_sram_sp128x64.v rtl/bic_output.v \
+    rtl/bic_lockin.v $derotator $fitter $arithmetic rtl/bic_coef_store.v rtl/bic_sram_sp128x64.v rtl/bic_output.v \
     tb/models/fakeregfile_128x64.v tb/models/fakeram7_128x64.v"
-sources[bic_derotator_twin]="tb/unit/bic_derotator_twin_tb.v $derotator $icg"
-sources[bic_fitter_twin]="tb/unit/bic_fitter_twin_tb.v $fitter $icg"
+sources[bic_derotator_twin]="tb/unit/bic_derotator_twin_tb.v $derotator $arithmetic $icg"
+sources[bic_fitter_twin]="tb/unit/bic_fitter_twin_tb.v $fitter $arithmetic $icg"
 sources[bic_scan_gates]="tb/unit/bic_scan_gates_tb.v tb/unit/bic_icg_count_model.v tb/unit/bic_gating_cells.v \
     tb/models/*.v $design_files"
 

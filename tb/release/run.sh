@@ -42,7 +42,7 @@ for twin in fitter lockin; do
             rtl/bic_lockin.v $derotator rtl/bic_cmul_csa.v rtl/bic_prefix_add.v rtl/bic_rom_cosine.v $common"
     fi
     if iverilog -g2005 -DVCD="\"$out/$twin.vcd\"" -o "$out/$twin.vvp" $sources > "$log" 2>&1 \
-        && timeout 600 vvp -n "$out/$twin.vvp" >> "$log" 2>&1 \
+        && timeout 2400 vvp -n "$out/$twin.vvp" >> "$log" 2>&1 \
         && grep -q "^twin_$twin:" "$log" && ! grep -q "^FAIL" "$log" \
         && python3 tb/release/compare_vcd.py "$out/$twin.vcd" twin_${twin}_tb.old twin_${twin}_tb.dut \
             --from-ps 30000 >> "$log" 2>&1; then

@@ -58,7 +58,9 @@ run_one() {
     local bench=$1 fault=$2 expect=$3
     local log="$out/$bench.$fault.log" plusarg=""
     [ "$fault" = none ] || plusarg="+$fault"
-    timeout 600 vvp -n "$out/$bench.vvp" $plusarg > "$log" 2>&1 || true
+    # The fitter's carry-save tree is one flat bus since 2.0, which Icarus evaluates about ten times slower than
+    # 1.3's word arrays, so its twin takes about 9 minutes
+    timeout 2400 vvp -n "$out/$bench.vvp" $plusarg > "$log" 2>&1 || true
     if grep -q "^PASS $bench\$" "$log" && ! grep -q "^ERROR\|^FAIL" "$log"; then
         verdict=pass
     elif grep -q "^FAIL $bench" "$log"; then

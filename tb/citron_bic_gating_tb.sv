@@ -580,18 +580,23 @@ module citron_bic_gating_tb;
   endtask
 
   // Lock-in results, read as the host does: SNAPSHOT_COUNT before and after, again if it moved
+  // At L = 0 a snapshot can come every block (107 ns at 833 ps), sooner than six transfers end, so there the
+  // host reads only the low words (low_only), the ones that check compares; the high words then read as 0
   task automatic read_result(int channel, output longint result_i, output longint result_q,
-                             output logic [31:0] words [0:3]);
+                             output logic [31:0] words [0:3], input bit low_only = 0);
     logic [31:0] status_start, status_end;
     int tries = 0;
     do begin
       reg_read(ADDR_STATUS, status_start, 1);
-      for (int w = 0; w < 4; w++) reg_read(ADDR_RESULT + 4 * channel + w, words[w], 1);
+      for (int w = 0; w < 4; w++) begin
+        if (low_only && w % 2 == 1) words[w] = 32'd0;
+        else reg_read(ADDR_RESULT + 4 * channel + w, words[w], 1);
+      end
       read_status(status_end);
       tries++;
     end while (status_start[31:16] !== status_end[31:16] && tries < 16);
     if (status_start[31:16] !== status_end[31:16]) fail($sformatf("RESULT of channel %0d changed on every read", channel));
-    if (words[1][31:8] !== {24{words[1][7]}} || words[3][31:8] !== {24{words[3][7]}})
+    if (!low_only && (words[1][31:8] !== {24{words[1][7]}} || words[3][31:8] !== {24{words[3][7]}}))
       fail($sformatf("RESULT high words 0x%08x 0x%08x of channel %0d not sign-extended", words[1], words[3], channel));
     result_i = $signed({words[1][7:0], words[0]});
     result_q = $signed({words[3][7:0], words[2]});
@@ -841,7 +846,7 @@ module citron_bic_gating_tb;
       longint result_i, result_q;
       logic [31:0] words [0:3];
       bit found = 0;
-      read_result(c, result_i, result_q, words);
+      read_result(c, result_i, result_q, words, 1);
       for (int b = 1; b <= 4 && !found; b++)
         found = words[0] == 32'(table_window(watched[c], 0, b, 0)) && words[2] == 32'(table_window(watched[c], 0, b, 1));
       if (!found) fail($sformatf("L = 0: channel %0d reads 0x%08x 0x%08x", c, words[0], words[2]));

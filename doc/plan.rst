@@ -567,14 +567,14 @@ Budgets
 -------
 
 - Clock insertion at SS is at most 350 ps from the clk_a and clk_b pins to every flop and macro. The root (pin wire, ICG, NAND2 and NAND3 in SLVT) gets 70 ps and the tree 255 ps, which leaves 25 ps. An LVT root alone is about 73 ps before wire and an LVT tree at this size about 300 ps, so the root cells and the clock buffers are SLVT (about 1% of cells). The tree is built with clock wires estimated on M5, and the SRAM clock pins hang on the flop tree rather than a macro tree of their own. The two ICG paths are placed side by side so that clk_a and clk_b differ by less than 25 ps. Skew is 80 ps at most, and the registers on the ``in_*`` and ``out_*`` paths stay within 30 ps of the mean arrival, as the sign-off port check wants on ASAP7.
-- Setup at 909 ps with 27 ps uncertainty and 5% OCV. The 16x16 multipliers take two pipeline stages plus the final adder.
+- Setup at 833 ps with 25 ps uncertainty and 5% OCV for the 1,200 MHz grade, which the whole flow closes, and at 909 ps with 27.3 ps for the 1,100 MHz grade on the same layout. The 16x16 multipliers take two pipeline stages plus the final adder.
 - SLVT is at most 25% of cells. The flops and the logic are synthesized LVT and RVT first, with LVT named first so the flops are LVT, and the repair may use SLVT. We aim at 20% so the last repairs have room.
 - Hold in shift at FF shares the functional tree, so the chains are stitched by location to keep each scan path short.
 
 Levels and sign-off
 -------------------
 
-There is one design level, ``citron_bic``, configured by signoff/citron_bic.toml with the locked signoff/citron_bic.limits.toml. We keep it flat because the tightest budgets are the clock's: one mux at the root reaching every flop and seven macros in 350 ps, and two sources within 25 ps. A partition would add abstract latency errors to those. Since the design is flat, there is no hierarchy to time across and no flat-timing script. The project's own scripts measure what the sign-off command doesn't: utilization and outline, insertion delay, the clk_a to clk_b balance and skew, the SLVT share, clock slew if the SDC limits it, the clock switch simulation, the scan shift simulation through every chain, the four-state reset simulation, and the floorplan and scan targets in CI.
+There is one design, signed off as two levels of one layout: ``citron_bic``, the 1,100 MHz grade, configured by signoff/citron_bic.toml with the locked signoff/citron_bic.limits.toml, and ``citron_bic_1200``, the 1,200 MHz grade, configured by signoff/citron_bic_1200.toml with its locked limits (section Speed grade). We keep it flat because the tightest budgets are the clock's: one mux at the root reaching every flop and seven macros in 350 ps, and two sources within 25 ps. A partition would add abstract latency errors to those. Since the design is flat, there is no hierarchy to time across and no flat-timing script. The project's own scripts measure what the sign-off command doesn't: utilization and outline, insertion delay, the clk_a to clk_b balance and skew, the SLVT share, clock slew if the SDC limits it, the clock switch simulation, the scan shift simulation through every chain, the four-state reset simulation, and the floorplan and scan targets in CI.
 
 M4 pads of the grid stacks
 --------------------------
@@ -588,4 +588,57 @@ Release 1.1 made the same change as a metal-only ECO on the 1.0 database, a sign
 RTL freeze
 ----------
 
-The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating). Release 1.3 changes one line of the framer for a failing test: the flush at a slot's start also needs the slot to be live, since an empty slot right after a run's first block flushed that block out of the transforms (commit 3f7f269).
+The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating). Release 1.3 changes one line of the framer for a failing test: the flush at a slot's start also needs the slot to be live, since an empty slot right after a run's first block flushed that block out of the transforms (commit 3f7f269). Release 2.0 changes the arithmetic units for the 1,200 MHz grade (section Speed grade), each commit naming the class of paths and the path that asked for it.
+
+Speed grade
+-----------
+
+Release 2.0 adds a 1,200 MHz grade from the same die: clk_a at 833 ps (1.2 GHz, 4/3 of a 900 MS/s band) with 25.0 ps of setup uncertainty in modes fast, slow and shift, clk_b, reg_clk and scan_clk as before. One RTL, one placement, one clock tree and one route serve both grades, and the grade is one parameter of constraints/common.tcl (``grade``, set by each mode's SDC) that sets the clk_a period, its uncertainty and the core period, so the port budgets, the crossings' bounds of one core period and the reset bound follow it. The flow closes at 833 ps from synthesis to the ECO (``flow_grade`` in flow/setup.tcl). Every 909 ps check is looser than its 833 ps form and hold does not depend on the period, so the 1,100 MHz grade is a second sign-off of the same database.
+
+Release 1.3's layout timed at 833 ps misses by 60.7 ps on 780 endpoints, all in mode fast and all in the arithmetic (runs/speed_grade.rst). Registers cost power at 1,100 MHz as well, where 1.3 leaves 3.06 mW under the 90.0 mW goal (about 800 flops at 3.8 uW each with their share of the tree), so the fixes that add no register and no cycle come first.
+
+.. list-table:: Fixes of release 2.0 by class of path
+   :header-rows: 1
+
+   * - class (1.3 at 833 ps)
+     - cause
+     - fix
+     - latency
+     - flops
+   * - twiddle multipliers, Booth digit selects (-60.7 ps)
+     - a digit flop drives 34 select gates through three buffers (95 ps)
+     - a copy of each digit register for each of its two row sets
+     - none
+     - +192
+   * - twiddle multipliers, tree (-59.9 ps)
+     - six levels of full adders for 17 rows, eleven XOR levels deep
+     - 4:2 compressors (bic_cmul_csa); the sign-extension constant and the rounding half go into free bits of the first and last rows, and the two owed ones of the top digits skip the tree into the two adds, so 16 rows take three levels, nine XOR levels
+     - none
+     - +24
+   * - twiddle multipliers, final and rounding adds (-45.7 and -37.6 ps)
+     - ABC folded the Kogge-Stone carries into ripple chains of MAJ and OR3 cells
+     - bic_prefix_add, a Kogge-Stone adder whose merged group generates are kept through ABC (a kept copy of every passed-on bit had cost 4,365 buffers)
+     - none
+     - none
+   * - W8 multipliers, scale select
+     - one ``odd`` flop a half on 73 loads
+     - a copy for each group of rows it steers
+     - none
+     - +8
+   * - bin multiply, derotator, fitter multiplier (-47.9, -49.7, -52.7 ps)
+     - five or six levels of full adders in the first stage
+     - the same 4:2 tree: 33 rows to the five registered ones in three levels, 17 rows to two in four
+     - none
+     - none
+   * - lock-in integrators (-151.3 ps at the first 2.0 global placement)
+     - ABC folded the 40-bit integrator adds into ripple chains of OR3 and OA211 cells
+     - bic_prefix_add for both sums
+     - none
+     - none
+   * - every class
+     - ABC's target of 700 ps came from 909 ps
+     - ABC's target is the core period less 209 ps, 624 ps
+     - none
+     - none
+
+Synthesis merges a few of the copies whose inputs are constant in a given multiplier, so the flops grow by 160 (11,167 against 1.3's 11,007), and the cells by 4,618 (80,239 against 75,621), most of them the prefix adders. At 3.8 uW a flop the added flops cost about 0.6 mW at 1,100 MHz, and the logic's share is measured by the sign-off's power check on the routed layout (runs/power.rst), since the check extracts the routing and cannot run on a placement. No register was added to a transform or the bin multiply, so the latency table above holds unchanged for 2.0 and the bench measures 336 cycles at both periods. A fourth multiplier register, or one at a butterfly or the bin multiply, stays the next step for any class that the placed analysis at 833 ps still shows failing.

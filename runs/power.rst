@@ -658,3 +658,95 @@ gated groups give the same figures as in 1.2 to within 0.03 mW a group, and the 
 
 The total is 3.06 mW under the goal of 90.0 mW. The scripts first ran on the sign-off folder of the release run's
 ``make signoff``, before ``signoff run --release`` wrote the same folder again.
+
+Release 2.0
+-----------
+
+Release 2.0 reworks the arithmetic for the 1,200 MHz grade (design plan, Speed grade) and adds 160 flops. The workload
+and the gating are those of 1.3. The sign-off's power check of its release run at 1,100 MHz (record *Releases*, section
+Release 2.0) and the two scripts above on that run's final database and the sign-off folder of its ``make signoff``
+(output in build/power/nets_2_0.tsv and groups_2_0.json) give:
+
+.. list-table:: By kind, workload in mode fast at TT, 1,100 MHz (mW)
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 2.0
+     - change
+   * - total
+     - 86.94
+     - 88.60
+     - +1.66
+   * - clock network
+     - 10.13
+     - 10.42
+     - +0.29
+   * - flops
+     - 13.77
+     - 14.21
+     - +0.44
+   * - logic
+     - 17.56
+     - 18.49
+     - +0.93
+   * - macros (14.00 added in both)
+     - 45.49
+     - 45.49
+     - 0.00
+   * - leakage
+     - 1.08
+     - 1.12
+     - +0.04
+
+.. list-table:: By unit, 1,100 MHz (mW)
+   :header-rows: 1
+
+   * - unit
+     - 1.3
+     - 2.0
+     - flops
+     - logic
+     - clock tree
+   * - u_fft
+     - 32.71
+     - 33.37
+     - +0.31
+     - +0.14
+     - +0.22
+   * - u_ifft
+     - 34.79
+     - 35.51
+     - +0.24
+     - +0.24
+     - +0.23
+   * - u_binmul
+     - 3.15
+     - 3.06
+     - -0.11
+     - +0.12
+     - -0.10
+   * - u_lockin
+     - 1.11
+     - 1.09
+     - 0.00
+     - +0.02
+     - -0.04
+   * - unattributed logic
+     - 0.00
+     - 0.38
+     - 
+     - +0.38
+     - 
+
+Every other unit is within 0.03 mW of 1.3. The transforms take 1.38 mW of the rise: the digit register copies and
+their share of the tree in the twiddle multipliers, and the prefix adders. The 0.38 mW of logic that the script leaves
+unattributed sits on cells that it finds on no unit's net. Their place was not traced. The layout has 9.7% SLVT cells
+against 7.7%. The total is 1.40 mW under the goal of 90.0 mW. The workload has no fit, as in 1.3, and a fit without a
+pause would add about 2.9 mW, which the goal does not cover (Open in the README).
+
+At 1,200 MHz the same workload at 833 ps a cycle gives 95.12 mW (the power check of citron_bic_1200 in the same
+``make signoff``, a goal with no bound): clock network 11.36, flops 15.49, logic 20.01, macros 48.27 and leakage 1.12
+mW. The plan's estimate was about 95 mW, from scaling 1.3's dynamic part. The macros rise with the clock because the
+kit's views charge every edge of every SRAM clock pin, and the 2 mW added to each macro does not scale. The static IR
+drop at this current is 2.51% on VDD and 2.64% on VSS (1,100 MHz: 2.30% and 2.42%), against 3%.

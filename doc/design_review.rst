@@ -141,3 +141,37 @@ The faults below were found in the plan before design work, each with a concrete
      - passes: on the routed layout of the second release run of 1.2 every sink, the 12 SRAM clock pins included, is reached within 305.4 ps from clk_a and 309.1 ps from clk_b, and the gated pin u_coef.u_bank0.u_macro/clk gives 460 / 450 ps in the clock switch simulation
 
 The framer's start margin of two samples has no slack at one phase of the valid pattern, where the word holding new samples 94 and 95 becomes readable in the cycle in which it is first read. The margin counts samples that can be read, not writes issued, and the bench drives every phase of the three-in-four pattern.
+
+Release 2.0
+-----------
+
+A reading of the speed-grade plan of release 2.0 (design plan, Speed grade) found three more faults. The review numbers them 16 to 18 in a series of its own, and they are listed here under those numbers. The state column gives the result of the release run of 2.0 (runs/release.rst, section Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 30 26 20 13
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - 16
+     - high
+     - The constraints fixed clk_a at 909 ps, its uncertainty at 27.3 ps and the core period at 909 in every mode, and the flow's repair, tree, hold and ECO stages read mode fast. The one database was then closed at 909 ps and the 1,200 MHz grade opened short: 1.3's release layout timed at 833 ps misses by 60.7 ps on 780 endpoints (runs/speed_grade.rst). ABC's 700 ps target also came from 909 ps.
+     - The grade is one parameter of constraints/common.tcl, which sets the clk_a period, its uncertainty and the core period together. Every flow stage reads the SDC of the 1,200 MHz grade, and ABC's target is the core period less 209 ps (624 ps).
+     - The flow's stage reports at 833 ps, and SIGNOFF PASS of both levels on one database.
+     - passes: the flow's stage reports are at 833 ps (placement -3.6 ps, after the tree -0.03 ps, after routing +3.9 ps in fast); citron_bic_1200 passes ``signoff run --release`` on the layout of ``make signoff``, and citron_bic passes both, with fast at +77.6 ps against 1.3's +13.0 ps
+   * - 17
+     - medium
+     - The 1,200 MHz limits give clk_a 833 ps in modes fast, slow and shift, but slow.sdc and shift.sdc created clk_a at 909 ps, so that level's SDC check failed in two modes. In silicon PLL A runs at 1.2 GHz in slow and shift too, where the mux's control flops on the raw clk_a and the reset bound are timed.
+     - constraints/slow_1200.sdc and shift_1200.sdc create clk_a at 833 ps like fast_1200.sdc, and the hand-off gives the slow views of that grade too.
+     - ``signoff run`` of citron_bic_1200 (sdc, slack) in all three modes, and check-handoff of its views.
+     - passes: the sdc and slack checks of citron_bic_1200 pass in all three modes (setup +3.9, +288.3 and +351.8 ps at SS); check-handoff {HOCHECK}
+   * - 18
+     - medium
+     - One RTL serves both grades, so every added register is paid for at 1,100 MHz, where 1.3 leaves 3.06 mW under the 90.0 mW goal (about 800 flops at 3.8 uW each). A fourth register in the six twiddle multipliers and one in the bin multiply would leave nothing for threshold swaps.
+     - Fixes that add no register come first: a copy of each high-fanout select register per consumer group, 4:2 compressor trees, and the synthesis target at 833 ps. Each RTL change carries its power cost at 1,100 MHz.
+     - The sign-off's power check on the first placement of 2.0 and in the release run, by kind and unit against 1.3 (runs/power.rst).
+     - passes: 88.60 mW at 1,100 MHz against 90.0 mW (1.3: 86.94 mW), +1.38 mW of the rise in the transforms; 95.12 mW at 1,200 MHz. The power check cannot run on a placement, since it extracts the routing, so its first 2.0 figure is from the first routed layout, the release run's

@@ -1,13 +1,15 @@
 Citron-BIC integration notes
 ============================
 
-Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (909 ps, from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
+Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
 
-The hand-off is the layout of release 1.3. Release 1.2 gated the clocks of 22 groups for power (design plan, Clock gating), on release 1.1's outline, pins, supply straps and modes, with every port keeping 1.1's behaviour cycle for cycle, and made the grid's M4 pad fix, an ECO of its own in 1.1, a step of the final stage, so the kit's DRC deck finds no M4 tip-to-tip marker on the whole die. Release 1.3 is 1.2 with one line of the framer changed, and a new layout built from it on the same outline, pins, straps and modes. The sign-off command passes the layout, and one target of the specification is missed (see Open items for the chip).
+The hand-off is the layout of release 2.0, which is sold in two speed grades from the one layout. In the 1,100 MHz grade (level ``citron_bic``) clk_a is 909 ps and each band is converted at 825 MS/s. In the 1,200 MHz grade (level ``citron_bic_1200``) clk_a is 833 ps in every mode, since PLL A then runs at 1.2 GHz in slow and shift too, and each band is converted at 900 MS/s. clk_b, reg_clk and scan_clk are the same in both. The hand-off carries the SDC and Liberty views of modes fast and slow for each grade (``citron_bic_fast``, ``citron_bic_slow``, ``citron_bic_fast_1200``, ``citron_bic_slow_1200``), and the chip uses the set of the grade it bins the part to.
 
-Change in 1.3, and a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through the empty slots until the next block starts. A steady three-in-four input is not affected, since each block then starts at the next slot boundary, and neither is a pause anywhere after the first block. In 1.3 only a slot that carries a block can flush. A chip built on an earlier hand-off must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first (the framer's unit bench shows that three in four, at every phase of the pattern and several start delays, leaves no empty slot in a run).
+Change in 2.0. Release 2.0 reworks the arithmetic of the transforms, the bin multiply, the lock-in and the fitter so that the one layout closes at 833 ps (design plan, Speed grade). No register was added on the data path, so the latency in core cycles, the block rate and every output, lock-in result and register value are those of 1.3, cycle for cycle: the equivalence bench drives 2.0 and 1.3 side by side and finds them equal at no offset at both periods. For the band combiner nothing changes in cycles. In time, the latency shrinks with the period in the 1,200 MHz grade (336 cycles are 305.4 ns at 909 ps and 279.9 ns at 833 ps), and the port budgets, 40% of the period at the input and 45% at the output, tighten to 333 and 375 ps.
 
-Every figure below comes from the release run of 1.3, the clean ``make signoff`` described in the record "Releases", section Release 1.3, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
+Release 1.3 fixed a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. A chip built on one of those hand-offs must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first.
+
+Every figure below comes from the release run of 2.0, the clean ``make signoff`` described in the record "Releases", section Release 2.0, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
@@ -64,9 +66,9 @@ Clocks
 
 clk_a and clk_b come straight from PLL A and PLL B and must reach the four copies balanced, because the port budgets count from the mean clock arrival inside the block and the combiner aligns the bands with one fixed delay. The block's insertion delay from each clock pin to its registers is at most 350 ps at SS, and clk_a and clk_b are within 25 ps of each other, so the neighbours on the same PLL outputs can be balanced to it. reg_clk and scan_clk need no balancing against the core clocks.
 
-The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 314.8 ps from clk_a, 316.2 ps from clk_b, a balance of 1.4 ps and a skew of 32.4 ps. The clock gates inside the block (27 ICGs, with the mux's two) are sinks of the tree above them, and their flops and SRAM pins are counted in these arrivals.
+The insertion delay of a source is the latest arrival of the rising edge at SS, with propagated clocks and extracted parasitics, over every flop clock pin and SRAM clock pin that the source reaches through ``bic_clock_mux`` (the mux's own flops on the raw source are not counted). It is timed with the SDC as written, which puts a BUFx4 driving cell on the clock pin and a 5% late derate on the tree, so it errs on the high side. The balance of clk_a and clk_b is the difference of their largest insertion delays. Skew is the largest minus the smallest of the same arrivals. ``make check-clocks`` measures all three, and gave 317.7 ps from clk_a, 320.6 ps from clk_b, a balance of 2.9 ps and a skew of 38.2 ps. The tree is the same in both grades. The clock gates inside the block (27 ICGs, with the mux's two) are sinks of the tree above them, and their flops and SRAM pins are counted in these arrivals.
 
-The Liberty views carry the tree as seen from the pin, without a driver and without derates, at every corner. The figures below are their ``max_clock_tree_path`` for the rising edge, each source taken in the mode in which it drives the core.
+The Liberty views carry the tree as seen from the pin, without a driver and without derates, at every corner. The figures below are their ``max_clock_tree_path`` for the rising edge, each source taken in the mode in which it drives the core. The views of the two grades give the same figures, since the period does not enter them.
 
 .. list-table:: Latest rising clock edge at a register, from the pin (ps)
    :header-rows: 1
@@ -79,27 +81,27 @@ The Liberty views carry the tree as seen from the pin, without a driver and with
    * - ``clk_a``
      - fast
      - 288.4
-     - 223.6
-     - 189.9
+     - 223.7
+     - 190.3
    * - ``clk_b``
      - slow
-     - 290.5
-     - 225.3
-     - 191.4
+     - 290.7
+     - 225.6
+     - 192.0
    * - ``reg_clk``
      - fast and slow
-     - 207.3
-     - 158.9
-     - 134.6
+     - 206.7
+     - 162.0
+     - 140.1
 
 The views' ``min_clock_tree_path`` of clk_a and clk_b (15 to 25 ps) is the arrival at the mux's own control flops on the raw source, not at the core tree. In the mode in which a source is switched off, that source reaches only those flops, so its view shows a tree of 16 to 27 ps.
 
 Clock gating
 ------------
 
-Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,702 of the 11,021 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +164.2 ps for setup at SS and +58.4 ps for hold at FF, the latter at the mux's own gate in mode slow (the flow's report of the final database). On the workload 38.6% of the core clock's edges at its sinks are gated off.
+Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,664 of the 11,181 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +43.0 ps for setup at SS at 833 ps (+116.7 ps at 909 ps), at the derotator's input gate, and +62.8 ps for hold at FF, at its second stage's gate (the flow's reports of the final database at both grades).
 
-The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix above, and no port was added. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
+The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix above, and no port was added; 2.0 changed no cycle either. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
 
 Clock switch
 ------------
@@ -146,7 +148,7 @@ The register port runs on reg_clk alone and never waits on the core clock. The h
 Port timing
 -----------
 
-Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 283.1 ps late and 233.4 ps early in fast, and the register port's is 206.3 ps late and 173.0 ps early, with the derates and no driver at the pin.
+Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 277.3 ps late and 228.0 ps early in fast, and the register port's is 205.8 ps late and 175.5 ps early, with the derates and no driver at the pin. The references and latencies are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +159,12 @@ Every budget counts from the clock's arrival at a reference register inside the 
      - output delay, max / min
    * - ``in_data``, ``in_valid``
      - core clock
-     - 40% of the period (363.6 ps fast, 454.4 ps slow) / 0
+     - 40% of the period (363.6 ps fast at 1,100 MHz, 333.2 ps fast at 1,200 MHz, 454.4 ps slow) / 0
      -
    * - ``out_data``, ``out_valid``
      - core clock
      -
-     - 45% of the period (409.1 ps fast, 511.2 ps slow) / 0
+     - 45% of the period (409.1 ps fast at 1,100 MHz, 374.9 ps fast at 1,200 MHz, 511.2 ps slow) / 0
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 3.2 ns / 0
@@ -172,42 +174,48 @@ Every budget counts from the clock's arrival at a reference register inside the 
      -
      - 3.2 ns / 0
 
-The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +13.0 ps in fast and +233.2 ps in slow, and a worst hold slack at FF of +8.9 ps in both (at the scan input ``u_lockin.integrator[3].integral_q[13]/SI``). Paths through the SRAMs are estimates.
+The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +77.6 ps in fast and +288.3 ps in slow at 1,100 MHz, and +3.9 ps in fast and +288.3 ps in slow at 1,200 MHz, and a worst hold slack at FF of +9.0 ps in both modes and grades. Paths through the SRAMs are estimates.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 86.94 mW in mode fast at TT on the workload's activity, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 1.2: 86.01 mW, release 1.1: 98.93 mW).
+``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 88.60 mW in mode fast at TT on the workload's activity at 1,100 MHz, and 95.12 mW at 1,200 MHz, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 1.3: 86.94 mW, release 1.1: 98.93 mW).
 
 .. list-table:: Power on the workload, mode fast, TT (mW)
    :header-rows: 1
 
    * - part
+     - 2.0 at 1,200 MHz
+     - 2.0 at 1,100 MHz
      - 1.3
-     - 1.2
      - 1.1
    * - clock network (tree buffers, ICGs, mux cells)
+     - 11.36
+     - 10.42
      - 10.13
-     - 10.09
      - 14.18
    * - flops
+     - 15.49
+     - 14.21
      - 13.77
-     - 13.75
      - 17.65
    * - logic
+     - 20.01
+     - 18.49
      - 17.56
-     - 16.68
      - 16.60
    * - SRAM macros, 14.00 of it added
+     - 48.27
      - 45.49
      - 45.49
      - 50.49
    * - total
+     - 95.12
+     - 88.60
      - 86.94
-     - 86.01
      - 98.93
 
-Leakage, 1.08 mW, is part of these rows. The logic of 1.3 draws 0.88 mW more than 1.2's, in the transforms, from the new layout's timing repair (7.7% SLVT cells against 5.5%). The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.30% on VDD and 2.31% on VSS, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
+Leakage, 1.12 mW, is part of these rows. Release 2.0 draws 1.66 mW more than 1.3 at 1,100 MHz, 1.38 mW of it in the transforms, from the copied digit registers and the prefix adders of the twiddle multipliers (runs/power.rst). The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.30% on VDD and 2.42% on VSS at 1,100 MHz and 2.51% and 2.64% at 1,200 MHz, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
 
 Test
 ----

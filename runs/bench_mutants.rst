@@ -146,3 +146,16 @@ Why the waiting swap is not reached. A further top-level run was written for mut
 A fault in the framer. The first version of that run sent the first block alone and then paused, and its first output block differed from the model's (block 0 at output 16: 0xd8d1fc5b, expected 0x0000ffff). Probes showed a flush in each empty slot after the run's first block: ``first_block`` holds until the next block starts, and the flush at a slot's start did not ask for a live slot, so the transforms and the output stage dropped the first block in flight, and the lock-in's period and the phase queue restarted. Release 1.2 has this fault, and the framers of releases 1.0 and 1.1 have the same lines (read at commits 20f8bdb and 1ebae1b, not simulated). A host that pauses for a slot or more right after a run's first block loses that block's 96 outputs; steady three-in-four input is not affected, since every block then starts at the next boundary. The flush now also needs a live slot (commit 3f7f269). The pauses run sends the first block alone before its first pause, and fails on the framer of 1.2 (every block of the run differs from the model's from block 0 on, which is the first block dropped); the framer's unit bench has a case with a pause of two slots after the first block, in which its check that every flush comes with a valid ``x_first`` fails three times on the framer of 1.2 and passes on the fixed one.
 
 Run after the changes: ``signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3f7f269 (the working tree of that commit): lock, design, bench (the locked bench's nine runs and the second bench's seven) and coverage pass, lines 94.9% and branches 91.8%; the first draw catches 30 of 30 and 19 of 20 (survivor 100), the second, ``--only mutants --seed 2``, 30 of 30 and 17 of 20 (survivors 95, 97, 102). ``bash tb/unit/bic_control_units.sh`` and ``bash tb/unit/bic_gating_units.sh`` pass on the fixed framer.
+
+Release 2.0
+-----------
+
+Release 2.0 changes the arithmetic (4:2 trees, prefix adders, copied select registers), so the sign-off's draw of 30
+mutants and 20 control mutants was made again on its RTL, in each level's sign-off of the release run (runs/release.rst,
+section Release 2.0). In ``make signoff`` of citron_bic (909 ps) the benches caught 30 of 30 and 19 of 20. The locked
+bench alone, which is what ``--release`` counts, caught 29 of 30: the survivor is mutant 0, the fitter's ``accept``
+held at 0 in ``~reset & accept`` (rtl/bic_fitter.v, the logic of ``u_fitter.fit_start``), which the second bench
+catches. The control survivor is mutant 100 (rtl/bic_regs.v, the reset value of FIT_ENABLE's core copy), equivalent as
+in 1.3. ``signoff run --release`` gave the same counts at both grades (29 of 30 and 19 of 20 by the locked bench,
+at least 85% and 70% needed). In ``make signoff`` of citron_bic_1200 the mutation check failed before any mutant, on
+the second bench's read at L = 0 that the release record describes. The second draw (``--seed 2``) was not repeated.

@@ -198,3 +198,43 @@ register tree, where 1.2 had two (+1.5 and +1.2 ps), to balance the ungated flop
 (insertion 316.2 against 309.1 ps from clk_b). Of the 1.5 ps by which the worst leaf got shorter, the delay buffers give 1.0 ps (3.7 against 2.7 ps), the register tree's seven stages 0.3 ps (9.6 against 9.3 ps) and the root 0.1 ps.
 At FF the same leaf reads 450.9 ps low, against 448.9 ps at 1.2's worst FF leaf.
 
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the mux and the tree builder's settings and builds a new tree on the new placement. The clock
+switch simulation of its release run (record *Releases*, section Release 2.0) ran twice on the same netlist and SDF at
+SS: with clk_a at 455/455 ps against a 455 ps limit (``make sim-clock-switch``) and at 417/417 ps against 417 ps for the
+1,200 MHz grade (``make sim-clock-switch-1200``). Both pick the same leaf and SRAM pin from the STA of the pulses.
+
+.. list-table:: Shortest pulses in simulation (ps)
+   :header-rows: 1
+
+   * - point
+     - 1.3 at 455
+     - 2.0 at 455
+     - 2.0 at 417
+   * - mux output, high
+     - 452
+     - 453
+     - 415
+   * - worst leaf, low
+     - 445 (``u_lockin.period_end``)
+     - 444 (``u_lockin.integrator[4].integral_i[11]``)
+     - 406
+   * - gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, low
+     - 447
+     - 450
+     - 412
+   * - longest switch, clk_b cycles
+     - 5.65
+     - 5.72
+     - 5.45
+
+The distortion is the same at both phases, since it comes from the difference between the rise and fall delays of the
+cells, not from the period. tb/netlist/clock_pulse_trace.tcl on the worst leaf (the final database and its SPEF of
+mode fast) gives its high pulse at SS cell by cell: the root leaves it at 452.7 ps, each of the tree's BUFx12f adds 1.0
+to 1.3 ps, and four delay buffers (``delaybuf_7_clk_a`` to ``delaybuf_10_clk_a``, +4.9 ps together) stand between the
+root and the leaf buffer, where 1.3's path had three (+3.7 ps). Behind the leaf buffer come another delay buffer
+(+1.6 ps), the integrator's gate and its subtree, whose second buffer adds 2.6 ps, so the leaf sees 465.7 ps high and
+444.3 ps low. The 1,100 MHz leaf is 1 ps worse than 1.3's; the mux output and the SRAM pin are not worse.

@@ -231,8 +231,8 @@ Test
      - inverting
    * - 0 to 13 (``scan_in[0:13]``, ``scan_out[0:13]``)
      - core
-     - 714 to 717
-     - all but 0 and 4
+     - 726 to 728
+     - 2, 3, 7, 8, 11 and 13
    * - 14 and 15 (``scan_in[14:15]``, ``scan_out[14:15]``)
      - register
      - 490 and 499
@@ -243,9 +243,9 @@ A shift pattern is run as follows:
 1. Hold ``scan_mode`` at 1 for the whole test, and ``rst_core_n`` and ``rst_reg_n`` high.
 2. Set ``scan_en`` to 1 and run scan_clk at 10 ns or slower. clk_a, clk_b and reg_clk may keep running, since ``scan_mode`` keeps them off both trees.
 3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
-4. Shift at least 717 cycles to load or unload every chain.
+4. Shift at least 728 cycles to load or unload every chain.
 
-The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,001 scan inputs has a timed hold check in shift at FF, the worst at +8.9 ps. The sign-off times shift with ``scan_en`` held at 1 (+408.6 ps setup at SS, +8.9 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
+The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,161 scan inputs has a timed hold check in shift at FF, the worst at +9.0 ps. The sign-off times shift with ``scan_en`` held at 1 (+427.8 ps setup at SS at 1,100 MHz and +351.8 ps at 1,200 MHz, +5.7 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
 
 Figures and the runs that gave them
 -----------------------------------
@@ -257,35 +257,35 @@ Figures and the runs that gave them
      - result
      - run
    * - throughput, mean spacing of output blocks
-     - 128 cycles
-     - the bench's workload on the RTL in ``signoff run``
+     - 128 cycles at both periods
+     - the bench's workload on the RTL in ``signoff run`` of both levels
    * - input-to-output latency, worst sample
-     - 336 core cycles (at most 350)
-     - same run
+     - 336 core cycles (at most 350) at both periods
+     - same runs
    * - power on the workload, mode fast, TT
-     - 86.94 mW (at most 90.0): clock 10.13, flops 13.77, logic 17.56, macros 45.49
-     - ``signoff run`` (power), record "Power of release 1.1 and the clock gating estimate", section Release 1.3
+     - 88.60 mW at 1,100 MHz (at most 90.0): clock 10.42, flops 14.21, logic 18.49, macros 45.49; 95.12 mW at 1,200 MHz
+     - ``signoff run`` (power) of both levels, record "Power of release 1.1 and the clock gating estimate", section Release 2.0
    * - clock switch, 200 switches
-     - longest 5.65 clk_b cycles, shortest pulse 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM pin (455 ps needed)
-     - ``make sim-clock-switch`` with SDF at SS, record "Clock switch pulse width"
+     - longest 5.72 clk_b cycles, shortest pulse 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, 415, 406 and 412 ps (417 ps needed)
+     - ``make sim-clock-switch`` and ``make sim-clock-switch-1200`` with SDF at SS, record "Clock switch pulse width", section Release 2.0
    * - insertion delay, balance and skew at SS
-     - 314.8 and 316.2 ps, 1.4 ps, 32.4 ps
+     - 317.7 and 320.6 ps, 2.9 ps, 38.2 ps
      - ``make check-clocks``
    * - setup at SS and hold at FF, extracted parasitics
-     - fast +13.0 / +8.9 ps, slow +233.2 / +8.9 ps, shift +408.6 / +8.9 ps
-     - ``signoff run``
+     - at 1,100 MHz fast +77.6 / +9.0 ps, slow +288.3 / +9.0 ps, shift +427.8 / +5.7 ps; at 1,200 MHz fast +3.9 / +9.0 ps, slow +288.3 / +9.0 ps, shift +351.8 / +5.7 ps
+     - ``signoff run`` of both levels
    * - clock gating checks, setup at SS and hold at FF
-     - +164.2 / +58.4 ps
-     - the flow's report of the final database, every mode
+     - +116.7 / +62.8 ps at 1,100 MHz, +43.0 / +62.8 ps at 1,200 MHz
+     - the flow's reports of the final database, every mode
    * - scan shift
      - 16 of 16 chains
      - ``make sim-scan``, record "Netlist simulations and the scan-input hold check"
    * - DRC over the whole die
-     - V1.S.3, M4.S.3 and M4.S.4 at 0, no rule that 1.1's die does not break
+     - {DRCFIG}
      - ``make check-drc-die``
    * - sign-off
-     - SIGNOFF PASS, 28 checks, and 29 with ``--release``
-     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 1.3
+     - SIGNOFF PASS of both levels with ``--release``, 29 checks each; in ``make signoff`` citron_bic passed (28 checks) and citron_bic_1200 failed on its second bench, fixed before the release runs
+     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 2.0
 
 Hand-off views
 --------------
@@ -320,7 +320,7 @@ Each SDC is the timer's own copy of the mode's constraints after it has read the
 
 Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 1.3, in the build folder of that run, and every figure below comes from them.
+The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 2.0, in the build folder of that run, and every figure below comes from them.
 
 .. list-table::
    :header-rows: 1
@@ -335,19 +335,19 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - pin access by a chip router
    * - GDS
      - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-die``, the kit's deck over the whole die against release 1.1's die
-     - LVS passed, DRC passed (20,696 markers in 12 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none and no rule appears that 1.1's die does not break, with 100,878 markers against 1.1's 100,714
+     - LVS passed, DRC passed (20,629 markers in 14 rules that stock blocks break too, in 51 of 252 windows); on the whole die {DRCINT}
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
-     - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates
-     - all 384 figures within 0.84 ps of the block, against a tolerance of 2 ps
+     - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates, for the 12 views of both grades
+     - all 768 figures within 1.19 ps of the block, against a tolerance of 2 ps
      - the other ports' arcs, and the views read in a chip-level timer
    * - netlist, SPEF and SDC
      - ``make check-handoff``: OpenSTA alone reads the netlist, the SPEF and each mode's SDC with the kit's Liberty, and its worst slacks are held to the flow's report of the same database within 1 ps
-     - worst setup at SS equal to the flow's, +13.0 ps in fast and +233.2 ps in slow; worst hold at FF equal to the flow's, +8.9 ps in both
+     - in fast, worst setup at SS equal to the flow's, +77.6 ps at 1,100 MHz and +3.9 ps at 1,200 MHz, and worst hold at FF equal, +9.0 ps; in slow the check fails at both grades, +289.0 ps from the views against +284.4 ps in the flow's report, because the flow's report chose its port budgets' reference register before loading the parasitics (the sign-off gives +288.3 ps, close to the views)
      - a comparison with the sign-off's own extraction
    * - netlist
      - the scan chain tracer
-     - 16 chains, 11,001 scan flops, as in the flow's netlist
+     - 16 chains, 11,161 scan flops, as in the flow's netlist
      - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
 
 The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 36.0 ps short of the block's derated figures, and the block's earliest output comes up to 67.7 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
@@ -357,7 +357,7 @@ The SRAM macros have typical views only, which are used at every corner and dera
 Known risks
 -----------
 
-The specification names four risks. Each is answered below with a figure of the release run of 1.3 unless the row says otherwise.
+The specification names four risks. Each is answered below with a figure of the release run of 2.0 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -366,24 +366,24 @@ The specification names four risks. Each is answered below with a figure of the 
      - figure
      - run
    * - the mux spends part of the 350 ps insertion budget
-     - clk_a reaches the ICG output at 26 ps, the NAND2 output at 40 ps and the mux output at 60 ps at SS with the derates, of an insertion of 314.8 ps at most; the core tree then carries three delay buffers (49 ps) that balance the ungated flops against the clock gates' subtrees
+     - clk_a reaches the ICG output at 30 ps, the NAND2 output at 45 ps and the mux output at 66 ps at SS with the derates, of an insertion of 317.7 ps at most; the core tree then carries delay buffers that balance the ungated flops against the clock gates' subtrees (23 in the layout)
      - sign-off's setup report of fast at SS, ``make check-clocks``
    * - scan-shift hold at FF shares the tree
-     - shift hold at FF +8.9 ps, every one of the 11,001 scan inputs timed, worst +8.9 ps; the layout has 8,103 hold buffers (1.2: 7,611, 1.1: 5,724), which were not traced to the scan inputs
+     - shift hold at FF +5.7 ps, every one of the 11,161 scan inputs timed, worst +9.0 ps; the layout has 7,965 hold buffers (1.3: 8,103), which were not traced to the scan inputs
      - ``signoff run``, ``make check-scan-hold``, the final netlist
    * - the 16-bit complex multipliers close at 909 ps under the SLVT cap
-     - fast setup +13.0 ps at SS, worst path in the FFT's W128 twiddle multiplier (from a twiddle register through three placement buffers and a chain of XNORs), with 7.7% SLVT cells against 25%
+     - fast setup +77.6 ps at SS at 909 ps and +3.9 ps at 833 ps, worst path in the inverse FFT's W32 twiddle multiplier (from a copied Booth digit register through two buffers and nine XOR levels of the 4:2 tree), with 9.7% SLVT cells against 25%
      - ``signoff run``, ``make check-cells``
    * - the delay-line SRAMs sit inside the butterfly loops
      - every setup and hold path passes, and the macros' own period checks keep 752 ps of slack in fast; these paths are estimates, since the macros have typical views only
      - ``signoff run`` (slack)
    * - the latency bound is fixed
-     - 336 of 350 core cycles
+     - 336 of 350 core cycles, at both periods
      - the bench's workload run in ``signoff run``
 
 Open items for the chip
 -----------------------
 
-- The sign-off command passes the block (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM clock pin, against 455 ps.
-- The power of 86.94 mW holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
+- The sign-off command passes the block in both grades (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin against 455 ps, and 415, 406 and 412 ps against 417 ps in the 1,200 MHz grade.
+- The power of 88.60 mW at 1,100 MHz (95.12 mW at 1,200 MHz) holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

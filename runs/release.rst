@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit e1edc40 (tag ``release-2.0``): one RTL, one layout and one sign-off database for both speed
+grades, ``citron_bic`` at 1,100 MHz and ``citron_bic_1200`` at 1,200 MHz (design plan, Speed grade; runs/speed_grade.rst).
+Its release run began as ``make signoff`` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14
+threads, 12:24 to {MSEND} UTC, final GDS at 13:37, citron_bic signed off at 14:03 and citron_bic_1200 at 14:20). The later commits change no flow input, so no stage was rebuilt after it, and they ran
+on the same build folder from clones of their own: ``make handoff`` and ``make check-handoff`` at d032dd7, whose
+hand-off script names the 1,200 MHz views after their view (14:06 to 14:49), and ``signoff run --release`` of both
+levels at e1edc40 (14:21 to 14:42).
+
+.. code-block:: text
+
+   grid_pads_find: 16144 stack pads, 25 with a tip closer than 40 nm, 25 given a one-cut pad, 0 a longer two-cut pad, 0 without either
+   make signoff, citron_bic        SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff, citron_bic_1200   SIGNOFF FAIL citron_bic_1200 (not signed off): 26 passed; failed: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run ... --release       SIGNOFF PASS citron_bic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run ... --release       SIGNOFF PASS citron_bic_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1,200 MHz level failed in ``make signoff`` on its bench, not on the layout. The second bench's ``channels_apart``
+run reads the lock-in results at L = 0, where a snapshot can come every block, and it read all four RESULT words
+between two SNAPSHOT_COUNT reads. At 833 ps a block lasts 107 ns, less than those six register transfers, so all 16
+tries saw the count move and the run failed in the coverage and mutation checks, which run the second bench. At 909 ps
+the same read fits often enough. Commit 0a56e06 makes that read take only the two low words that the check compares,
+and ``signoff run --only bench,coverage`` of citron_bic_1200 then passed on the same layout before the release runs.
+runs/signoff.csv holds the figures that ``make signoff`` wrote for both levels (commit e1edc40); the 1,200 MHz level's
+are figures of the layout and its bench workload, which the fix does not touch. ``signoff run --release --record`` is
+refused (CI and releases compare figures with the record), so the release runs read that record.
+
+The layout: 80,232 cells from synthesis (1.3: 75,614), 94,655 placed (88,765), 9.7% of them SLVT (7.7%), start
+utilization 54.6% of the same core. The placement closed at -3.6 ps in fast at 833 ps with ideal clocks, the tree's
+repair left -0.03 ps on one endpoint, and the routed layout has +3.9 ps at 833 ps and +77.6 ps at 909 ps, so the ECO
+rounds had nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-clocks``
+     - passes: insertion 317.7 / 320.6 ps, balance 2.9 ps, skew 38.2 ps over 10,174 flops and 12 SRAM clock pins; 27 clock gates, 4,664 of 11,181 flops behind one (41.7%), 4 of 12 SRAM clock pins gated; longest gate subtree 125.3 ps (``u_fitter.u_datapath_gate``, 1,095 sinks)
+   * - ``make check-cells``
+     - passes: core 170.10 x 131.76 um, the first synthesis's outline; start utilization 54.6% (at most 55%); core aspect 1.291; SLVT 9.7% (9,197 of 94,655 placed cells)
+   * - ``make check-scan-hold``
+     - passes: 11,161 of 11,161 scan inputs timed, worst +9.0 ps at ``u_lockin.integrator[0].integral_i[29]/SI``
+   * - ``make sim-clock-switch``
+     - fails, as listed: 453 ps high at the mux output, 444 ps low at the leaf ``u_lockin.integrator[4].integral_i[11]``, 450 ps low at the gated SRAM clock pin, against 455 ps; longest switch 6,509 ps, 5.72 clk_b cycles (record *Clock switch pulse width*, section Release 2.0)
+   * - ``make sim-clock-switch-1200``
+     - fails, as listed: 415, 406 and 412 ps at the same points, against 417 ps; longest switch 6,200 ps, 5.45 clk_b cycles
+   * - ``make sim-scan``
+     - passes: 16 of 16 chains, 11,161 scan flops (726 to 728 on the core tree, 490 and 499 on the register tree), each at its traced length and polarity
+   * - ``make sim-xstate``
+     - passes: no control output unknown after reset, ID 0x0B1C0128
+   * - ``make check-drc-die``
+     - {DRCRES}
+   * - ``make handoff``, ``make check-handoff``
+     - the hand-off writes 22 views, fast and slow of both grades at SS, TT and FF (14:06 to 14:28); check-handoff passes the LEF against the GDS and the pin order, and 768 Liberty figures within 1.19 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC equals the flow's report in fast at both grades (+77.6 and +3.9 ps setup, +9.0 ps hold), but it fails in slow at both grades, +289.0 ps from the views against +284.4 ps in the flow's report. The flow's report reads the SDC before the routed parasitics, so its port budgets take their reference register (``u_ifft.u_cmul_32.data_out[21]``) from unannotated clock arrivals, 4.6 ps later than the one the views take with the parasitics loaded (``u_ifft.delay64_write_address[2]``); the same session with the SPEF read first gives +289.0 ps, and the sign-off gives +288.3 ps. In 1.3 the worst slow path was inside the core, so the difference did not show. It stays in signoff/pending.
+
+The hand-off was written at d032dd7, before the integration notes described 2.0, so its copy of the notes is 1.3's.
+The notes of 2.0 are doc/integration.rst as committed after the release commit; ``make handoff`` was not run again with them.
+
 Release 1.3
 -----------
 

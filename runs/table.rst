@@ -969,6 +969,126 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
+   * - *Releases*, Release 2.0: ``make signoff`` in a fresh clone of ae6ecda with an empty build folder, flow on 14 threads (clean clone)
+     - 2026-12-26 12:24 to {MSEND}
+     - ae6ecda
+     - placement -3.6 ps (ideal clocks, 85,951 cells with taps); tree insertion 331.3 / 332.8 ps in the flow's report, -0.03 ps after its repair; global route -13.3 ps after repair, routed +3.9 ps at 833 ps, ECO with nothing to repair; citron_bic SIGNOFF PASS (88.60 mW), citron_bic_1200 SIGNOFF FAIL on the second bench (coverage, mutants), every layout check of it passing
+     - +3.9 / +284.4 / +343.5 at 833 ps (flow); +77.6 / +284.4 / +419.5 at 909 ps
+     - 0.0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 12,799 um2 cell area (sign-off)
+   * - release run of 2.0: ``make handoff`` and ``make check-handoff`` from a clone of d032dd7 on the same build folder
+     - 2026-12-26 14:06 to 14:49
+     - d032dd7
+     - 22 views; LEF and GDS checks pass, 768 Liberty figures within 1.19 ps; OpenSTA alone equals the flow in fast at both grades and fails in slow (+289.0 against +284.4 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff run --only bench,coverage`` of citron_bic_1200 with the second bench's fix, on the release run's layout
+     - 2026-12-26 14:12 to 14:17
+     - 0a56e06 (working tree)
+     - bench 15 of 15, coverage 3 of 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release run of 2.0: ``signoff run --release`` of both levels from a clone of e1edc40 on the same build folder
+     - 2026-12-26 14:21 to 14:42
+     - e1edc40
+     - SIGNOFF PASS citron_bic, 29 checks; SIGNOFF PASS citron_bic_1200, 29 checks (95.12 mW at 1,200 MHz)
+     - +77.6 / +288.3 / +427.8 (909 ps); +3.9 / +288.3 / +351.8 (833 ps)
+     - 0.0
+     - +3.5 (shift at SS)
+     - -
+     - 20,629 markers of stock rules (sampled windows)
+     - -
+   * - scripts/grade_paths.tcl on the release run's final database at 833 ps, margin 150 ps
+     - 2026-12-26 13:45 to 13:50
+     - ae6ecda (database), 4b1fad8 (script)
+     - 2,462 endpoints within 150 ps, none failing; SLVT 9.7%
+     - +3.9 / - / -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+   * - power scripts on the release run's database and make signoff's sign-off folder of citron_bic
+     - 2026-12-26 14:04 to 14:08
+     - ae6ecda
+     - by unit: transforms +1.38 mW against 1.3, 0.38 mW of logic unattributed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tb/netlist/clock_pulse_trace.tcl on the release run's final database, worst leaf
+     - 2026-12-26 14:47 to 14:50
+     - ae6ecda
+     - leaf 465.7 ps high / 444.3 ps low at SS, four delay buffers before the leaf buffer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - the flow's report order checked on the release run's database, mode slow at 909 ps (SDC then SPEF, and SPEF then SDC)
+     - 2026-12-26 14:52 to 14:56
+     - ae6ecda
+     - +284.4 ps with the SDC read first (reference u_ifft.u_cmul_32.data_out[21]), +289.0 ps with the SPEF first (u_ifft.delay64_write_address[2])
+     - - / +284.4 or +289.0 / -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - hand-off script on 1.3's release database in a folder of its own (first with fast_1200 views written over fast's, then with the fix)
+     - 2026-12-26 12:49 to 13:35
+     - 1fd946b, then d032dd7's working tree
+     - 22 views named after their view after the fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, beside the release run
+     - 2026-12-26 13:32 to 14:14
+     - 29c04f7
+     - CI passed in 2,515 s on the loaded machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tb/release/run.sh (the fitter and lock-in beside 1.1's modules)
+     - 2026-12-26 13:32 to 13:52
+     - 29c04f7
+     - fitter passes (533 signals); lock-in fails on 16 signals inside the derotator's carry-save rows and final add, which 2.0 splits differently; the other 224 equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the records of release 2.0
+     - 2026-12-26 15:11 to {CI2END}
+     - 5607b37
+     - {CI2RES}
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
@@ -1018,3 +1138,7 @@ Runs that decided something
      - the framer flushes only in a live slot (an empty slot after a run's first block dropped that block); three new runs of the second bench and the coefficient store's unit bench in make ci answer the survivors of 1.2's draws
    * - *Releases*, Release 1.3
      - release 1.3 is commit 3f7f269, 1.2 with the framer fix on a new layout: 86.94 mW, fast setup +13.0 ps, hand-off views from its release run's database
+   * - *The 1,200 MHz speed grade*
+     - the grade is one parameter of the constraints and the flow closes at 833 ps; the arithmetic is fixed without a register (copied select registers, 4:2 trees, prefix adders kept through ABC)
+   * - *Releases*, Release 2.0
+     - release 2.0 is commit e1edc40, both grades on one layout: 88.60 mW at 1,100 MHz, +3.9 ps at 833 ps, SIGNOFF PASS of both levels with the release bars

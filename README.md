@@ -1,51 +1,59 @@
 # Citron-BIC
 
-Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes 14-bit complex samples at 825 MS/s, cuts them into 128-point blocks that overlap by 32 samples, and runs each block through a pipelined FFT, a per-bin complex multiply and a pipelined inverse FFT, giving 96 equalized 16-bit samples every 128 cycles. Eight lock-in channels measure the guard-band pilot tones and a sequential fitter turns them into the 128 coefficients of the multiply. The core runs on a glitch-free mux of clk_a (1.1 GHz) and clk_b (880 MHz). It is one flat ASAP7 block with seven SRAM macros, timed at SS (0.63 V, 100 C) in the modes fast, slow and shift.
+Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes 14-bit complex samples, cuts them into 128-point blocks that overlap by 32 samples, and runs each block through a pipelined FFT, a per-bin complex multiply and a pipelined inverse FFT, giving 96 equalized 16-bit samples every 128 cycles. Eight lock-in channels measure the guard-band pilot tones and a sequential fitter turns them into the 128 coefficients of the multiply. The core runs on a glitch-free mux of clk_a and clk_b (880 MHz). It is one flat ASAP7 block with seven SRAM macros, timed at SS (0.63 V, 100 C) in the modes fast, slow and shift, and sold in two speed grades from one layout: `citron_bic` with clk_a at 1.1 GHz (825 MS/s a band) and `citron_bic_1200` with clk_a at 1.2 GHz (900 MS/s).
 
-<img src="runs/route.png" width="360" alt="Routed layout of citron_bic, release 1.3">
+<img src="runs/route.png" width="360" alt="Routed layout of citron_bic, release 2.0">
 
-The picture is the routed and filled layout of release 1.3's release run (macros grey along the north edge).
+The picture is the routed and filled layout of release 2.0's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 1.3 is commit 3f7f269 (tag `release-1.3`). It is release 1.2 with one line of the framer fixed: in 1.0 to 1.2, an input pause of a slot or more right after a run's first block flushed that block out of the transforms, so its outputs were lost (runs/bench_mutants.rst, section Answers to the survivors of 1.2). Its layout was built anew on 1.2's outline, pins, grid and modes. From its release run, one clean `make signoff` in a fresh clone with an empty build folder, the sign-off command gives **SIGNOFF PASS** in the modes fast, slow and shift at SS, TT and FF, with **86.94 mW** on the workload against the goal of 90.0 mW, and `signoff run --release` passes on the same layout. The design is nevertheless **not accepted in full**, because one target of the specification is still missed: the clock switch's shortest pulse is 452 ps (high) at the mux output, 445 ps (low) at a leaf flop and 447 ps (low) at a gated SRAM clock pin in netlist simulation with the clock network's SDF at SS, against 455 ps. Every other project check passes.
+**Status.** Release 2.0 is commit e1edc40 (tag `release-2.0`), one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14 threads), then the hand-off and `signoff run --release` of both levels on the same build folder at later commits with the same flow inputs (runs/release.rst, section Release 2.0). On that layout the sign-off command gives **SIGNOFF PASS** for `citron_bic` (1,100 MHz, 88.60 mW on the workload against the goal of 90.0 mW) in `make signoff` and with the release bars, and for `citron_bic_1200` (1,200 MHz, setup +3.9 ps at 833 ps) with the release bars, after a fix of the second bench: in `make signoff` that level failed its coverage and mutation checks because the second bench, at 833 ps, could not read a one-block lock-in result before the next one arrived. The design is **not accepted in full**, because the clock switch's pulse limit is missed in both grades: 453, 444 and 450 ps against 455 ps at 1,100 MHz, and 415, 406 and 412 ps against 417 ps at 1,200 MHz, at the mux output, a leaf flop and a gated SRAM clock pin. Every other check of `make signoff` passes. `make check-handoff` fails in mode slow of both grades, on a fault of the flow's own timing report that the hand-off views do not share (see Open).
 
 ## Targets
 
-Figures come from the release run of 1.3 (runs/release.rst, section Release 1.3): `make signoff` from a fresh clone of commit 3f7f269 with an empty build folder, flow on 14 threads, and then, in the same clone and build folder, `make handoff`, `make check-handoff` and `signoff run --release`. The sign-off figures are in runs/signoff.csv, written by that run. Release 1.2's figures, from its own release run of commit 242adcd, stand beside them.
+Figures come from the release run of 2.0 (runs/release.rst, section Release 2.0): `make signoff` from a fresh clone of commit ae6ecda with an empty build folder, flow on 14 threads, whose sign-off runs wrote runs/signoff.csv for both levels, and `signoff run --release` of both levels on the same build folder. Release 1.3's figures, from its own release run of commit 3f7f269, stand beside them.
 
-| target (specification) | limit | release 1.3 | 1.2 | run |
-|---|---|---|---|---|
-| throughput, mean spacing of output blocks | 128 cycles | 128 | 128 | bench `+test=workload` in `signoff run` |
-| input-to-output latency | at most 350 core cycles | 336 | 336 | bench `+test=workload` |
-| power on the workload, mode fast, TT, 2 mW added to each macro | at most 90.0 mW | **86.94 mW**: clock 10.13, flops 13.77, logic 17.56, macros 45.49, leakage 1.08 | 86.01 mW | `signoff run` (power, goals), runs/power.rst |
-| setup at SS with extracted parasitics, fast (clk_a 909 ps) / slow (clk_b 1136 ps) / shift | 0; fast at least 1.1's +10.2 ps | +13.0 / +233.2 / +408.6 ps | +14.7 / +234.9 / +393.6 ps | `signoff run` (slack) |
-| hold, every mode and corner | 0 | +8.9 ps worst, at FF in every mode (a scan input of the lock-in) | +8.0 ps | `signoff run` (slack) |
-| clock gating checks, worst setup at SS / hold at FF, every mode | 0 | +164.2 / +58.4 ps | +129.9 / +59.9 ps | flow report of the final database (`6_report_*.log`) |
-| setup and hold uncertainty | 3% of the period, 8 ps | in the SDC of every mode | same | `signoff run` (sdc) |
-| clock insertion from clk_a / clk_b through the mux to every flop, ICG and SRAM clock pin at SS | at most 350 ps | 314.8 / 316.2 ps | 305.4 / 309.1 ps | `make check-clocks` |
-| clk_a to clk_b insertion balance | 25 ps | 1.4 ps | 3.7 ps | `make check-clocks` |
-| skew | 80 ps | 32.4 ps | 37.0 ps | `make check-clocks` |
-| clock gating coverage | recorded | 4,702 of 11,021 flops behind an ICG, 4 of 12 SRAM clock pins; 38.6% of the core clock's edges at its sinks gated off on the workload | same | `make check-clocks`, scripts/gating_share.py (runs/power.rst) |
-| clock slew at TT | 60 ps | 26.7 ps | 25.3 ps | `signoff run` (clocks) |
-| slew and capacitance | Liberty's limits (320 ps) | 237.6 ps worst (SS), 0 pins over | 281.7 ps | `signoff run` (electrical) |
-| SLVT share of cells | at most 25% | 7.7% (6,874 of 88,765 placed cells) | 5.5% | `make check-cells` |
-| outline, starting utilization | 1.1's core, at most 55% | core 170.10 x 131.76 um, 52.8% | same core, 52.9% | `make check-cells` |
-| die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | 23,735 um2 | `signoff run` (goals) |
-| placed cells | about 52,000 (an estimate), at most 104,000 | 88,765 as placed, 71% over the estimate (75,614 from synthesis; design plan, Size) | 86,469 | `signoff run`, `make check-cells` |
-| static IR drop per rail at 2 mW a macro | 3% | 2.30% VDD, 2.31% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.34%, 2.34% | `signoff run` (ir) |
-| clock switch over 200 switches in netlist simulation: shortest pulse, completion | 455 ps, 8 clk_b cycles | **452 ps** high at the mux output, **445 ps** low at the leaf u_lockin.period_end, **447 ps** low at the gated pin u_coef.u_bank0.u_macro/clk, with the clock network's SDF at SS; 5.65 cycles | 453 / 447 / 450 ps, 5.72 cycles | `make sim-clock-switch`, runs/clock_switch.rst |
-| scan shift through every chain | all 16 chains, every ICG open in shift | 16 of 16 pass (11,001 scan flops) | 16 of 16 | `make sim-scan` |
-| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | none | `make sim-xstate` |
-| every scan input has a timed hold check in shift at FF | all | 11,001 of 11,001, worst +8.9 ps | 11,001, +9.5 ps | `make check-scan-hold` |
-| coverage of lines and branches | 90% | 94.9% and 91.8% | 94.9%, 91.8% | `signoff run` (coverage) |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 (29 by the locked bench alone), 19 of 20 | 29, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
-| routing: overflow, router violations | 0, 0 | 0, 0 | 0, 0 | `signoff run` (routing) |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,696 markers in 12 rules that stock blocks break too, in the 51 windows sampled | LVS, DRC pass (20,889 markers) | `signoff run` (drc, lvs) |
-| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | passes: those three at 0, 100,878 markers in 1.1's rules (1.1: 100,714), seven rules with a few more | passes, 100,851 markers | `make check-drc-die` |
-| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` 29 checks | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+| target (specification) | limit | 2.0, 1,100 MHz (`citron_bic`) | 2.0, 1,200 MHz (`citron_bic_1200`) | 1.3 (1,100 MHz) | run |
+|---|---|---|---|---|---|
+| throughput, mean spacing of output blocks | 128 cycles | 128 | 128 | 128 | bench `+test=workload` in `signoff run` |
+| input-to-output latency | at most 350 core cycles | 336 (305.4 ns) | 336 (279.9 ns) | 336 | bench `+test=workload` |
+| power on the workload, mode fast, TT, 2 mW added to each macro | at most 90.0 mW at 1,100 MHz; recorded at 1,200 MHz | **88.60 mW**: clock 10.42, flops 14.21, logic 18.49, macros 45.49, leakage 1.12 | 95.12 mW: clock 11.36, flops 15.49, logic 20.01, macros 48.27, leakage 1.12 | 86.94 mW | `signoff run` (power, goals), runs/power.rst |
+| setup at SS with extracted parasitics, fast / slow (clk_b 1136 ps) / shift | 0; at 1,100 MHz fast at least 1.3's +13.0 ps | +77.6 / +288.3 / +427.8 ps (clk_a 909 ps) | **+3.9** / +288.3 / +351.8 ps (clk_a 833 ps in every mode) | +13.0 / +233.2 / +408.6 ps | `signoff run` (slack) |
+| hold, every mode and corner | 0 | +3.5 ps worst (shift at SS); at FF +9.0 in fast and slow, +5.7 in shift | same layout, same figures | +8.9 ps | `signoff run` (slack) |
+| clock gating checks, worst setup at SS / hold at FF, every mode | 0 | +116.7 / +62.8 ps | +43.0 / +62.8 ps | +164.2 / +58.4 ps | flow reports of the final database (`6_report_*.log`) |
+| setup and hold uncertainty | 3% of the period, 8 ps | 27.3 ps / 8 ps in the SDC of every mode | 25.0 ps / 8 ps in the SDC of every mode | 27.3 / 8 ps | `signoff run` (sdc) |
+| clock insertion from clk_a / clk_b through the mux to every flop, ICG and SRAM clock pin at SS | at most 350 ps | 317.7 / 320.6 ps | same tree | 314.8 / 316.2 ps | `make check-clocks` |
+| clk_a to clk_b insertion balance | 25 ps | 2.9 ps | same tree | 1.4 ps | `make check-clocks` |
+| skew | 80 ps | 38.2 ps | same tree | 32.4 ps | `make check-clocks` |
+| clock gating coverage | recorded | 4,664 of 11,181 flops behind an ICG (41.7%), 4 of 12 SRAM clock pins | same | 4,702 of 11,021 flops, 4 of 12 SRAM clock pins | `make check-clocks` |
+| clock slew at TT | 60 ps | 24.2 ps | 24.2 ps | 26.7 ps | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits (320 ps) | 241.1 ps worst (SS), 0 pins over | same | 237.6 ps | `signoff run` (electrical) |
+| SLVT share of cells | at most 25% | 9.7% (9,197 of 94,655 placed cells) | same layout | 7.7% | `make check-cells` |
+| outline, starting utilization | 1.1's core, at most 55% | core 170.10 x 131.76 um, 54.6% | same | core 170.10 x 131.76 um, 52.8% | `make check-cells` |
+| die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | same | 23,735 um2 | `signoff run` (goals) |
+| placed cells | about 52,000 (an estimate), at most 104,000 | 94,655 as placed (80,232 from synthesis; design plan, Speed grade) | same | 88,765 | `signoff run` |
+| static IR drop per rail at 2 mW a macro | 3% | 2.30% VDD, 2.42% VSS | 2.51% VDD, 2.64% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.30%, 2.31% | `signoff run` (ir) |
+| clock switch over 200 switches in netlist simulation: shortest pulse, completion | the clk_a phase (455 ps at 1,100 MHz, 417 ps at 1,200 MHz), 8 clk_b cycles | **453 ps** high at the mux output, **444 ps** low at the leaf u_lockin.integrator[4].integral_i[11], **450 ps** low at the gated pin u_coef.u_bank0.u_macro/clk, with the clock network's SDF at SS; 5.72 cycles | **415 ps** high at the mux output, **406 ps** low at the same leaf, **412 ps** low at the same SRAM pin; 5.45 cycles | 452 / 445 / 447 ps, 5.65 cycles | `make sim-clock-switch`, `make sim-clock-switch-1200`, runs/clock_switch.rst |
+| scan shift through every chain | all 16 chains, every ICG open in shift | 16 of 16 pass (11,161 scan flops) | same netlist | 16 of 16 | `make sim-scan` |
+| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | same netlist | none | `make sim-xstate` |
+| every scan input has a timed hold check in shift at FF | all | 11,161 of 11,161, worst +9.0 ps | same | 11,001, +8.9 ps | `make check-scan-hold` |
+| coverage of lines and branches | 90% | 95.0% and 91.8% | 95.0% and 91.8% (after the bench fix) | 94.9%, 91.8% | `signoff run` (coverage) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 (29 by the locked bench alone), 19 of 20 in `make signoff` | 29 of 30 by the locked bench alone (the survivor, the fitter's `accept` stuck at 0, is caught by the second bench at 909 ps), 19 of 20 | 30, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
+| routing: overflow, router violations | 0, 0 | 0, 0 | same | 0, 0 | `signoff run` (routing) |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,629 markers in 14 rules that stock blocks break too, in the 51 windows sampled | same GDS | 20,696 markers | `signoff run` (drc, lvs) |
+| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | {DRCDIE} | same GDS | 100,878 markers | `make check-drc-die` |
+| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, 29 with `--release` | **SIGNOFF PASS** with `--release`, 29 checks; in `make signoff` FAIL on coverage and mutants, from the second bench (see Open) | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+
+## Release 2.0
+
+Release 2.0 adds the 1,200 MHz grade. The grade is one parameter of the constraints (constraints/common.tcl), which sets clk_a's period (909 or 833 ps), its uncertainty (27.3 or 25.0 ps) and the core period that the port budgets and the crossing and reset bounds follow; each mode has an SDC for each grade (constraints/MODE.sdc and MODE_1200.sdc). The whole flow closes at 833 ps, from ABC's target to the ECO, and the 1,100 MHz level is a second sign-off of the same database: `make signoff` signs off both.
+
+Release 1.3's layout timed at 833 ps missed by 60.7 ps on 780 endpoints, all in the arithmetic (runs/speed_grade.rst). Every fix removes a cause without a register or a cycle, so the latency stays 336 cycles and the equivalence bench finds every output, lock-in result and register equal to 1.3's at no offset (tb/equivalence): a copy of each Booth digit register per row set and of the W8 scale select per row group (the worst path had a digit flop on 34 gates through three buffers), 4:2 compressor trees in the twiddle multipliers, bin multiply, derotator and fitter multiplier, and Kogge-Stone adders kept through ABC for the twiddle multipliers' final and rounding adds and the lock-in's integrators, which ABC had folded into ripple chains. The design plan (section Speed grade) gives each fix with its cause and cost. The 1,200 MHz level has a sign-off configuration of its own (signoff/citron_bic_1200.toml, with the locked limits of that grade) and a design description, design_1200.json, which scripts/gen_design_grade.py writes from design.json; JSON holds no comment, so the file cannot say so itself, and `make ci` checks that it matches.
+
+The layout is new, on 1.3's outline, pins, grid and chains. Its placement at 833 ps closed to -3.6 ps with ideal clocks, and after routing fast has +3.9 ps at 833 ps and +77.6 ps at 909 ps (1.3: +13.0 ps), with 9.7% SLVT cells. It has 94,655 placed cells against 88,765, and draws 1.66 mW more than 1.3 at 1,100 MHz, 1.38 mW of it in the transforms (the copied digit registers and the prefix adders), which leaves 1.40 mW under the goal (runs/power.rst). The hand-off adds the SDC and Liberty views of modes fast and slow of the 1,200 MHz grade, and doc/integration.rst gives both grades.
 
 ## Release 1.3
 
-A new run of the second bench paused the input right after a run's first block and found that block missing at the output. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through empty slots until the next block starts, so a second flush dropped the first block in flight and restarted the lock-in's period. Releases 1.0 to 1.2 have the fault; a steady three-in-four input does not reach it. Release 1.3 flushes only in a live slot (rtl/bic_framer.v, one line). The framer's unit bench and the second bench's pauses run fail on the old line and pass on the new one, and the locked bench passes unchanged.
+Release 1.3 is commit 3f7f269 (tag `release-1.3`); it is rebuilt by `make signoff` in a clean clone of that commit with an empty build folder, as its release run was (runs/release.rst, section Release 1.3). Its figures stand beside 2.0's in the targets above. A new run of the second bench paused the input right after a run's first block and found that block missing at the output. The framer flushed the transforms at the start of every slot while its first-block flag was set, and that flag holds through empty slots until the next block starts, so a second flush dropped the first block in flight and restarted the lock-in's period. Releases 1.0 to 1.2 have the fault; a steady three-in-four input does not reach it. Release 1.3 flushes only in a live slot (rtl/bic_framer.v, one line). The framer's unit bench and the second bench's pauses run fail on the old line and pass on the new one, and the locked bench passes unchanged.
 
 The same work answered the mutants that survived release 1.2's two draws: three new runs of the second bench (a third fit that must clear the idle bank's valid flag as it starts, input paused at block ends, and a noise input whose derotated sums lie one unit below the rounding point), and the coefficient store's unit bench in `make ci`. The first draw now catches 30 of 30 and 19 of 20, the second 30 of 30 and 17 of 20; the survivors left are one equivalent mutant in the first draw and, in the second, one that only the coefficient store's unit bench reaches and two that only a host breaking the interface specification, or a read in the first cycle after a power-on reset, could see (runs/bench_mutants.rst).
 
@@ -71,13 +79,18 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 
 ## Open
 
-- The clock switch's shortest pulse misses 455 ps (runs/clock_switch.rst): 452 ps at the mux output, 445 ps at a leaf and 447 ps at a gated SRAM clock pin in release 1.3, on its new tree (1.2: 453, 447 and 450 ps). clk_a's own phases are 454.5 ps, so the simulation drives it at 455/455 ps and any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree; 1.3's worst leaf is 1.5 ps shorter than 1.2's, 1.0 ps of it from a third delay buffer on its path (runs/clock_switch.rst, section Release 1.3). It stays in signoff/pending.
-- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst). `make check-drc-die` lets a rule of 1.1 gain markers and lists it: on 1.3's die seven rules have a few more than on 1.1's (M1.S.6 358 against 332).
-- The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and take back about 2.9 mW. The output data gate is open 72.5% of the time on the workload and costs 0.07 mW more than it saves there (runs/power.rst).
-- The gate subtrees are 47 to 125 ps at SS in release 1.3, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 to 309 ps in 1.2 and 316 ps in 1.3.
+- The clock switch's shortest pulse misses the clk_a phase in both grades (runs/clock_switch.rst): 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin with clk_a at 455 ps, and 415, 406 and 412 ps with clk_a at 417 ps, the same distortions of the same tree. Against 1.3 (452, 445 and 447 ps) the mux output and the SRAM pin are not worse, and the leaf is 1 ps shorter: the tree builder put four delay buffers on the worst leaf's path where 1.3 had three, and the gated subtree's last buffer adds 2.6 ps (runs/clock_switch.rst, section Release 2.0). The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
+- `make signoff` of release 2.0 did not give SIGNOFF PASS for `citron_bic_1200`: the second bench's `channels_apart` run, at 833 ps, read a one-block lock-in result over six register transfers, longer than a block lasts, and failed the coverage and mutation checks. The bench now reads only the two words it compares at that period (commit 0a56e06), and `signoff run --release` of that level passes on the same layout, but no single `make signoff` has yet given both verdicts.
+- `make check-handoff` holds OpenSTA's worst slacks on the hand-off's netlist, SPEF and SDC to the flow's report of the same database, and in mode slow they differ by 4.6 ps at both grades (+289.0 ps from the views, +284.4 ps in the flow's report; the sign-off gives +288.3 ps). The flow's report reads the SDC before the routed parasitics, so the port budgets' reference register is chosen on unannotated clock arrivals, and the input path of slow, now its worst path, is timed against a register 4.6 ps later than the views' (runs/release.rst, section Release 2.0). The ECO stage reads its SDC first too, which is pessimistic in the same way. Reading the parasitics first in both was tried on the release database (+289.0 ps) but is not in the flow, so the check stays in signoff/pending.
+- The hand-off of the release run was written at commit d032dd7, so its copy of the integration notes is that commit's, which still describes 1.3; `make handoff` at a later commit writes the same views with the notes of 2.0 (not run).
+- Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst).
+- The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW, more than the 1.40 mW left under the goal in 2.0 (runs/power.rst).
+- The gate subtrees are 47 to 125 ps at SS, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 ps to 321 ps in 2.0.
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
-- One mutant of the sign-off's draw survives, judged equivalent. A second draw (`--seed 2`) leaves three: one that the coefficient store's unit bench catches but that no run at the ports can reach (a fit that starts while the bank before it waits for its swap), and two that only a host breaking the interface specification, or a read in the first reg_clk cycle after a power-on reset, could see (runs/bench_mutants.rst).
-- Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Release 1.3 is fixed.
+- One mutant of the sign-off's draw at 1,100 MHz survives, judged equivalent, as in 1.3 (survivor 100). The second draw (`--seed 2`) of 1.3 left three, described in runs/bench_mutants.rst; it was not repeated on 2.0's RTL.
+- The equivalence bench with 1.3 drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
+- The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` takes about {CIMIN} minutes where 1.3's took 19. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
+- Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 and 2.0 are fixed.
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
 - The final stage's pad search draws its pads at fixed sizes in its code, not from the kit's rules.
 
@@ -87,15 +100,18 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-check, the unit benches of the control units, the coefficient store and the clock gating, the ROM generators' checks, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default) |
-| `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run signoff/citron_bic.toml` on the final layout and then the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-scan`, `sim-xstate`, `check-drc-die`). While the clock switch stays in signoff/pending it ends with `make signoff: failed: sim-clock-switch` and a non-zero exit status (make's 2), which is expected |
+| `make ci` | the test command: the model's self-check, the unit benches of the control units, the coefficient store and the clock gating, the equivalence bench with release 1.3 at both periods (tb/equivalence), the ROM generators' checks, the check that design_1200.json matches design.json, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow at the 1,200 MHz grade, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default); `make final` also times the final layout at 1,100 MHz (`6_report_MODE_1100.log`) |
+| `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run` of both levels on the final layout (signoff/citron_bic.toml at 1,100 MHz and signoff/citron_bic_1200.toml at 1,200 MHz) and then the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-clock-switch-1200`, `sim-scan`, `sim-xstate`, `check-drc-die`). While the clock switch stays in signoff/pending it ends with `make signoff: failed:` naming the two clock switch checks and a non-zero exit status (make's 2), which is expected |
 | `make check-drc-die` | the kit's DRC deck over the whole die of build/flow/6_final.gds, one 25 um tile a core (`DRC_THREADS`, all cores by default): fails on any marker of V1.S.3, M4.S.3 or M4.S.4 and on any rule that has no marker on the whole die of release 1.1 (flow/drc_release_1_1.csv), and lists every rule's count beside 1.1's; 25 to 35 min on 6 cores |
 | `make check-drc-stock` | judges the report of `check-drc-die` again against the rules that the stock gcd breaks; not part of `make signoff` |
-| `make handoff` | the hand-off views of the final layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF, netlist, SPEF, SDC, pin order) and the integration notes, described in doc/integration.rst |
+| `make handoff` | the hand-off views of the final layout (GDS, LEF, Liberty of fast and slow at SS, TT and FF for each grade, netlist, SPEF, the SDC of each functional mode and grade, pin order) and the integration notes, described in doc/integration.rst |
 | `make check-handoff` | checks the hand-off views: LEF against GDS and pin order, each Liberty view against the block's own timing, and the netlist, SPEF and SDC read by OpenSTA alone against the flow's report |
 | `bash tb/release/run.sh` | the gated fitter and lock-in beside release 1.1's modules (taken from commit 1ebae1b, so it needs the repository's history), every common signal compared at every step; `--fault` must fail |
 | `python3 scripts/power_groups.py`, `python3 scripts/gating_share.py` | power of a sign-off run by kind, unit and clock gating group, and the gating coverage of the core clock (runs/power.rst gives the command lines) |
+| `bash tb/equivalence/run.sh` | the current design beside release 1.3's RTL (taken from commit 3f7f269) on one stimulus at clk_a 0.909 and 0.833 ns, outputs compared at a fixed offset (`--added-cycles`), lock-in results per snapshot and every register; `--self-test` must fail its mutated copies |
+| `scripts/grade_paths.tcl` | setup endpoints of one mode at one grade by unit and class, each class's worst path with its depth and threshold mix (runs/speed_grade.rst gives the command lines) |
+| `make image-units` | the placement coloured by unit, with a legend (runs/place_units.png) |
 | `python3 model/check_model.py` | the bit-accurate model's self-check |
 | `python3 tests/cases/gen_cases.py` | writes the bench's vectors from the model |
 
@@ -107,7 +123,7 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 | rtl/ | the Verilog, one module per file |
 | model/ | the bit-accurate reference model |
 | tb/, tests/cases/ | the top-level testbench and its vectors, unit benches, SRAM models, the netlist simulations (tb/netlist) |
-| constraints/ | the SDC of each mode and the pin order |
+| constraints/ | the SDC of each mode at each speed grade, and the pin order |
 | flow/, scripts/ | the Tcl flow and the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration of each level, the locked limits and the pending list |
 | runs/ | records of the runs that decided something, and the run table |

@@ -168,7 +168,7 @@ A reading of the speed-grade plan of release 2.0 (design plan, Speed grade) foun
      - The 1,200 MHz limits give clk_a 833 ps in modes fast, slow and shift, but slow.sdc and shift.sdc created clk_a at 909 ps, so that level's SDC check failed in two modes. In silicon PLL A runs at 1.2 GHz in slow and shift too, where the mux's control flops on the raw clk_a and the reset bound are timed.
      - constraints/slow_1200.sdc and shift_1200.sdc create clk_a at 833 ps like fast_1200.sdc, and the hand-off gives the slow views of that grade too.
      - ``signoff run`` of citron_bic_1200 (sdc, slack) in all three modes, and check-handoff of its views.
-     - passes: the sdc and slack checks of citron_bic_1200 pass in all three modes (setup +3.9, +288.3 and +351.8 ps at SS); check-handoff {HOCHECK}
+     - passes in the sign-off: the sdc and slack checks of citron_bic_1200 pass in all three modes (setup +3.9, +288.3 and +351.8 ps at SS). check-handoff passes that grade's LEF and Liberty figures and its fast views, and fails its slow views as it fails the 1,100 MHz grade's, on a fault of the flow's own report (signoff/pending)
    * - 18
      - medium
      - One RTL serves both grades, so every added register is paid for at 1,100 MHz, where 1.3 leaves 3.06 mW under the 90.0 mW goal (about 800 flops at 3.8 uW each). A fourth register in the six twiddle multipliers and one in the bin multiply would leave nothing for threshold swaps.

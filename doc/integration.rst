@@ -281,7 +281,7 @@ Figures and the runs that gave them
      - 16 of 16 chains
      - ``make sim-scan``, record "Netlist simulations and the scan-input hold check"
    * - DRC over the whole die
-     - {DRCFIG}
+     - V1.S.3, M4.S.3 and M4.S.4 at 0; GATE.S.1 at 22, a rule that 1.1's die does not break, at two fillers between tie cells in the bottom row
      - ``make check-drc-die``
    * - sign-off
      - SIGNOFF PASS of both levels with ``--release``, 29 checks each; in ``make signoff`` citron_bic passed (28 checks) and citron_bic_1200 failed on its second bench, fixed before the release runs
@@ -335,7 +335,7 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - pin access by a chip router
    * - GDS
      - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-die``, the kit's deck over the whole die against release 1.1's die
-     - LVS passed, DRC passed (20,629 markers in 14 rules that stock blocks break too, in 51 of 252 windows); on the whole die {DRCINT}
+     - LVS passed, DRC passed (20,629 markers in 14 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none, but GATE.S.1, which 1.1's die does not break, has 22 markers at two half-site fillers between tie cells in the bottom row, and 104,702 markers stand against 1.1's 100,714
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates, for the 12 views of both grades

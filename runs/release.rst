@@ -7,7 +7,7 @@ Release 2.0
 Release 2.0 is commit e1edc40 (tag ``release-2.0``): one RTL, one layout and one sign-off database for both speed
 grades, ``citron_bic`` at 1,100 MHz and ``citron_bic_1200`` at 1,200 MHz (design plan, Speed grade; runs/speed_grade.rst).
 Its release run began as ``make signoff`` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14
-threads, 12:24 to {MSEND} UTC, final GDS at 13:37, citron_bic signed off at 14:03 and citron_bic_1200 at 14:20). The later commits change no flow input, so no stage was rebuilt after it, and they ran
+threads, 12:24 to 15:32 UTC, final GDS at 13:37, citron_bic signed off at 14:03 and citron_bic_1200 at 14:20). The later commits change no flow input, so no stage was rebuilt after it, and they ran
 on the same build folder from clones of their own: ``make handoff`` and ``make check-handoff`` at d032dd7, whose
 hand-off script names the 1,200 MHz views after their view (14:06 to 14:49), and ``signoff run --release`` of both
 levels at e1edc40 (14:21 to 14:42).
@@ -55,7 +55,7 @@ rounds had nothing to repair.
    * - ``make sim-xstate``
      - passes: no control output unknown after reset, ID 0x0B1C0128
    * - ``make check-drc-die``
-     - {DRCRES}
+     - fails: 42 tiles on 15 cores in 975 s; V1.S.3, M4.S.3 and M4.S.4 at 0, but GATE.S.1, a rule that 1.1's die does not break, has 22 markers, all at two FILLERxp5 cells in the bottom row (x = 167.292 and 167.508 um, y = 2.16 um), each between two TIELOx1 cells. The layout has 1,116 tie cells (1.3's DEF names 402 tie cells and nets together), crowded into the south-east corner, and 32 places where a half-site filler stands between two TIELOx1; only the two in the bottom row give markers. LIG.LISD.S.7 (4,464 against 1,608) and V0.S.1 (1,159 against 423) grew as well, and 104,702 markers stand against 1.1's 100,714. It stays in signoff/pending.
    * - ``make handoff``, ``make check-handoff``
      - the hand-off writes 22 views, fast and slow of both grades at SS, TT and FF (14:06 to 14:28); check-handoff passes the LEF against the GDS and the pin order, and 768 Liberty figures within 1.19 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC equals the flow's report in fast at both grades (+77.6 and +3.9 ps setup, +9.0 ps hold), but it fails in slow at both grades, +289.0 ps from the views against +284.4 ps in the flow's report. The flow's report reads the SDC before the routed parasitics, so its port budgets take their reference register (``u_ifft.u_cmul_32.data_out[21]``) from unannotated clock arrivals, 4.6 ps later than the one the views take with the parasitics loaded (``u_ifft.delay64_write_address[2]``); the same session with the SPEF read first gives +289.0 ps, and the sign-off gives +288.3 ps. In 1.3 the worst slow path was inside the core, so the difference did not show. It stays in signoff/pending.
 

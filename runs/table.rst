@@ -970,14 +970,14 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - *Releases*, Release 2.0: ``make signoff`` in a fresh clone of ae6ecda with an empty build folder, flow on 14 threads (clean clone)
-     - 2026-12-26 12:24 to {MSEND}
+     - 2026-12-26 12:24 to 15:32
      - ae6ecda
-     - placement -3.6 ps (ideal clocks, 85,951 cells with taps); tree insertion 331.3 / 332.8 ps in the flow's report, -0.03 ps after its repair; global route -13.3 ps after repair, routed +3.9 ps at 833 ps, ECO with nothing to repair; citron_bic SIGNOFF PASS (88.60 mW), citron_bic_1200 SIGNOFF FAIL on the second bench (coverage, mutants), every layout check of it passing
+     - placement -3.6 ps (ideal clocks, 85,951 cells with taps); tree insertion 331.3 / 332.8 ps in the flow's report, -0.03 ps after its repair; global route -13.3 ps after repair, routed +3.9 ps at 833 ps, ECO with nothing to repair; citron_bic SIGNOFF PASS (88.60 mW), citron_bic_1200 SIGNOFF FAIL on the second bench (coverage, mutants), every layout check of it passing; of the project's checks the clock switch at both grades and the whole-die DRC (GATE.S.1, 22 markers) fail
      - +3.9 / +284.4 / +343.5 at 833 ps (flow); +77.6 / +284.4 / +419.5 at 909 ps
      - 0.0
      - +9.0
      - 0
-     - 0 router violations
+     - 0 router violations; whole die 104,702 markers
      - 12,799 um2 cell area (sign-off)
    * - release run of 2.0: ``make handoff`` and ``make check-handoff`` from a clone of d032dd7 on the same build folder
      - 2026-12-26 14:06 to 14:49

@@ -6,7 +6,7 @@ Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes
 
 The picture is the routed and filled layout of release 2.0's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 2.0 is commit e1edc40 (tag `release-2.0`), one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14 threads), then the hand-off and `signoff run --release` of both levels on the same build folder at later commits with the same flow inputs (runs/release.rst, section Release 2.0). On that layout the sign-off command gives **SIGNOFF PASS** for `citron_bic` (1,100 MHz, 88.60 mW on the workload against the goal of 90.0 mW) in `make signoff` and with the release bars, and for `citron_bic_1200` (1,200 MHz, setup +3.9 ps at 833 ps) with the release bars, after a fix of the second bench: in `make signoff` that level failed its coverage and mutation checks because the second bench, at 833 ps, could not read a one-block lock-in result before the next one arrived. The design is **not accepted in full**, because the clock switch's pulse limit is missed in both grades: 453, 444 and 450 ps against 455 ps at 1,100 MHz, and 415, 406 and 412 ps against 417 ps at 1,200 MHz, at the mux output, a leaf flop and a gated SRAM clock pin. Every other check of `make signoff` passes. `make check-handoff` fails in mode slow of both grades, on a fault of the flow's own timing report that the hand-off views do not share (see Open).
+**Status.** Release 2.0 is commit e1edc40 (tag `release-2.0`), one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14 threads), then the hand-off and `signoff run --release` of both levels on the same build folder at later commits with the same flow inputs (runs/release.rst, section Release 2.0). On that layout the sign-off command gives **SIGNOFF PASS** for `citron_bic` (1,100 MHz, 88.60 mW on the workload against the goal of 90.0 mW) in `make signoff` and with the release bars, and for `citron_bic_1200` (1,200 MHz, setup +3.9 ps at 833 ps) with the release bars, after a fix of the second bench: in `make signoff` that level failed its coverage and mutation checks because the second bench, at 833 ps, could not read a one-block lock-in result before the next one arrived. The design is **not accepted in full**, because the clock switch's pulse limit is missed in both grades: 453, 444 and 450 ps against 455 ps at 1,100 MHz, and 415, 406 and 412 ps against 417 ps at 1,200 MHz, at the mux output, a leaf flop and a gated SRAM clock pin. The whole-die DRC (`make check-drc-die`) fails too, on 22 GATE.S.1 markers at two fillers between tie cells, and `make check-handoff` fails in mode slow of both grades, on a fault of the flow's own timing report that the hand-off views do not share (see Open). Every other check of `make signoff` passes.
 
 ## Targets
 
@@ -40,7 +40,7 @@ Figures come from the release run of 2.0 (runs/release.rst, section Release 2.0)
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 (29 by the locked bench alone), 19 of 20 in `make signoff` | 29 of 30 by the locked bench alone (the survivor, the fitter's `accept` stuck at 0, is caught by the second bench at 909 ps), 19 of 20 | 30, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 | same | 0, 0 | `signoff run` (routing) |
 | DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,629 markers in 14 rules that stock blocks break too, in the 51 windows sampled | same GDS | 20,696 markers | `signoff run` (drc, lvs) |
-| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | {DRCDIE} | same GDS | 100,878 markers | `make check-drc-die` |
+| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | **fails**: GATE.S.1 has 22 markers, at the two half-site fillers between two TIELOx1 cells in the bottom row (see Open); V1.S.3, M4.S.3 and M4.S.4 at 0; 104,702 markers in all | same GDS | 100,878 markers | `make check-drc-die` |
 | all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, 29 with `--release` | **SIGNOFF PASS** with `--release`, 29 checks; in `make signoff` FAIL on coverage and mutants, from the second bench (see Open) | SIGNOFF PASS | `make signoff`, `signoff run --release` |
 
 ## Release 2.0
@@ -81,13 +81,14 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 
 - The clock switch's shortest pulse misses the clk_a phase in both grades (runs/clock_switch.rst): 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin with clk_a at 455 ps, and 415, 406 and 412 ps with clk_a at 417 ps, the same distortions of the same tree. Against 1.3 (452, 445 and 447 ps) the mux output and the SRAM pin are not worse, and the leaf is 1 ps shorter: the tree builder put four delay buffers on the worst leaf's path where 1.3 had three, and the gated subtree's last buffer adds 2.6 ps (runs/clock_switch.rst, section Release 2.0). The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
 - `make signoff` of release 2.0 did not give SIGNOFF PASS for `citron_bic_1200`: the second bench's `channels_apart` run, at 833 ps, read a one-block lock-in result over six register transfers, longer than a block lasts, and failed the coverage and mutation checks. The bench now reads only the two words it compares at that period (commit 0a56e06), and `signoff run --release` of that level passes on the same layout, but no single `make signoff` has yet given both verdicts.
+- The whole-die DRC with the kit's deck finds GATE.S.1, a rule that 1.1's die does not break, 22 times on 2.0's layout, so `make check-drc-die` fails. All markers lie at two half-site fillers (FILLERxp5) in the bottom row, each between two TIELOx1 cells, in the south-east corner where the placer put most of the 1,116 tie cells that 2.0's constant adder inputs need. The layout has 32 such filler places, and only the two in the bottom row give markers; the sign-off's DRC, which samples 51 windows, passes. A placement padding on TIELOx1 would keep half-site fillers out from between them, but it moves cells, so it needs a new layout and was not tried. It stays in signoff/pending.
 - `make check-handoff` holds OpenSTA's worst slacks on the hand-off's netlist, SPEF and SDC to the flow's report of the same database, and in mode slow they differ by 4.6 ps at both grades (+289.0 ps from the views, +284.4 ps in the flow's report; the sign-off gives +288.3 ps). The flow's report reads the SDC before the routed parasitics, so the port budgets' reference register is chosen on unannotated clock arrivals, and the input path of slow, now its worst path, is timed against a register 4.6 ps later than the views' (runs/release.rst, section Release 2.0). The ECO stage reads its SDC first too, which is pessimistic in the same way. Reading the parasitics first in both was tried on the release database (+289.0 ps) but is not in the flow, so the check stays in signoff/pending.
 - The hand-off of the release run was written at commit d032dd7, so its copy of the integration notes is that commit's, which still describes 1.3; `make handoff` at a later commit writes the same views with the notes of 2.0 (not run).
 - Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst).
 - The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW, more than the 1.40 mW left under the goal in 2.0 (runs/power.rst).
 - The gate subtrees are 47 to 125 ps at SS, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 ps to 321 ps in 2.0.
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
-- One mutant of the sign-off's draw at 1,100 MHz survives, judged equivalent, as in 1.3 (survivor 100). The second draw (`--seed 2`) of 1.3 left three, described in runs/bench_mutants.rst; it was not repeated on 2.0's RTL.
+- At the release bars, which count the locked bench alone, two mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, which the second bench catches, and mutant 100, judged equivalent as in 1.3 (runs/bench_mutants.rst, section Release 2.0). The second draw (`--seed 2`) of 1.3 left three; it was not repeated on 2.0's RTL.
 - The equivalence bench with 1.3 drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
 - The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` takes about {CIMIN} minutes where 1.3's took 19. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
 - Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 and 2.0 are fixed.

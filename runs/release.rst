@@ -59,6 +59,12 @@ rounds had nothing to repair.
    * - ``make handoff``, ``make check-handoff``
      - the hand-off writes 22 views, fast and slow of both grades at SS, TT and FF (14:06 to 14:28); check-handoff passes the LEF against the GDS and the pin order, and 768 Liberty figures within 1.19 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC equals the flow's report in fast at both grades (+77.6 and +3.9 ps setup, +9.0 ps hold), but it fails in slow at both grades, +289.0 ps from the views against +284.4 ps in the flow's report. The flow's report reads the SDC before the routed parasitics, so its port budgets take their reference register (``u_ifft.u_cmul_32.data_out[21]``) from unannotated clock arrivals, 4.6 ps later than the one the views take with the parasitics loaded (``u_ifft.delay64_write_address[2]``); the same session with the SPEF read first gives +289.0 ps, and the sign-off gives +288.3 ps. In 1.3 the worst slow path was inside the core, so the difference did not show. It stays in signoff/pending.
 
+``make signoff`` took 3 h 8 min on a machine shared with the hand-off, the release runs and a CI rehearsal, and ended
+with ``make signoff: failed:  signoff-1200 sim-clock-switch sim-clock-switch-1200 check-drc-die``. Release 2.0 is
+therefore not signed off in full: the sign-off command passes both levels with the release bars on its layout, but the
+clock switch's pulse limit is missed at both grades, the whole-die DRC finds a rule that 1.1's die does not break, and
+the hand-off check fails in mode slow, all three in signoff/pending with their figures.
+
 The hand-off was written at d032dd7, before the integration notes described 2.0, so its copy of the notes is 1.3's.
 The notes of 2.0 are doc/integration.rst as committed after the release commit; ``make handoff`` was not run again with them.
 

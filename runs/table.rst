@@ -1080,9 +1080,9 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the records of release 2.0
-     - 2026-12-26 15:11 to {CI2END}
+     - 2026-12-26 15:11 to 16:02
      - 5607b37
-     - {CI2RES}
+     - CI passed in 2,912 s, beside the release run's whole-die DRC
      - -
      - -
      - -

@@ -90,7 +90,7 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
 - At the release bars, which count the locked bench alone, two mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, which the second bench catches, and mutant 100, judged equivalent as in 1.3 (runs/bench_mutants.rst, section Release 2.0). The second draw (`--seed 2`) of 1.3 left three; it was not repeated on 2.0's RTL.
 - The equivalence bench with 1.3 drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
-- The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` takes about {CIMIN} minutes where 1.3's took 19. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
+- The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` grew from 1.3's 19 minutes to 42 and 49 minutes in the two rehearsals of `.ci/run` of this release (on a machine busy with the release run; the limit is 180), with the global placement at 833 ps the other large share. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
 - Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 and 2.0 are fixed.
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
 - The final stage's pad search draws its pads at fixed sizes in its code, not from the kit's rules.

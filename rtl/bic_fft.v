@@ -9,9 +9,13 @@ module bic_fft (
     input  [27:0] x_data,
     input         x_valid,
     input         x_first,
+    input  [1:0]  x_block,
+    input  [3:0]  dropped,
     input         flush,
     output [31:0] bin_data,
     output        bin_valid,
+    output        bin_dropped,
+    output [1:0]  bin_block,
     output        bin_first,
     output [6:0]  bin_position
 );
@@ -310,7 +314,11 @@ module bic_fft (
         .flush        (flush),
         .in_valid     (x_valid),
         .in_first     (x_first),
+        .in_block     (x_block),
+        .dropped      (dropped),
         .out_valid    (bin_valid),
+        .out_dropped  (bin_dropped),
+        .out_block    (bin_block),
         .out_first    (bin_first),
         .out_position (bin_position)
     );

@@ -3,8 +3,9 @@
 // 128-cycle slots. A run's first block starts as soon as the word of samples 0
 // and 1 has been written, and each later block at the first slot boundary at
 // which its first two new samples have been written. An underrun or overrun
-// lets the block in progress finish and then starts a new run, as does the
-// restart input, which also sets the sample counter back to 0.
+// marks the block in progress and the block before it as dropped, lets the
+// block finish and then starts a new run, as does the restart input, which
+// also sets the sample counter back to 0.
 module bic_framer (
     input             clk,
     input             reset,
@@ -17,6 +18,8 @@ module bic_framer (
     output reg        x_valid,
     output reg        x_first,
     output reg [6:0]  x_phase,
+    output reg [1:0]  x_block,
+    output reg [3:0]  dropped,
     output reg        flush,
     output reg        underrun,
     output reg        overrun,
@@ -44,6 +47,7 @@ module bic_framer (
     reg  [6:0]  block_phase;
     reg         broken;
     reg         restart_pending;
+    reg  [1:0]  block_number;
 
     // Write side
     reg         hold_valid;
@@ -121,6 +125,7 @@ module bic_framer (
             first_block <= 1'b0;
             read_sample <= 10'd0;
             block_phase <= 7'd0;
+            block_number <= 2'd0;
             next_base <= FIRST_BASE;
             next_first <= 1'b1;
         end else if (restart_now) begin
@@ -131,6 +136,7 @@ module bic_framer (
             next_base <= FIRST_BASE;
             next_first <= 1'b1;
         end else if (start_block) begin
+            block_number <= block_number + 2'd1;
             grid_running <= 1'b1;
             position <= 7'd0;
             live <= 1'b1;
@@ -164,6 +170,28 @@ module bic_framer (
     end
 
     assign restarting = restart_pending | restart;
+
+    // Dropped blocks, by their number modulo 4. A number comes round again only
+    // four blocks later, when its old block has left every unit.
+    wire       new_fault = underrun_now | overrun_now;
+    wire [1:0] block_before = block_number - 2'd1;
+    wire [1:0] block_next = block_number + 2'd1;
+
+    wire       block_begins = ~restart_now & start_block;
+    integer    number;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            dropped <= 4'd0;
+        end else begin
+            for (number = 0; number < 4; number = number + 1) begin
+                if (new_fault & ((block_number == number[1:0]) | (block_before == number[1:0])))
+                    dropped[number] <= 1'b1;
+                else if (block_begins & (block_next == number[1:0]))
+                    dropped[number] <= 1'b0;
+            end
+        end
+    end
 
     // Write side and sample counters
     always @(posedge clk) begin
@@ -207,6 +235,7 @@ module bic_framer (
     reg stage_zero;
     reg stage_odd;
     reg stage_flush;
+    reg [1:0] stage_block;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -215,11 +244,13 @@ module bic_framer (
             stage_zero <= 1'b0;
             stage_odd <= 1'b0;
             stage_flush <= 1'b0;
+            stage_block <= 2'd0;
         end else begin
             stage_live <= live;
             stage_first <= grid_running & (position == 7'd0);
             stage_zero <= ~read_enable;
             stage_odd <= read_sample[0];
+            stage_block <= block_number;
             // first_block holds through the empty slots after a run's first block, so only a live slot flushes
             stage_flush <= grid_running & (position == 7'd0) & first_block & live;
         end
@@ -232,6 +263,7 @@ module bic_framer (
             x_valid <= 1'b0;
             x_first <= 1'b0;
             x_phase <= 7'd0;
+            x_block <= 2'd0;
             flush <= 1'b0;
         end else begin
             if (stage_zero) begin
@@ -244,6 +276,7 @@ module bic_framer (
             x_valid <= stage_live;
             x_first <= stage_first;
             flush <= stage_flush;
+            x_block <= stage_block;
             if (stage_first & stage_live) begin
                 x_phase <= block_phase;
             end

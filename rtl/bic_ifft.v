@@ -9,6 +9,8 @@ module bic_ifft (
     input  [31:0] product_data,
     input         product_valid,
     input         product_first,
+    input  [1:0]  product_block,
+    input  [3:0]  dropped,
     input         flush,
     output [31:0] sample_data,
     output        sample_valid,
@@ -300,6 +302,10 @@ module bic_ifft (
     // Tags
     wire [6:0] sample_position;
     wire [6:0] unused_sample_position = sample_position;
+    wire       sample_dropped;
+    wire       unused_sample_dropped = sample_dropped;
+    wire [1:0] sample_block;
+    wire [1:0] unused_sample_block = sample_block;
 
     bic_sdf_tags #(.LATENCY(LATENCY)) u_tags (
         .clk          (clk),
@@ -307,7 +313,11 @@ module bic_ifft (
         .flush        (flush),
         .in_valid     (product_valid),
         .in_first     (product_first),
+        .in_block     (product_block),
+        .dropped      (dropped),
         .out_valid    (sample_valid),
+        .out_dropped  (sample_dropped),
+        .out_block    (sample_block),
         .out_first    (sample_first),
         .out_position (sample_position)
     );

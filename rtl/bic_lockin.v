@@ -2,7 +2,8 @@
 // over 2^L valid blocks in 40-bit I and Q integrators. One derotator and one
 // adder pair serve all channels, since each channel sees its bin once a block.
 // A run's block 0, the first valid block after a reset or flush, is never
-// integrated, because its zero overlap reads the pilots low.
+// integrated, because its zero overlap reads the pilots low. A block that the
+// framer drops starts the period again, even when part of it was integrated.
 module bic_lockin (
     input              clk,
     input              reset,
@@ -11,11 +12,13 @@ module bic_lockin (
     input              bin_valid,
     input              bin_first,
     input      [6:0]   bin_position,
+    input              bin_dropped,
     input              flush,
     input      [6:0]   block_phase,
     input      [55:0]  channel_bins,
     input      [3:0]   integration,
     input              config_update,
+    input              results_clear,
     output reg         period_end,
     output reg [319:0] result_i,
     output reg [319:0] result_q
@@ -30,6 +33,7 @@ module bic_lockin (
     reg [55:0] bins_held;
     reg [3:0]  length_held;
     reg        update_waiting;
+    reg        dropped_seen;
 
     wire [6:0]  phase_now = bin_first ? block_phase : phase_held;
     wire [55:0] bins_now = bin_first ? channel_bins : bins_held;
@@ -42,10 +46,12 @@ module bic_lockin (
             block_live <= 1'b0;
             run_start <= 1'b1;
             update_waiting <= 1'b0;
+            dropped_seen <= 1'b0;
         end else begin
             block_live <= live_now & ~flush;
             run_start <= flush | (run_start & ~(bin_first & bin_valid));
             update_waiting <= (update_waiting | config_update) & ~bin_first;
+            dropped_seen <= bin_dropped;
         end
     end
 
@@ -89,7 +95,8 @@ module bic_lockin (
     // Period count, in completed valid blocks
     reg  [14:0] blocks_done;
     wire [14:0] period_last = (15'd1 << length_now) - 15'd1;
-    wire        restart_now = flush | (bin_first & (config_update | update_waiting));
+    wire        drop_now = bin_dropped & ~dropped_seen;
+    wire        restart_now = flush | drop_now | (bin_first & (config_update | update_waiting));
     wire        complete_now = valid_now & (bin_position == 7'd127);
     wire        ends_now = complete_now & (blocks_done >= period_last);
 
@@ -220,19 +227,19 @@ module bic_lockin (
         period_end <= ~reset & snapshot;
     end
 
-    // Snapshot of the period that just ended. Its clock also runs in reset, since
-    // the snapshot must read zero after a core reset.
+    // Snapshot of the period that just ended. A core reset leaves it alone while it
+    // is on its way to the register side, which clears it afterwards.
     wire snapshot_clk;
 
     bic_clock_gate u_snapshot_gate (
         .clk(clk),
-        .enable(reset | snapshot),
+        .enable(results_clear | snapshot),
         .test_enable(scan_en),
         .gated_clk(snapshot_clk)
     );
 
     always @(posedge snapshot_clk) begin
-        if (reset) begin
+        if (results_clear) begin
             result_i <= 320'd0;
             result_q <= 320'd0;
         end else begin

@@ -14,14 +14,17 @@ module bic_output (
     localparam FIRST_KEPT = 7'd16;
     localparam LAST_KEPT = 7'd111;
 
-    // Position in the block; the valid tag holds for the whole slot and drops at its end,
-    // and a flush drops the rest of the block
+    // Position in the block; the valid tag holds for the whole slot and drops at its end.
+    // A flush or a dropped block stops a block only until its first kept sample has
+    // left, and from then on the block leaves whole.
     reg [6:0] position_next;
     reg       dropped;
 
     wire [6:0] position = sample_first ? 7'd0 : position_next;
     wire       block_dropped = flush | (dropped & ~sample_first);
-    wire       keep = sample_valid & ~block_dropped & (position >= FIRST_KEPT) & (position <= LAST_KEPT);
+    wire       continuing = out_valid & ~sample_first;
+    wire       kept_position = (position >= FIRST_KEPT) & (position <= LAST_KEPT);
+    wire       keep = kept_position & (continuing | (sample_valid & ~block_dropped));
 
     always @(posedge clk) begin
         if (reset) begin

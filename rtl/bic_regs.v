@@ -21,6 +21,7 @@ module bic_regs (
 
     input              core_clk,
     input              core_reset,
+    input              core_power_reset,
     output             clock_settled,
     output             accept,
     output reg         framer_restart,
@@ -37,6 +38,7 @@ module bic_regs (
     output reg [15:0]  pilot_level,
     output reg [55:0]  channel_bins,
     output reg         config_update,
+    output             results_clear,
     output reg         host_swap,
     output reg         host_write,
     output reg [6:0]   host_index,
@@ -240,6 +242,7 @@ module bic_regs (
     reg [31:0] hold_coef_data;
     reg        hold_swap;
     reg        hold_clear;
+    reg        hold_config;
 
     bic_clock_gate u_holding_gate (
         .clk(reg_clock),
@@ -259,6 +262,7 @@ module bic_regs (
         hold_coef_data <= coef_stage_data;
         hold_swap <= swap_request & ~reg_reset;
         hold_clear <= clear_request & ~reg_reset;
+        hold_config <= config_changed | copy_request;
     end
 
     // Snapshot receive. A toggle is captured one cycle after it is seen, and not at all if by then the
@@ -464,7 +468,7 @@ module bic_regs (
             config_update <= 1'b0;
         end else begin
             taken <= take;
-            apply_pending <= take | (apply_pending & ~apply);
+            apply_pending <= (take & hold_config) | (apply_pending & ~apply);
             configured <= configured | apply;
             config_update <= apply;
         end
@@ -548,22 +552,30 @@ module bic_regs (
     // Snapshot send, one cycle after the period end so that the results have settled. A framer
     // restart after an underrun or overrun also sends one, so that RESTART_SAMPLE reaches the host
     // while no period ends; it waits while the previous snapshot is on its way.
+    // A core reset leaves snap_req and the snapshot alone until the register side has taken or
+    // refused it, and then clears the snapshot. Only both resets together set snap_req to 0, since
+    // the register side then takes whatever it finds.
     reg  send_pending;
+    reg  clear_waiting;
     wire snap_idle = (snap_req == snap_ack_core);
     wire restart_moved = (restart_sample != restart_held);
+
+    assign results_clear = clear_waiting & snap_idle;
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             send_pending <= 1'b0;
-            snap_req <= 1'b0;
+            clear_waiting <= 1'b1;
+            if (core_power_reset) snap_req <= 1'b0;
         end else begin
-            send_pending <= (period_end | restart_moved) & snap_idle & ~send_pending;
+            send_pending <= (period_end | restart_moved) & snap_idle & ~clear_waiting & ~send_pending;
             if (send_pending) snap_req <= ~snap_req;
+            if (snap_idle) clear_waiting <= 1'b0;
         end
     end
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (results_clear) begin
             restart_held <= 16'd0;
         end else if (send_pending) begin
             restart_held <= restart_sample;

@@ -1,4 +1,4 @@
-// Valid, first and position tags of a transform, LATENCY cycles behind its input
+// Valid, first, block number and position tags of a transform, LATENCY cycles behind its input
 module bic_sdf_tags #(
     parameter LATENCY = 144
 ) (
@@ -7,8 +7,12 @@ module bic_sdf_tags #(
     input            flush,
     input            in_valid,
     input            in_first,
+    input      [1:0] in_block,
+    input      [3:0] dropped,
     output           out_valid,
+    output           out_dropped,
     output reg       out_first,
+    output reg [1:0] out_block,
     output reg [6:0] out_position
 );
 
@@ -24,6 +28,8 @@ module bic_sdf_tags #(
     reg [1:0] entry_valid;
     reg [7:0] entry_count0;
     reg [7:0] entry_count1;
+    reg [1:0] entry_block0;
+    reg [1:0] entry_block1;
 
     wire       fire0 = entry_busy[0] && entry_count0 == 8'd0;
     wire       fire1 = entry_busy[1] && entry_count1 == 8'd0;
@@ -41,6 +47,8 @@ module bic_sdf_tags #(
             entry_valid <= 2'b00;
             entry_count0 <= 8'd0;
             entry_count1 <= 8'd0;
+            entry_block0 <= 2'd0;
+            entry_block1 <= 2'd0;
         end else begin
             if (in_first)
                 entry_select <= !entry_select;
@@ -48,6 +56,7 @@ module bic_sdf_tags #(
             if (take0) begin
                 entry_busy[0] <= 1'b1;
                 entry_valid[0] <= in_valid;
+                entry_block0 <= in_block;
                 entry_count0 <= COUNT_START;
             end else begin
                 if (fire0)
@@ -60,6 +69,7 @@ module bic_sdf_tags #(
             if (take1) begin
                 entry_busy[1] <= 1'b1;
                 entry_valid[1] <= in_valid;
+                entry_block1 <= in_block;
                 entry_count1 <= COUNT_START;
             end else begin
                 if (fire1)
@@ -72,26 +82,30 @@ module bic_sdf_tags #(
     end
 
     // Output slot
-    // A flush drops the block on its way out in the flush cycle itself, so no
-    // word of it leaves as valid once the new run has started.
+    // A flush drops the blocks that have not fired yet. The block in the slot
+    // goes on, and the output stage decides whether it leaves. A block that the
+    // framer marks dropped reads as not valid from then on.
     always @(posedge clk) begin
         if (reset) begin
             slot_valid <= 1'b0;
             out_first <= 1'b0;
+            out_block <= 2'd0;
             out_position <= 7'd0;
         end else begin
             out_first <= fire;
             if (fire) begin
                 slot_valid <= fire_valid && !flush;
+                out_block <= fire0 ? entry_block0 : entry_block1;
                 out_position <= 7'd0;
             end else begin
-                if (flush || slot_end)
+                if (slot_end)
                     slot_valid <= 1'b0;
                 out_position <= out_position + 1'b1;
             end
         end
     end
 
-    assign out_valid = slot_valid && !flush;
+    assign out_valid = slot_valid && !dropped[out_block];
+    assign out_dropped = slot_valid && dropped[out_block];
 
 endmodule

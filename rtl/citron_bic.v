@@ -80,6 +80,17 @@ module citron_bic (
         .reset_out(core_reset)
     );
 
+    // Both resets together, in the core domain
+    wire core_power_reset;
+
+    bic_reset_sync u_reset_power_core (
+        .clk(core_clk),
+        .reset_in(power_on_reset),
+        .release_enable(1'b1),
+        .scan_mode(scan_mode),
+        .reset_out(core_power_reset)
+    );
+
     // Framer
     wire        accept;
     wire        framer_restart;
@@ -88,6 +99,8 @@ module citron_bic (
     wire        x_valid;
     wire        x_first;
     wire [6:0]  x_phase;
+    wire [1:0]  x_block;
+    wire [3:0]  dropped;
     wire        flush;
     wire        underrun;
     wire        overrun;
@@ -105,6 +118,8 @@ module citron_bic (
         .x_valid(x_valid),
         .x_first(x_first),
         .x_phase(x_phase),
+        .x_block(x_block),
+        .dropped(dropped),
         .flush(flush),
         .underrun(underrun),
         .overrun(overrun),
@@ -115,6 +130,8 @@ module citron_bic (
     // FFT
     wire [31:0] bin_data;
     wire        bin_valid;
+    wire        bin_dropped;
+    wire [1:0]  bin_block;
     wire        bin_first;
     wire [6:0]  bin_position;
 
@@ -124,9 +141,13 @@ module citron_bic (
         .x_data(x_data),
         .x_valid(x_valid),
         .x_first(x_first),
+        .x_block(x_block),
+        .dropped(dropped),
         .flush(flush),
         .bin_data(bin_data),
         .bin_valid(bin_valid),
+        .bin_dropped(bin_dropped),
+        .bin_block(bin_block),
         .bin_first(bin_first),
         .bin_position(bin_position)
     );
@@ -136,7 +157,7 @@ module citron_bic (
     reg  [6:0] phase_tail;
     reg  [1:0] phase_count;
     wire       phase_push = x_first & x_valid;
-    wire       phase_pop = bin_first & bin_valid & (phase_count != 2'd0);
+    wire       phase_pop = bin_first & (bin_valid | bin_dropped) & (phase_count != 2'd0);
 
     always @(posedge core_clk) begin
         if (core_reset | flush) begin
@@ -226,6 +247,7 @@ module citron_bic (
     wire [15:0]  pilot_level;
     wire [55:0]  channel_bins;
     wire         config_update;
+    wire         results_clear;
     wire         period_end;
     wire [319:0] result_i;
     wire [319:0] result_q;
@@ -239,11 +261,13 @@ module citron_bic (
         .bin_valid(bin_valid),
         .bin_first(bin_first),
         .bin_position(bin_position),
+        .bin_dropped(bin_dropped),
         .flush(flush),
         .block_phase(phase_head),
         .channel_bins(channel_bins),
         .integration(integration),
         .config_update(config_update),
+        .results_clear(results_clear),
         .period_end(period_end),
         .result_i(result_i),
         .result_q(result_q)
@@ -271,6 +295,18 @@ module citron_bic (
         .fit_done(fit_done)
     );
 
+    // Block numbers alongside the bin multiply
+    localparam BINMUL_LATENCY = 5;
+
+    reg [1:0] block_delay [0:BINMUL_LATENCY - 1];
+    integer   delay_stage;
+
+    always @(posedge core_clk) begin
+        block_delay[0] <= bin_block;
+        for (delay_stage = 1; delay_stage < BINMUL_LATENCY; delay_stage = delay_stage + 1)
+            block_delay[delay_stage] <= block_delay[delay_stage - 1];
+    end
+
     // Inverse FFT and output
     wire [31:0] sample_data;
     wire        sample_valid;
@@ -282,6 +318,8 @@ module citron_bic (
         .product_data(product_data),
         .product_valid(product_valid),
         .product_first(product_first),
+        .product_block(block_delay[BINMUL_LATENCY - 1]),
+        .dropped(dropped),
         .flush(flush),
         .sample_data(sample_data),
         .sample_valid(sample_valid),
@@ -317,6 +355,7 @@ module citron_bic (
         .b_running(b_running),
         .core_clk(core_clk),
         .core_reset(core_reset),
+        .core_power_reset(core_power_reset),
         .clock_settled(clock_settled),
         .accept(accept),
         .framer_restart(framer_restart),
@@ -333,6 +372,7 @@ module citron_bic (
         .pilot_level(pilot_level),
         .channel_bins(channel_bins),
         .config_update(config_update),
+        .results_clear(results_clear),
         .host_swap(host_swap),
         .host_write(host_write),
         .host_index(host_index),

@@ -32,6 +32,7 @@ module bic_output_tb;
     reg [31:0] expect_data = 32'd0;
     integer    position = 0;
     reg        block_valid = 1'b0;
+    reg        leaving = 1'b0;
     integer    kept = 0;
 
     integer edges = 0;
@@ -46,14 +47,18 @@ module bic_output_tb;
         if (sample_first) begin
             position = 0;
             block_valid = sample_valid;
+            leaving = 1'b0;
         end
-        if (flush) block_valid = 1'b0;
+        // Once its first kept sample has left, a block leaves whole
+        if (flush && !leaving) block_valid = 1'b0;
         if (reset) begin
             block_valid = 1'b0;
+            leaving = 1'b0;
             position = -1;
         end
-        expect_valid = !reset && block_valid && sample_valid && position >= 16 && position <= 111;
+        expect_valid = !reset && position >= 16 && position <= 111 && (leaving || (block_valid && sample_valid));
         expect_data = expect_valid ? sample_data : 32'd0;
+        leaving = expect_valid;
         position = position + 1;
     end
 
@@ -61,12 +66,23 @@ module bic_output_tb;
         input valid;
         input integer length;
         input integer flush_at;
+        begin
+            block_cut(valid, length, flush_at, length);
+        end
+    endtask
+
+    // The valid tag drops from position cut_at on, as for a block dropped on its way
+    task block_cut;
+        input valid;
+        input integer length;
+        input integer flush_at;
+        input integer cut_at;
         integer index;
         begin
             for (index = 0; index < length; index = index + 1) begin
                 @(negedge clk);
                 sample_first = (index == 0);
-                sample_valid = valid;
+                sample_valid = valid && index < cut_at;
                 sample_data = $random;
                 flush = (index == flush_at);
             end
@@ -85,6 +101,13 @@ module bic_output_tb;
         block(1'b0, 128, -1);
         block(1'b1, 128, 50);
         block(1'b1, 128, 0);
+        block(1'b1, 128, 10);
+        block(1'b1, 128, 16);
+        block(1'b1, 128, 17);
+        block_cut(1'b1, 128, -1, 60);
+        block_cut(1'b1, 128, -1, 10);
+        block_cut(1'b1, 128, -1, 16);
+        block_cut(1'b1, 128, -1, 17);
         block(1'b1, 128, -1);
         block(1'b1, 60, -1);
         @(negedge clk);
@@ -94,7 +117,7 @@ module bic_output_tb;
         repeat (40) @(negedge clk);
         block(1'b1, 128, -1);
         repeat (3) @(negedge clk);
-        if (kept < 96 * 4 + 34 + 44) begin
+        if (kept < 96 * 8 + 44) begin
             $display("ERROR: %0d samples kept", kept);
             errors = errors + 1;
         end

@@ -5,12 +5,13 @@ set mode $::env(MODE)
 open_session
 read_db $build/$::env(IN)
 set ::clock_tree_built 1
-read_sdc [mode_sdc $mode]
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set_wire_parasitics
 
-# Extraction drops the router's patches from the database, so the parasitics come from the report's own session
+# Extraction drops the router's patches from the database, so the parasitics come from the report's own session.
+# They are read before the SDC, whose port budgets take their reference register from the clock arrivals.
 dict for {corner tag} $corners { read_spef -corner $corner $::env(SPEF) }
+read_sdc [mode_sdc $mode]
 report_worst_slack_by_corner "mode $mode, routed"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]

@@ -10,13 +10,17 @@ read_db $odb
 set ::clock_tree_built [expr {$stage ne "place"}]
 # GRADE times another speed grade than the flow's (1100 or 1200)
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $flow_grade}]
-read_sdc [mode_sdc $mode $grade]
-set_wire_parasitics
+# The routed parasitics come before the SDC, since the port budgets take their reference register from the
+# clock arrivals when the SDC is read, as the sign-off and the hand-off views do
 if {$stage eq "route"} {
+    set_wire_parasitics
     # At another grade than the flow's, the extraction goes to a file of its own, so both grades can run at once
     set suffix [expr {$grade == $flow_grade ? "" : "_$grade"}]
     load_routed_parasitics $build/reports/[file rootname [file tail $odb]]_$mode$suffix.spef
+    read_sdc [mode_sdc $mode $grade]
 } else {
+    read_sdc [mode_sdc $mode $grade]
+    set_wire_parasitics
     estimate_parasitics -placement
 }
 

@@ -56,22 +56,22 @@ reason = "two-stage bic_sync: the toggles of the configuration copy and the snap
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_fit_enable", "u_regs.hold_integration", "u_regs.hold_pilot_level", "u_regs.hold_bins", "u_regs.hold_coef_valid", "u_regs.hold_coef_index", "u_regs.hold_coef_data", "u_regs.hold_swap", "u_regs.hold_clear"]
-to = ["u_regs.received_fit_enable", "u_regs.received_integration", "u_regs.received_pilot_level", "u_regs.received_bins", "u_regs.received_coef", "u_regs.host_index", "u_regs.host_data", "u_regs.received_swap", "u_regs.received_clear"]
+from = ["u_regs.hold_fit_enable", "u_regs.hold_integration", "u_regs.hold_pilot_level", "u_regs.hold_bins", "u_regs.hold_coef_valid", "u_regs.hold_coef_index", "u_regs.hold_coef_data", "u_regs.hold_swap", "u_regs.hold_clear", "u_regs.hold_config"]
+to = ["u_regs.received_fit_enable", "u_regs.received_integration", "u_regs.received_pilot_level", "u_regs.received_bins", "u_regs.received_coef", "u_regs.host_index", "u_regs.host_data", "u_regs.received_swap", "u_regs.received_clear", "u_regs.apply_pending"]
 reason = "the holding register stays still from the cfg_req toggle to the core's acknowledge, and the core takes it when the synchronized toggle differs from its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_lockin.result_i", "u_lockin.result_q", "u_regs.restart_held"]
 to = ["u_regs.copy_i", "u_regs.copy_q", "u_regs.copy_restart_sample"]
-reason = "the snapshot stays still from the snap_req toggle to the register side's acknowledge, and the register side copies it a cycle after the synchronized toggle arrives"
+reason = "the snapshot stays still from the snap_req toggle until the register side's acknowledge is back, through a core reset too, and the register side copies it a cycle after the synchronized toggle arrives"
 
 # bic_reset_sync asserts its output flop at once and releases it through stage_1, held off in the core
 # by the clock mux's switching flag
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-gated_by = ["u_regs.u_switching_sync.stage_2", "u_reset_core.released", "u_reset_reg.released", "u_reset_power.released", "u_clock_mux.u_reset_a.released", "u_clock_mux.u_reset_b.released"]
+gated_by = ["u_regs.u_switching_sync.stage_2", "u_reset_core.released", "u_reset_reg.released", "u_reset_power.released", "u_reset_power_core.released", "u_clock_mux.u_reset_a.released", "u_clock_mux.u_reset_b.released"]
 reason = "asynchronous reset pins, released through the two stages of bic_reset_sync in each domain; the release of the core reset waits for the clock mux to settle"
 
 # Power on the workload in mode fast at 1.2 GHz, recorded without a bound

@@ -211,18 +211,20 @@ image-route: $(BUILD)/6_final.def
 image-units: $(BUILD)/3_place.def
 	python3 flow/unit_image.py $(FLOW_HOME) $(BUILD)/3_place.def runs/place_units.png
 
-# CI: the flow to global placement, its log and floorplan checks, and the early sign-off
+# CI: the flow to global placement, its log and floorplan checks, and the early sign-off of both levels
 ci-flow: global
 	python3 scripts/check_flow_log.py global $(LOGS)
 	$(call run,ODB=$(BUILD)/3_place_global.odb $(OPENROAD) scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)|check_floorplan:' $(LOGS)/check_floorplan.log
 	signoff run signoff/citron_bic.toml --early $(BUILD)/3_place_global.odb | tee $(LOGS)/signoff_early.log
 	@tail -1 $(LOGS)/signoff_early.log | grep -q '^SIGNOFF PARTIAL' || { echo "early sign-off did not reach PARTIAL"; exit 1; }
+	signoff run signoff/citron_bic_1200.toml --early $(BUILD)/3_place_global.odb | tee $(LOGS)/signoff_early_1200.log
+	@tail -1 $(LOGS)/signoff_early_1200.log | grep -q '^SIGNOFF PARTIAL' || { echo "early sign-off of citron_bic_1200 did not reach PARTIAL"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
 
-# The test command of the README: the model, the control units' benches, the function checks of
+# The test command of the README: the model, the control units' benches, the function checks of both levels of
 # the sign-off and the flow through global placement
 .PHONY: ci
 ci:
@@ -236,6 +238,7 @@ ci:
 	python3 scripts/gen_design_grade.py --check
 	bash tests/stage_stamps.sh
 	signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+	signoff run signoff/citron_bic_1200.toml --only lock,design,bench -j 8 --out build/signoff/ci_1200
 	$(MAKE) ci-flow
 
 # Project checks of the final layout, and the hand-off views

@@ -195,14 +195,16 @@ Latency
 
 In general output p of a block leaves 296.7 - p/3 cycles after its sample arrived, plus the framer and pipeline registers (48 here). Each transform gets 20 pipeline registers at most, and any register beyond that must be saved elsewhere. The twiddle multipliers take three cycles each (Booth partial products to carry-save form, the add of the bits above the rounding point with the carry out of those below kept aside, then the add of that carry with the saturation), so each transform has 17, and the bench measures 336 cycles at worst. The butterflies take their selects from the slot position a cycle ahead and register them, which costs no latency. The testbench measures the latency of every sample and prints the worst as ``FIGURE latency_cycles``.
 
+These figures hold for an input at three in four. A slot left empty by a pause moves every later block of the run one slot later, so their samples wait up to 128 cycles longer, until the next restart.
+
 Framer and throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
 The framer writes accepted samples two to a word into the 128x64 input buffer (sample s in buffer entry s mod 256, bits 27:0 for even s and 55:28 for odd s), so the buffer holds 256 samples. Block b of a run reads the 128 samples 96b - 32 to 96b + 95 of that run, one a cycle, and samples before the run's first read as zero. So the first block after a start has 32 zero samples in front.
 
-The pipeline behind the framer never stalls. It runs on a grid of 128-cycle slots that starts with the first block of a run, and every unit carries a valid and a first-position tag with its data. The first block of a run starts in the first cycle in which samples 0 and 1 can be read from the buffer, which means their word was written in an earlier cycle, not just issued. Each later block b starts at the next slot boundary at which samples 96b and 96b + 1 can be read, and a slot in which they cannot stays empty (its tags are invalid and it gives no output). At three samples in four cycles every slot is filled, so a block leaves every 128 cycles. The workload prints the mean spacing of output blocks as ``FIGURE cycles_per_block``, which must be 128. The start margin of two samples covers the three-in-four valid pattern at any phase. At one phase it has no slack, since the word of new samples 94 and 95 becomes readable in the cycle in which it is first read, and the testbench drives every phase.
+The pipeline behind the framer never stalls. It runs on a grid of 128-cycle slots that starts with the first block of a run, and every unit carries a valid tag, a first-position tag and the block's number (modulo 4) with its data. The first block of a run starts in the first cycle in which samples 0 and 1 can be read from the buffer, which means their word was written in an earlier cycle, not just issued. Each later block b starts at the next slot boundary at which samples 96b and 96b + 1 can be read, and a slot in which they cannot stays empty (its tags are invalid and it gives no output). At three samples in four cycles every slot is filled, so a block leaves every 128 cycles. The workload prints the mean spacing of output blocks as ``FIGURE cycles_per_block``, which must be 128. The start margin of two samples covers the three-in-four valid pattern at any phase. At one phase it has no slack, since the word of new samples 94 and 95 becomes readable in the cycle in which it is first read, and the testbench drives every phase.
 
-A sample that has not been written by the cycle in which the framer reads it is an underrun. A sample that would overwrite a slot that the block in progress or the next block still has to read is an overrun (at three in four this takes a long burst of valid cycles). Either sets its sticky status bit. The block in progress is then read to its end, and its outputs are not specified. After it, the framer restarts: it drops what the buffer holds, and the next accepted sample becomes the first new sample of a new run, with a zero overlap in front, as after a core reset. A new run starts a new slot grid, so the blocks still in the pipeline are dropped (their tags are cleared) and give no output. The sample counter behind the lock-in phase does not restart, so the pilots keep their phase reference (see below). The counter value at the last restart is kept for the host as RESTART_SAMPLE.
+A sample that has not been written by the cycle in which the framer reads it is an underrun. A sample that would overwrite a slot that the block in progress or the next block still has to read is an overrun (at three in four this takes a long burst of valid cycles). Either sets its sticky status bit. The block in progress is then read to its end and gives no output, and neither does the block before it. The framer marks both dropped by their numbers, and every unit reads the tags of a dropped block as invalid from then on. After it, the framer restarts: it drops what the buffer holds, and the next accepted sample becomes the first new sample of a new run, with a zero overlap in front, as after a core reset. A new run starts a new slot grid, so the blocks still in the pipeline are dropped (their tags are cleared) and give no output. A block that has begun to leave the output stage is never cut and leaves whole. The sample counter behind the lock-in phase does not restart, so the pilots keep their phase reference (see below). The counter value at the last restart is kept for the host as RESTART_SAMPLE.
 
 A core reset and the end of a clock switch also restart the framer, and the sample counter then starts again at 0 with the first accepted sample.
 
@@ -213,7 +215,7 @@ The pilots are tones on bin frequencies. By the rule of the interface specificat
 
 Each channel c has a bin index k\ :sub:`c` and 40-bit I and Q integrators, which add d for their bin once a block. One derotator serves all channels, since the bins pass one a cycle. Two channels on one bin both add the same d.
 
-The integration runs over 2\ :sup:`L` blocks, where L is INTEGRATION (0 to 15). The first block of a run is never integrated, because its zero overlap reads every pilot at three quarters of its level, so a run's first period starts with its block 1. At the end of the period the integrators are copied to the snapshot (for the host and the fitter) and start again from zero with the next block. A framer restart and a configuration update also start the period again from zero, so that a period never mixes two configurations or a broken block. A period never ends in the middle of a block.
+The integration runs over 2\ :sup:`L` blocks, where L is INTEGRATION (0 to 15). The first block of a run is never integrated, because its zero overlap reads every pilot at three quarters of its level, so a run's first period starts with its block 1. At the end of the period the integrators are copied to the snapshot (for the host and the fitter) and start again from zero with the next block. A framer restart, a dropped block and a configuration update also start the period again from zero, so that a period never mixes two configurations or a broken block. Commands and coefficient writes change no configuration and leave the period running. A period never ends in the middle of a block.
 
 Fitter
 ~~~~~~
@@ -331,7 +333,7 @@ The mux control flops are not scanned (they clock off the raw sources), and neit
 
 ``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. A 50% clk_a at exactly 1.1 GHz has phases of 454.5 ps, so the switch simulation drives clk_a at 455/455 ps (clk_b at 566 to 570 ps a phase, with a random phase at each switch) and measures every high and low pulse at the output of the mux (``u_clock_mux.u_clock_or``) and at one leaf flop's clock pin, on 1 ps steps with the SDF of the clock network. With no margin in the source, 455 ps is met only when the mux path and the tree take nothing from either phase within that 1 ps, at SS and at FF, and any rise and fall mismatch along the path fails it.
 
-Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
+Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. A core reset leaves a snapshot on its way untouched until the register side has taken or refused it, and clears it only then. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
 
 Clock gating
 ------------
@@ -375,7 +377,7 @@ A group is gated when it has at least 8 flops or is a macro clock pin, and its e
      - 1.63 for the eight
    * - lock-in snapshot
      - ``u_lockin.u_snapshot_gate.u_icg``
-     - core reset or ``snapshot`` (the end of a period)
+     - the clear after a core reset, or ``snapshot`` (the end of a period)
      - ``result_i``, ``result_q`` (640 flops)
      - 1.45%
      - 1.64
@@ -418,7 +420,7 @@ The duty of each enable is taken from the sign-off's activity file of the worklo
 
 Test mode. Every new gate has its test enable on ``scan_en``, so in shift each ICG passes scan_clk to its flops and the scan chains shift through the gated groups as through the rest. Only the two source ICGs of the mux keep their test enable tied to 0.
 
-Reset. The flops are reset synchronously, so a flop behind a closed gate does not see its reset. Every gated group with a reset value (the snapshot, the fitter data path and the output data) therefore has the synchronized core reset in its enable, and the derotator stages 2 to 6 have it as well. A group whose flops have no reset value in 1.1 needs no reset term (design review, case 17).
+Reset. The flops are reset synchronously, so a flop behind a closed gate does not see its reset. Every gated group with a reset value (the fitter data path and the output data) therefore has the synchronized core reset in its enable, and the derotator stages 2 to 6 have it as well. The snapshot has the clear that follows a core reset instead. A group whose flops have no reset value in 1.1 needs no reset term (design review, case 17).
 
 Fitter. ``busy``, the start and ``fit_done`` stay on the ungated clock. The data path's enable is ``busy``, ``accept`` or the core reset, so the edge that accepts a start reaches the flops that load on it, and ``fit_done`` returns to 0 on the edge after it rises (design review, case 18). The data path still moves for a few cycles after a fit or a reset ends: the window pass's tags shift for four more cycles, and after a reset in mid-fit the multiplier's feedback from ``product_0`` to ``a_1`` settles in six. A 4-bit tail counter keeps the gate open for eight cycles after the last active one. With a tail of five, ``product_1`` differed from 1.1 after a reset (tb/release/run.sh, next paragraph).
 
@@ -588,7 +590,7 @@ Release 1.1 made the same change as a metal-only ECO on the 1.0 database, a sign
 RTL freeze
 ----------
 
-The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating). Release 1.3 changes one line of the framer for a failing test: the flush at a slot's start also needs the slot to be live, since an empty slot right after a run's first block flushed that block out of the transforms (commit 3f7f269). Release 2.0 changes the arithmetic units for the 1,200 MHz grade (section Speed grade), each commit naming the class of paths and the path that asked for it.
+The RTL is frozen at commit c81eddc, whose synthesis gives 78,456 cells (12,101 um2 with the macros). The core and die above follow from it at the 54% starting utilization, and stay fixed since (flow/setup.tcl), so the clock gating of release 1.2, whose synthesis is 2% smaller, starts at 52.9% of the same outline. From here on the RTL changes only for a reason from a report, a review or a failing test, and the commit that makes the change names it. Release 1.2 changes it for clock gating (commit 89500c1, section Clock gating). Release 1.3 changes one line of the framer for a failing test: the flush at a slot's start also needs the slot to be live, since an empty slot right after a run's first block flushed that block out of the transforms (commit 3f7f269). Release 2.0 changes the arithmetic units for the 1,200 MHz grade (section Speed grade), each commit naming the class of paths and the path that asked for it. After it, the framer, the tags, the output stage, the lock-in and the register block change for three faults seen at the ports: blocks around an underrun, a core reset during a snapshot, and commands that restarted the integration period (commit 42544ca).
 
 Speed grade
 -----------

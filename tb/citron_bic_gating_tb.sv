@@ -27,6 +27,7 @@ module citron_bic_gating_tb;
   localparam logic [9:0] ADDR_CHANNEL_BIN = 10'h010;
   localparam logic [9:0] ADDR_RESULT = 10'h020;
 
+  localparam int CLOCK_SELECT = 0;
   localparam int FIT_ENABLE = 1;
   localparam int CLEAR_STATUS = 1;
 
@@ -295,7 +296,11 @@ module citron_bic_gating_tb;
   event core_edge;
   bit x_check = 0;
 
-  always @(negedge clk_a) core_tick();
+  // No port carries the core clock, so a run that switches clocks ticks on the mux output
+  bit tick_core_clock = 0;
+
+  always @(negedge clk_a) if (!tick_core_clock) core_tick();
+  always @(negedge dut.core_clk) if (tick_core_clock) core_tick();
 
   task automatic wait_core_cycles(int cycles);
     repeat (cycles) @(core_edge);
@@ -358,6 +363,14 @@ module citron_bic_gating_tb;
   bit reset_quiet = 0;
   int reset_quiet_cycles = 0;
 
+  // A restart drops the run's blocks after run_last_block; with run_follows set, the next block may be
+  // the first block of the following run, whose alignment the checker finds in the tables
+  int run_last_block = 1 << 30;
+  bit run_follows = 0;
+  int follow_alignment = -1;
+  int blocks_before_follow = -1;
+  int follow_hint = 0;
+
   function automatic logic [31:0] expected_word(int set, int block, int position);
     if (block == 0) return first_mem[1 + (set * 128 + run_alignment) * 96 + position];
     return full_mem[1 + (set * 128 + (run_alignment + 96 * block) % 128) * 96 + position];
@@ -369,8 +382,48 @@ module citron_bic_gating_tb;
     return -1;
   endfunction
 
+  // Pilots on bins that are multiples of 4 repeat every 32 samples, so the search starts at the sample
+  // where the input resumed and takes the nearest later alignment that fits
+  function automatic int first_block_alignment();
+    for (int j = 0; j < 128; j++) begin
+      int a = (follow_hint + j) % 128;
+      int p = 0;
+      while (p < 96 && block_data[p] === first_mem[1 + (current_set * 128 + a) * 96 + p]) p++;
+      if (p == 96) return a;
+    end
+    return -1;
+  endfunction
+
+  function automatic void follow_run(int alignment);
+    note($sformatf("a run at alignment %0d follows block %0d", alignment, run_block - 1));
+    blocks_before_follow = run_block;
+    follow_alignment = alignment;
+    run_follows = 0;
+    run_last_block = 1 << 30;
+    run_alignment = alignment;
+    run_block = 1;
+    run_exact_blocks++;
+    blocks_in_set[current_set]++;
+  endfunction
+
   function automatic void evaluate_block();
     int difference;
+    if (run_block > run_last_block || (run_follows && first_difference(current_set) >= 0)) begin
+      int alignment = run_follows ? first_block_alignment() : -1;
+      if (alignment >= 0) begin
+        follow_run(alignment);
+        return;
+      end
+      difference = first_difference(current_set);
+      if (difference < 0)
+        fail($sformatf("block %0d left, but the restart drops the run's blocks from block %0d on", run_block, run_last_block + 1));
+      else
+        fail($sformatf("block %0d differs at output %0d (0x%08x, expected 0x%08x) and is no run's first block", run_block,
+                       difference + 16, block_data[difference], expected_word(current_set, run_block, difference)));
+      run_failed_blocks++;
+      run_block++;
+      return;
+    end
     if (!run_broken) begin
       bit old_set = first_difference(current_set) < 0;
       bit new_set = swap_pending && first_difference(next_set) < 0;
@@ -440,7 +493,10 @@ module citron_bic_gating_tb;
           run_broken = 1;
           note($sformatf("a block cut after %0d outputs left unchecked", valid_run));
           block_fill = 0;
-        end else fail($sformatf("out_valid high for %0d cycles", valid_run));
+        end else begin
+          fail($sformatf("out_valid high for %0d cycles", valid_run));
+          block_fill = 0;
+        end
       end
       valid_run = 0;
       if (idle_run < 1000) idle_run++;
@@ -467,6 +523,8 @@ module citron_bic_gating_tb;
     current_set = set;
     swap_pending = 0;
     block_fill = 0;
+    run_last_block = 1 << 30;
+    run_follows = 0;
     drive_limit = 0;
     drive_on = 0;
   endtask
@@ -1034,10 +1092,321 @@ module citron_bic_gating_tb;
     if (run_failed_blocks != 0 || blocks_in_set[0] < 20) fail($sformatf("only %0d exact blocks", blocks_in_set[0]));
   endtask
 
+  // Input left off after an underrun: the broken block and the block before it never leave, the blocks
+  // before those leave whole, and the restart is reported; three stops in a row, each starting the next run
+  task automatic test_underrun_drop();
+    int watched [0:7];
+    int stops [0:2] = '{616, 866, 862};
+    int restart = 0;
+    logic [31:0] status;
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, 2, 0);
+    foreach (stops[i]) begin
+      int broken = stops[i] / 96;
+      start_run(0);
+      run_last_block = broken - 2;
+      drive(stops[i], i);
+      wait (run_samples >= drive_limit);
+      stop_input();
+      wait_core_cycles(8 * SLOT_CYCLES);
+      restart += stops[i];
+      note($sformatf("input off after run sample %0d: %0d blocks left", stops[i] - 1, blocks_seen()));
+      if (blocks_seen() != broken - 1 || run_exact_blocks != broken - 1)
+        fail($sformatf("input off after run sample %0d: %0d blocks left (%0d exact), expected blocks 0 to %0d",
+                       stops[i] - 1, blocks_seen(), run_exact_blocks, broken - 2));
+      read_status(status);
+      if (status[UNDERRUN] !== 1'b1) fail($sformatf("input off after run sample %0d: STATUS 0x%08x", stops[i] - 1, status));
+      reg_expect(ADDR_RESTART_SAMPLE, restart, "restart after the underrun");
+      reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+    end
+    cut_run();
+  endtask
+
+  // L = 2 with the input left off two samples before a period's last block ends, then with FIT_ENABLE in a
+  // run whose first period would end with the block before the broken one, and with the broken one
+  task automatic test_underrun_lockin();
+    int watched [0:7];
+    int stops [0:1] = '{5 * 96 + 40, 4 * 96 + 94};
+    int count, first_count, restart;
+    logic [31:0] status;
+    bit busy_seen;
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, 2, int'(fit_mem[1]));
+    snapshot_count(first_count);
+
+    // Blocks 7 and 8 dropped: the period of blocks 5 to 8 never ends
+    start_run(0);
+    run_last_block = 6;
+    drive(8 * 96 + 94, 0);
+    wait (run_samples >= drive_limit);
+    stop_input();
+    wait_core_cycles(8 * SLOT_CYCLES);
+    snapshot_count(count);
+    note($sformatf("input off after run sample %0d: %0d snapshots", 8 * 96 + 93, (count - first_count) & 16'hFFFF));
+    if (((count - first_count) & 16'hFFFF) != 2)
+      fail($sformatf("%0d snapshots in the run, expected 2 (blocks 1 to 4, and the restart's)", (count - first_count) & 16'hFFFF));
+    if (blocks_seen() != 7 || run_exact_blocks != 7) fail($sformatf("%0d blocks left (%0d exact), expected blocks 0 to 6", blocks_seen(), run_exact_blocks));
+    read_status(status);
+    if (status[UNDERRUN] !== 1'b1) fail($sformatf("input off after run sample %0d: STATUS 0x%08x", 8 * 96 + 93, status));
+    restart = 8 * 96 + 94;
+    reg_expect(ADDR_RESTART_SAMPLE, restart, "restart after the underrun");
+    for (int c = 0; c < 8; c++) check_result(c, watched[c], 2, "restart snapshot");
+
+    // The fitter stays idle when the first period holds a dropped block
+    reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+    reg_write(ADDR_CONTROL, 1 << FIT_ENABLE);
+    wait_status(CONFIG_PENDING, 0, 50, "FIT_ENABLE");
+    foreach (stops[i]) begin
+      int broken = stops[i] / 96;
+      snapshot_count(first_count);
+      start_run(0);
+      run_last_block = broken - 2;
+      drive(stops[i], 1 + i);
+      wait (run_samples >= drive_limit);
+      stop_input();
+      busy_seen = 0;
+      repeat (40) begin
+        read_status(status);
+        if (status[FIT_BUSY] === 1'b1) busy_seen = 1;
+      end
+      restart += stops[i];
+      snapshot_count(count);
+      note($sformatf("input off in block %0d of a run with FIT_ENABLE: %0d snapshots, FIT_BUSY %0s", broken,
+                     (count - first_count) & 16'hFFFF, busy_seen ? "seen" : "never seen"));
+      if (busy_seen) fail($sformatf("a fit started on a period with block %0d, which the underrun in block %0d drops", 4, broken));
+      if (((count - first_count) & 16'hFFFF) != 1)
+        fail($sformatf("%0d snapshots in a run broken in block %0d, expected 1 (the restart's)", (count - first_count) & 16'hFFFF, broken));
+      if (blocks_seen() != broken - 1 || run_exact_blocks != broken - 1)
+        fail($sformatf("%0d blocks left (%0d exact), expected blocks 0 to %0d", blocks_seen(), run_exact_blocks, broken - 2));
+      reg_expect(ADDR_RESTART_SAMPLE, restart, "restart after the underrun");
+      reg_write(ADDR_COMMAND, 1 << CLEAR_STATUS);
+    end
+
+    // Steady input: periods from the restart, and the first of them starts a fit
+    start_run(0);
+    drive(1 << 30, 3);
+    wait_snapshots(2, "steady input after the restarts");
+    for (int c = 0; c < 8; c++) check_result(c, watched[c], 2, "steady input after the restarts");
+    busy_seen = 0;
+    repeat (8) begin
+      read_status(status);
+      if (status[FIT_BUSY] === 1'b1) busy_seen = 1;
+    end
+    if (!busy_seen) fail("no fit started on the periods of steady input");
+    abandon_run();
+    if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
+  endtask
+
+  // Clock switch, the host's steps of the integration notes
+  task automatic switch_clock(bit source, string what);
+    logic [31:0] status;
+    int reads = 0;
+    reg_write(ADDR_CONTROL, source << CLOCK_SELECT);
+    do begin
+      read_status(status);
+      reads++;
+    end while ((status[CLOCK_ACTIVE] !== source || status[SWITCHING] !== 1'b0 || status[READY] !== 1'b1) && reads < 100);
+
+    // Status bits cross one by one, so all three are read again once they have settled
+    wait_reg_cycles(4);
+    do begin
+      read_status(status);
+      reads++;
+    end while ((status[CLOCK_ACTIVE] !== source || status[SWITCHING] !== 1'b0 || status[READY] !== 1'b1) && reads < 200);
+    if (status[CLOCK_ACTIVE] !== source || status[READY] !== 1'b1) fail($sformatf("%s: STATUS 0x%08x", what, status));
+    sample_count = 0;
+  endtask
+
+  task automatic wait_follow(string what);
+    int waited = 0;
+    while (run_follows && waited < 8 * SLOT_CYCLES) begin
+      @(core_edge);
+      waited++;
+    end
+    if (run_follows) fail($sformatf("%s: no first block of the next run", what));
+  endtask
+
+  // Runs that follow a restart at once: a block that has begun to leave leaves whole, and every block
+  // either leaves whole or not at all
+  task automatic test_leaving_block();
+    int watched [0:7];
+    int delays [0:7] = '{48, 64, 72, 76, 80, 88, 104, 136};
+    logic [31:0] restart;
+    bit source = 0;
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, 2, 0);
+    @(posedge clk_a);
+    tick_core_clock = 1;
+
+    // Input off after sample 615, back after a delay around the framer's restart
+    foreach (delays[i]) begin
+      if (i > 0) core_reset("core reset between the runs");
+      start_run(0);
+      run_last_block = 4;
+      run_follows = 1;
+      drive(616, 0);
+      wait (run_samples >= drive_limit);
+      stop_input();
+      wait_core_cycles(delays[i] - 2);
+      follow_hint = sample_count % 128;
+      drive(1 << 30, 0);
+      wait_follow($sformatf("input back %0d cycles after the last sample", delays[i]));
+      wait_blocks(blocks_before_follow + 3, 4 * SLOT_CYCLES, "run after the restart");
+      if (blocks_before_follow != 5)
+        fail($sformatf("input back %0d cycles after the last sample: blocks 0 to %0d of the broken run left, expected 0 to 4",
+                       delays[i], blocks_before_follow - 1));
+      reg_read(ADDR_RESTART_SAMPLE, restart);
+      if (restart % 128 != follow_alignment)
+        fail($sformatf("RESTART_SAMPLE %0d, but the next run's first block has alignment %0d", restart, follow_alignment));
+    end
+
+    // Clock switches made as the integration notes say, each after input stopped at a random sample
+    stop_input();
+    core_reset("core reset before the switches");
+    start_run(0);
+    drive(1 << 30, 0);
+    for (int s = 0; s < 12; s++) begin
+      int stop = 96 * $urandom_range(4, 6) + $urandom_range(0, 95);
+      int pause = $urandom_range(0, 127);
+      string what = $sformatf("switch %0d to clk_%s after run sample %0d and %0d cycles", s + 1, source ? "a" : "b", stop - 1, pause);
+      drive_limit = stop;
+      wait (run_samples >= drive_limit);
+      stop_input();
+      run_last_block = stop / 96 - (stop % 96 >= 2 ? 2 : 1);
+      run_follows = 1;
+      wait_core_cycles(pause);
+      source = !source;
+      switch_clock(source, what);
+      follow_hint = 0;
+      run_samples = 0;
+      drive(1 << 30, $urandom_range(0, 3));
+      wait_follow(what);
+      note($sformatf("%s: blocks 0 to %0d left before the new run", what, blocks_before_follow - 1));
+      if (follow_alignment != 0) fail($sformatf("%s: the new run starts at alignment %0d, not 0", what, follow_alignment));
+    end
+    abandon_run();
+    if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
+  endtask
+
+  // Core reset asserted at points 4 ns apart around the toggle of the next snapshot: SNAPSHOT_COUNT either
+  // stays or the new snapshot holds the results of every other period
+  task automatic test_reset_snapshot_race();
+    int watched [0:7];
+    logic [31:0] reference [0:31];
+    logic [31:0] word;
+    int previous, seen, later, again, reads, kept = 0, counted = 0;
+    longint period_ps = 4 * SLOT_CYCLES * (clk_a_high_ps + clk_a_low_ps);
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, 2, 0);
+    start_run(0);
+    drive(1 << 30, 0);
+    wait_snapshots(2, "pilots at L = 2");
+    for (int c = 0; c < 8; c++) begin
+      longint result_i, result_q;
+      logic [31:0] words [0:3];
+      check_result(c, watched[c], 2, "period before the resets");
+      read_result(c, result_i, result_q, words);
+      for (int w = 0; w < 4; w++) reference[4 * c + w] = words[w];
+    end
+
+    for (int point = 0; point < 17; point++) begin
+      longint offset_ps = period_ps - 64_000 + 4_000 * point;
+      if (point > 0) begin
+        start_run(0);
+        drive(1 << 30, 0);
+      end
+      snapshot_count(previous);
+      reads = 0;
+      do begin
+        snapshot_count(seen);
+        reads++;
+      end while (seen == previous && reads < 200);
+      if (seen == previous) fail("no snapshot in 200 reads of STATUS");
+      #(offset_ps);
+      @(core_edge);
+      core_reset_now($sformatf("core reset %0d ns after SNAPSHOT_COUNT moved", offset_ps / 1000));
+      snapshot_count(later);
+      note($sformatf("core reset %0d ns after SNAPSHOT_COUNT moved: SNAPSHOT_COUNT %0s", offset_ps / 1000,
+                     later == seen ? "kept" : "moved"));
+      if (later == seen) kept++;
+      else if (later == ((seen + 1) & 16'hFFFF)) begin
+        int differ = 0, first_word = -1;
+        logic [31:0] first_value;
+        counted++;
+        for (int w = 0; w < 32; w++) begin
+          reg_read(ADDR_RESULT + w, word);
+          if (word !== reference[w]) begin
+            differ++;
+            if (first_word < 0) begin
+              first_word = w;
+              first_value = word;
+            end
+          end
+        end
+        if (differ != 0)
+          fail($sformatf("core reset %0d ns after SNAPSHOT_COUNT moved: the snapshot counted, but %0d of 32 RESULT words differ, word %0d 0x%08x, expected 0x%08x",
+                         offset_ps / 1000, differ, first_word, first_value, reference[first_word]));
+      end else fail($sformatf("SNAPSHOT_COUNT went from %0d to %0d over a core reset", seen, later));
+      snapshot_count(again);
+      if (again != later) fail("SNAPSHOT_COUNT moved after the core reset with no input");
+    end
+    note($sformatf("%0d resets before the snapshot was counted, %0d after", kept, counted));
+    if (kept == 0 || counted == 0) fail("the sweep does not cross the snapshot's arrival");
+  endtask
+
+  // One register written about every 200 ns, against the snapshot rate of undisturbed input
+  task automatic command_stream(logic [9:0] address, logic [31:0] data, longint length_ps, string what);
+    int first, count, expected;
+    longint start;
+    longint period_ps = 4 * SLOT_CYCLES * (clk_a_high_ps + clk_a_low_ps);
+    snapshot_count(first);
+    start = $time;
+    while ($time - start < length_ps) begin
+      reg_write(address, data);
+      wait_reg_cycles(22);
+    end
+    snapshot_count(count);
+    expected = int'(($time - start) / period_ps) - 1;
+    note($sformatf("%s: %0d snapshots in %0d ns", what, (count - first) & 16'hFFFF, ($time - start) / 1000));
+    if (((count - first) & 16'hFFFF) < expected)
+      fail($sformatf("%s: %0d snapshots in %0d ns, expected at least %0d", what, (count - first) & 16'hFFFF, ($time - start) / 1000, expected));
+  endtask
+
+  // Commands and coefficient writes about every 200 ns do not restart the lock-in period
+  task automatic test_commands_period();
+    int watched [0:7];
+    logic [31:0] status;
+    load_pilots();
+    pilot_channels(watched);
+    power_on();
+    configure(watched, 2, 0);
+    start_run(0);
+    drive(1 << 30, 0);
+    wait_snapshots(2, "pilots at L = 2");
+    command_stream(ADDR_COMMAND, 1 << CLEAR_STATUS, 4_000_000, "CLEAR_STATUS every 200 ns");
+    for (int c = 0; c < 8; c += 7) check_result(c, watched[c], 2, "during CLEAR_STATUS commands");
+    reg_write(ADDR_COEF_INDEX, 0);
+    command_stream(ADDR_COEF_DATA, 32'h4000_0000, 4_000_000, "COEF_DATA every 200 ns");
+    for (int c = 0; c < 8; c += 7) check_result(c, watched[c], 2, "during coefficient writes");
+    read_status(status);
+    if (status[COEF_DROPPED] !== 1'b0 || status[ACTIVE_BANK] !== 1'b0) fail($sformatf("after the coefficient writes STATUS is 0x%08x", status));
+    abandon_run();
+    if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
+  endtask
+
   // Watchdog and test selection
   function automatic longint watchdog_ps(string name);
     if (name == "fits_back_to_back") return 64'd150_000_000;
     if (name == "fit_clears_idle") return 64'd200_000_000;
+    if (name == "leaving_block" || name == "reset_snapshot_race") return 64'd100_000_000;
     return 64'd60_000_000;
   endfunction
 
@@ -1062,6 +1431,11 @@ module citron_bic_gating_tb;
     else if (test_name == "fit_clears_idle") test_fit_clears_idle();
     else if (test_name == "pauses") test_pauses();
     else if (test_name == "rounding") test_rounding();
+    else if (test_name == "underrun_drop") test_underrun_drop();
+    else if (test_name == "underrun_lockin") test_underrun_lockin();
+    else if (test_name == "leaving_block") test_leaving_block();
+    else if (test_name == "reset_snapshot_race") test_reset_snapshot_race();
+    else if (test_name == "commands_period") test_commands_period();
     else fail($sformatf("unknown test %s", test_name));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

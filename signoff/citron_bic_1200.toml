@@ -97,4 +97,5 @@ top = "citron_bic_gating_tb"
 files = ["tb/citron_bic_gating_tb.sv"]
 timescale = "1ps/1ps"
 plusargs = ["+test=reset_snapshot", "+test=fits_back_to_back", "+test=channels_apart", "+test=output_gaps",
-            "+test=fit_clears_idle", "+test=pauses", "+test=rounding"]
+            "+test=fit_clears_idle", "+test=pauses", "+test=rounding", "+test=underrun_drop",
+            "+test=underrun_lockin", "+test=leaving_block", "+test=reset_snapshot_race", "+test=commands_period"]

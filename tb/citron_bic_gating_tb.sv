@@ -1,7 +1,8 @@
 `timescale 1ps/1ps
 
-// Second top-level testbench, at the ports only: the corner cases of the clock gating plan, and the
-// cases that answer mutants which the main bench lets through (the testbench plan, Mutation check)
+// Second top-level testbench, at the ports only: the corner cases of the clock gating plan, the cases
+// that answer mutants which the main bench lets through (the testbench plan, Mutation check), and blocks
+// and snapshots around framer restarts, core resets and host commands
 module citron_bic_gating_tb;
 
   // Clocks, reset lengths and limits

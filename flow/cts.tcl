@@ -9,6 +9,7 @@ set_wire_parasitics
 # A tie cell beside each constant pin: the two of synthesis drove 406 pins, with slews of several ns once routed
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+pad_tie_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

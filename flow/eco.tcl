@@ -49,6 +49,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_viola
             $inst setPlacementStatus LOCKED
         }
     }
+    pad_tie_cells
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -12,6 +12,7 @@ report_worst_slack_by_corner "mode $mode, before repair"
 
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+pad_tie_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

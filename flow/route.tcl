@@ -18,6 +18,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+pad_tie_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing

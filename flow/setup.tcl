@@ -87,6 +87,13 @@ set side_channel 2.0
 # Placement
 set place_density 0.62
 
+# Tie cells get two free sites on each side in every legalization from the tree stage on, since fill puts a
+# half-site filler into a one-site gap, and such a filler beside a tie cell can break GATE.S.1 in the top and
+# bottom rows (record Whole-die DRC with the kit's deck, Tie cells and half-site fillers).
+proc pad_tie_cells {} {
+    set_placement_padding -masters {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*} -left 2 -right 2
+}
+
 # Electrical repair aims 35% under the slew limit. On nets of many loads the routed extraction reads up to
 # 1.6 times the placement estimate's slew (377 against 239 ps on a net of 104 loads), since those nets run
 # on M2 and M3 with a via stack at every pin.

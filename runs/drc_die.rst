@@ -502,3 +502,211 @@ were not run. The comparison with 1.1 lets a rule that 1.1 breaks gain markers, 
 because a new routing moves the router's own markers. The search still takes the pad's 104 x 24 nm and the V4
 offset from constants, while the apply step reads the via shapes from the database and stops when the new pad
 misses a kept cut. ``DRC_THREADS`` defaults to every core, so a shared machine must set it.
+
+Tie cells and half-site fillers
+-------------------------------
+
+Release 2.0's die breaks GATE.S.1 22 times, all at two FILLERxp5 cells in the bottom row (x = 167.292 and
+167.508 um, y = 2.16 um), each between two TIELOx1. Its tree stage made 1,116 tie cells, most of them in the
+south-east corner by the pins, where 1.1 had 402. The deck codes the rule as::
+
+   gate.space(100.nm, projection).polygons.not(fin).without_bbox_width(34.nm).sized(0,10.nm)
+
+It takes every pair of gates closer than 100 nm, drops the 34 nm spaces of the 54 nm pitch and flags what is left.
+Every kit cell has its outer gates 17 nm inside its boundary, so the gates on either side of a one-site filler are
+88 nm apart, and only the filler's own gate keeps that pair out. KLayout drops the pair only when the gate between
+covers the whole length that the two share. Gates overhang their row by 3.5 to 5.5 nm, so the gates of a site
+column merge across rows, and their ends show only in a row with no row beyond it. On our die these are the bottom
+row (N) and the top row (FS, the 488th), and in both the cells' bottom edge is open. An N row with nothing above it
+or an FS row with nothing below it, as beside a cut, leaves the cells' top edge open instead.
+
+The filler's gate runs from -5 to 275 nm in the cell. Where the gates on both sides of it reach past it at the open
+end, the pair stays, and the whole 88 nm space between them is flagged in 11 pieces between the filler's ten fins.
+Each such filler therefore gives 11 markers. The outer gates of the cells that the flow may use come in four
+lengths, alike in the L, R and SL libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outer gate
+     - cells
+   * - -5.5 to 273.5 or 275 nm
+     - TIELOx1, AO22x1, AO22x2, AOI22x1, OA211x2 and OAI22x1 on both sides, AO221x1, AO221x2, XOR2x2 and XNOR2x2 on
+       the left, XOR2x1 and XNOR2x1 on the right
+   * - -5 to 275.5 nm
+     - TIEHIx1, the BUF cells but BUFx8 and BUFx10, the INV cells but INVx2, AO21, AO211x2, AO222x2, AO31x2,
+       AO32, AO33x2, AOI21x1, AOI211x1, OA21x2, OA22x2, OA222x2, OA31x2, OAI21x1 and SDFLx4, and a few cells on
+       one side
+   * - -5 to 275 nm
+     - the fillers, TAPCELL, NAND2x1, AND2x2 and most other logic cells
+   * - -3.5 to 273.5 nm
+     - most flops and latches, BUFx8, FAx1 and some complex gates
+
+The combination run placed each case on the site grid between FILLER cells, in five row contexts, and ran
+GATE.S.1 alone (the deck cut to its set-up, its layer section and that line, on one thread) on the flattened
+layout, as check_drc_die does. Every line holds for the L, R and SL versions of the named cells and for each of
+them in N and FN, except where noted. The cell bottom is open in the first two columns and the cell top in the next
+two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in the row
+     - bottom row, N
+     - top row, FS
+     - N, none above
+     - FS, none below
+     - inside
+   * - TIELOx1 | xp5 | TIELOx1, AO22x1 or OAI22x1
+     - 11
+     - 11
+     - 0
+     - 0
+     - 0
+   * - TIELOx1 | xp5 | XOR2x2 (N, FN)
+     - 11, 0
+     - 11, 0
+     - 0
+     - 0
+     - 0
+   * - TIELOx1 | xp5 | TIEHIx1, BUFx2, INVx1, DFFHQNx1, NAND2x1 or TAPCELL
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - TIEHIx1 | xp5 | TIEHIx1, BUFx2 or INVx1
+     - 0
+     - 0
+     - 11
+     - 11
+     - 0
+   * - TIEHIx1 | xp5 | DFFHQNx1, NAND2x1, AO22x1, XOR2x2, OAI22x1 or TAPCELL
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - BUFx2 | xp5 | BUFx2 (R)
+     - 0
+     - 0
+     - 11
+     - 11
+     - 0
+   * - AO22x1 | xp5 | XOR2x2 (R)
+     - 11
+     - 11
+     - 0
+     - 0
+     - 0
+   * - TIELOx1 | FILLER | TIELOx1, TIEHIx1 | FILLER | TIEHIx1, FILLER | xp5 | TIELOx1 or TIEHIx1,
+       TIELOx1 | FILLER | xp5 | TIELOx1, TIELOx1 abutting TIELOx1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - TIELOx1 | empty site | TIELOx1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+
+A FILLER never breaks the rule, since its two gates are alike and the gates beside it are 142 nm apart. The kit
+sweep ran TIELOx1 | xp5 | X for each of the kit's 636 cells, N and FN, with the cell bottoms open and with the cell
+tops open (2,544 cases, 863 s). It flagged exactly the cells whose facing outer gate starts at -5.5 nm, and in
+addition AO332x1 and OA332x1 in every case. Their outer gate is shorter than the gate next to it, so they break
+the rule against any neighbour wherever a row end is open. The stock gcd's 22 markers, where BUFx3 abuts
+FILLERxp5, are a multiple of 11, and BUFx3 has gates of the 275.5 nm kind. gcd was not built again to see its rows.
+
+The fix
+~~~~~~~
+
+From the tree stage on, TIEHIx1 and TIELOx1 get two sites of placement padding on each side (``pad_tie_cells``,
+set before every legalization of cts.tcl, repair.tcl, route.tcl and eco.tcl). A gap beside a tie cell is then at
+least two sites. Fill puts its FILLER cells first, from the west, so a half-site filler only ever stands between a
+FILLER and the next cell, which the table shows to be clean. One site of padding is not enough: it keeps two tie
+cells two sites apart but still leaves one-site gaps to other cells, and a TIELOx1 then breaks with an AO22x1 or
+XOR2x2 beside it, or a TIEHIx1 with a buffer or inverter where the cell tops are open. The padding is not kept in
+the database, so every stage that legalizes sets it again. The four sites cost about 65 um2 for 1,116 tie cells.
+
+OpenROAD's detailed placement has no switch for one-site gaps beside given masters. In this build
+``-disallow_one_site_gaps`` is deprecated and ignored (``[WARNING DPL-0003] -disallow_one_site_gaps is
+deprecated``, and run plain_disallow gave the markers of plain_none). The placer bans one-site gaps only when no
+one-site master is loaded, and the kit's FILLERxp5 is one. Apart from padding, the legalizer honours a cell edge
+spacing rule: an edge type on the masters and an EXACT spacing of one site between two such edges, as a tech LEF's
+LEF58_CELLEDGESPACINGTABLE gives it, or made through odb (dbMasterEdgeType and dbCellEdgeSpacing). Run mixed_edge
+typed both edges of every cell with a -5.5 nm outer gate, which cleared every marker, those between other cells
+too. optimize_mirroring ignores the rule, and with only the long edges typed it left two violations
+(``[WARNING DPL-0009] LEF58_CELLEDGESPACINGTABLE check failed (2).``). This rule is not in the flow.
+
+The tie test
+~~~~~~~~~~~~
+
+The tie test sources the branch's flow setup and reads the kit's views as the flow does, on a core of 29.97 x
+4.32 um (16 rows) with taps and end caps as in the floorplan stage. 240 loads, each with one constant pin from a
+single TIELOx1 or TIEHIx1 as synthesis leaves them, are crowded on the east side of the four bottom and four top
+rows. ``repair_tie_fanout`` then adds a tie cell per pin as the tree stage does, and 16 cells (ties, AO22x1, XOR2x2,
+BUFx2, INVx1 and DFFHQNx1) are put one site apart at the west end of the bottom and the top row. Then come
+``detailed_placement``, ``optimize_mirroring``, ``check_placement`` and ``filler_placement`` with the flow's filler
+list. The DEF is streamed to GDS by the platform's def2stream as make does, and GATE.S.1 is run on the flattened
+layout. The hierarchical GDS of plain_none and plain_flow gave the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - loads
+     - padding
+     - one-site gaps beside tie cells
+     - GATE.S.1 at tie cells
+     - GATE.S.1 elsewhere
+   * - plain_none
+     - AND2x2, BUFx2, DFFHQNx1, INVx1, NAND2x1
+     - none
+     - 65
+     - 110 (10 fillers)
+     - 0
+   * - plain_flow
+     - the same
+     - pad_tie_cells
+     - 0
+     - 0
+     - 0
+   * - mixed_none
+     - the same and AO22x1, OAI22x1, XOR2x2
+     - none
+     - 65
+     - 121 (11 fillers)
+     - 22 (2)
+   * - mixed_pad1
+     - the same
+     - one site each side
+     - 78
+     - 99 (9)
+     - 11 (1)
+   * - mixed_flow
+     - the same
+     - pad_tie_cells
+     - 0
+     - 0
+     - 22 (2)
+
+In mixed_pad1, two of the nine were new places, an AO22x1 one site from a TIELOx1. The 22 markers left in
+mixed_flow are XOR2x2 | xp5 | OAI22x1 in the bottom row and XOR2x2 | xp5 | AO22x1 in the top row, both also in
+mixed_none. ``check_placement`` passed in every run but the edge-rule trial with only the long edges typed. In
+plain_flow against plain_none, the largest displacement rose from 1.6 to 1.8 um and the wire length after mirroring
+(HPWL) from 166.7 to 248.0 um. A separate OpenROAD run read mixed_flow's placed database, put five BUFx2 one
+site east of tie cells and legalized::
+
+   PERSIST legalized without pad_tie_cells: 1 1 1 1 1
+   PERSIST legalized with pad_tie_cells: 2 {row moved} {row moved} 2 2
+
+The tie test and the cell runs are scripts of the build folder and are not kept.
+
+Not checked: the flow from the tree stage on with the padding, its timing and ``make check-drc-die`` on a new die.
+The padding does not cover pairs of other cells with long outer gates in the top and bottom rows (mixed_flow), nor
+AO332x1 and OA332x1 there, nor buffers, inverters and other 275.5 nm cells in rows beside the SRAM cuts whose cell
+tops are open. Neither 1.1's die nor 2.0's has a marker of these kinds. The rows beside the SRAM cuts were not
+looked at.

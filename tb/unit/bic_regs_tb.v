@@ -45,6 +45,7 @@ module bic_regs_tb;
     wire [15:0]  pilot_level;
     wire [55:0]  channel_bins;
     wire         config_update;
+    wire         results_clear;
     wire         host_swap;
     wire         host_write;
     wire [6:0]   host_index;
@@ -57,6 +58,7 @@ module bic_regs_tb;
     wire reg_reset;
     wire power_reset;
     wire core_reset;
+    wire core_power_reset;
     wire power_on_reset = ~rst_core_n & ~rst_reg_n;
 
     bic_reset_sync u_reset_reg (
@@ -83,6 +85,14 @@ module bic_regs_tb;
         .reset_out(core_reset)
     );
 
+    bic_reset_sync u_reset_power_core (
+        .clk(core_clk),
+        .reset_in(power_on_reset),
+        .release_enable(1'b1),
+        .scan_mode(1'b0),
+        .reset_out(core_power_reset)
+    );
+
     bic_regs dut (
         .reg_clock(reg_clk),
         .reg_reset(reg_reset),
@@ -99,6 +109,7 @@ module bic_regs_tb;
         .b_running(mux_select),
         .core_clk(core_clk),
         .core_reset(core_reset),
+        .core_power_reset(core_power_reset),
         .clock_settled(clock_settled),
         .accept(accept),
         .framer_restart(framer_restart),
@@ -115,6 +126,7 @@ module bic_regs_tb;
         .pilot_level(pilot_level),
         .channel_bins(channel_bins),
         .config_update(config_update),
+        .results_clear(results_clear),
         .host_swap(host_swap),
         .host_write(host_write),
         .host_index(host_index),
@@ -176,6 +188,55 @@ module bic_regs_tb;
         if (dut.take === 1'b1 && hold_change_time > req_toggle_time && $time - reg_reset_time > 100000) begin
             fail("holding register changed during a transfer");
         end
+    end
+
+    // Lock-in snapshot and framer counter as the core keeps them
+    always @(posedge core_clk) begin
+        if (results_clear === 1'b1) begin
+            result_i <= 320'd0;
+            result_q <= 320'd0;
+        end
+        if (core_reset) restart_sample <= 16'd0;
+    end
+
+    // The data behind a toggle of snap_req stays still until the acknowledge is back
+    reg         in_flight = 1'b0;
+    reg         request_before = 1'b0;
+    reg [319:0] sent_i;
+    reg [319:0] sent_q;
+    reg [15:0]  sent_restart;
+
+    always @(posedge core_clk) begin
+        #2;
+        if (dut.snap_req !== request_before && !core_reset) begin
+            sent_i = result_i;
+            sent_q = result_q;
+            sent_restart = dut.restart_held;
+            in_flight = 1'b1;
+        end else if (in_flight && (result_i !== sent_i || result_q !== sent_q || dut.restart_held !== sent_restart)) begin
+            fail("snapshot changed while on its way");
+        end
+        if (dut.snap_req === dut.snap_ack_core) in_flight = 1'b0;
+        request_before = dut.snap_req;
+    end
+
+    // The register side takes the data as sent
+    reg capture_next = 1'b0;
+
+    always @(negedge reg_clk) capture_next = dut.snap_capture;
+
+    always @(posedge reg_clk) begin
+        #1;
+        if (capture_next === 1'b1 && (dut.copy_i !== sent_i || dut.copy_q !== sent_q || dut.copy_restart_sample !== sent_restart)) begin
+            fail("register side took other data than was sent");
+        end
+    end
+
+    // Configuration updates seen by the lock-in
+    integer config_updates = 0;
+
+    always @(posedge core_clk) begin
+        if (config_update === 1'b1) config_updates = config_updates + 1;
     end
 
     // Core-side command log
@@ -400,9 +461,58 @@ module bic_regs_tb;
         end
     endtask
 
+    // Waits on the snapshot handshake, each with a limit
+    task wait_send;
+        integer cycles;
+        reg     request;
+        begin
+            request = dut.snap_req;
+            cycles = 0;
+            while (dut.snap_req === request && cycles < 32) begin
+                @(posedge core_clk);
+                #1;
+                cycles = cycles + 1;
+            end
+            if (dut.snap_req === request) fail("no snapshot sent");
+        end
+    endtask
+
+    task wait_arrival;
+        integer cycles;
+        begin
+            cycles = 0;
+            while (dut.snap_arrived !== 1'b1 && cycles < 16) begin
+                @(posedge reg_clk);
+                #1;
+                cycles = cycles + 1;
+            end
+            if (dut.snap_arrived !== 1'b1) fail("snapshot never arrived at the register side");
+        end
+    endtask
+
+    task wait_refusal;
+        integer cycles;
+        begin
+            cycles = 0;
+            while (dut.snap_ack !== dut.snap_req && cycles < 16) begin
+                @(posedge reg_clk);
+                #1;
+                cycles = cycles + 1;
+            end
+            if (dut.snap_ack !== dut.snap_req) fail("snapshot never acknowledged");
+        end
+    endtask
+
     reg [319:0] pattern_i;
     reg [319:0] pattern_q;
+    reg [319:0] sweep_i;
+    reg [319:0] sweep_q;
     reg [15:0]  count_before;
+    integer     taken;
+    integer     refused;
+    integer     late;
+    reg         on_its_way;
+    integer     updates_before;
     integer     index;
     integer     offset;
     integer     pending_cycles;
@@ -587,6 +697,40 @@ module bic_regs_tb;
         if (read_data[31:16] !== count_before + 16'd3) fail("snapshot in flight not dropped");
         expect_results(~pattern_i, ~pattern_q);
 
+        // Commands and coefficient writes leave the lock-in period alone
+        updates_before = config_updates;
+        write_register(10'h002, 32'd1);
+        wait_status_clear(11);
+        write_register(10'h002, 32'd2);
+        wait_status_clear(11);
+        write_register(10'h008, 32'd40);
+        write_register(10'h009, 32'h0BAD_F00D);
+        wait_status_clear(12);
+        wait_status_clear(11);
+        repeat (2) @(posedge block_boundary);
+        repeat (3) @(posedge core_clk);
+        if (config_updates != updates_before) fail("a command or a coefficient write pulsed config_update");
+
+        // A configuration write and the copies after each reset pulse it once
+        write_configuration(7, 99);
+        expect_active;
+        if (config_updates != updates_before + 1) fail("a configuration write did not pulse config_update once");
+        updates_before = config_updates;
+        rst_core_n = 1'b0;
+        #20000;
+        rst_core_n = 1'b1;
+        wait_status_set(8);
+        expect_active;
+        if (config_updates != updates_before + 1) fail("the copy after a core reset did not pulse config_update once");
+        updates_before = config_updates;
+        rst_reg_n = 1'b0;
+        #32000;
+        rst_reg_n = 1'b1;
+        repeat (2) @(posedge reg_clk);
+        shadow_reset;
+        expect_active;
+        if (config_updates != updates_before + 1) fail("the copy after a register reset did not pulse config_update once");
+
         // Core reset alone after an odd and after an even number of transfers
         for (index = 0; index < 2; index = index + 1) begin
             write_configuration(4 + index, 7 + index);
@@ -696,7 +840,7 @@ module bic_regs_tb;
         write_register(10'h002, 32'd2);
         wait_status_clear(0);
 
-        // A core reset after an odd number of snapshots gives no snapshot
+        // A core reset alone leaves snap_req, so an odd number of snapshots gives no extra one
         snapshot(pattern_i, pattern_q);
         idle_reg(8);
         if (dut.snap_req !== 1'b1) begin
@@ -706,51 +850,116 @@ module bic_regs_tb;
         access(1'b0, 10'h003, 32'd0);
         count_before = read_data[31:16];
         if (dut.snap_req !== 1'b1) fail("bench expected an odd number of snapshots");
-        result_i = 320'd0;
         rst_core_n = 1'b0;
         #20000;
         rst_core_n = 1'b1;
         wait_status_set(8);
+        if (dut.snap_req !== 1'b1) fail("core reset alone moved snap_req");
+        if (result_i !== 320'd0 || result_q !== 320'd0 || dut.restart_held !== 16'd0) fail("snapshot not cleared after a core reset");
         access(1'b0, 10'h003, 32'd0);
         if (read_data[31:16] !== count_before) fail("core reset counted as a snapshot");
         expect_results(pattern_i, pattern_q);
 
-        // The same with the two synchronizers resolving a cycle apart, either way round
+        // A core reset seen late by the register side, which takes the snapshot on its way as sent
         snapshot(pattern_q, pattern_i);
         idle_reg(8);
         access(1'b0, 10'h003, 32'd0);
         count_before = read_data[31:16];
+        restart_sample = 16'h0A5A;
+        idle_reg(8);
+        expect_register(10'h006, 32'h0000_0A5A);
         force dut.core_in_reset_reg = 1'b0;
+        snapshot(~pattern_q, ~pattern_i);
+        wait_send;
+        #1500;
         rst_core_n = 1'b0;
-        wait (dut.snap_arrived === 1'b1);
+        wait_arrival;
+        @(posedge reg_clk);
         #1;
         release dut.core_in_reset_reg;
         #20000;
         rst_core_n = 1'b1;
         wait_status_set(8);
         access(1'b0, 10'h003, 32'd0);
-        if (read_data[31:16] !== count_before) fail("core reset seen late counted as a snapshot");
+        if (read_data[31:16] !== count_before + 16'd2) fail("snapshot taken over a core reset not counted");
+        expect_results(~pattern_q, ~pattern_i);
+        expect_register(10'h006, 32'h0000_0A5A);
 
+        // A core reset seen early by the register side, which refuses the snapshot on its way
         snapshot(pattern_i, pattern_q);
         idle_reg(8);
+        expect_results(pattern_i, pattern_q);
+        restart_sample = 16'h0B6B;
+        idle_reg(8);
+        expect_register(10'h006, 32'h0000_0B6B);
         access(1'b0, 10'h003, 32'd0);
         count_before = read_data[31:16];
-        force dut.snap_req_reg = 1'b1;
         force dut.core_in_reset_reg = 1'b1;
+        snapshot(~pattern_i, ~pattern_q);
+        wait_send;
         rst_core_n = 1'b0;
-        idle_reg(2);
-        #1;
-        release dut.snap_req_reg;
-        @(posedge reg_clk);
-        #1;
-        force dut.core_in_reset_reg = 1'b0;
+        wait_refusal;
         @(posedge reg_clk);
         #1;
         release dut.core_in_reset_reg;
+        #20000;
         rst_core_n = 1'b1;
         wait_status_set(8);
         access(1'b0, 10'h003, 32'd0);
-        if (read_data[31:16] !== count_before) fail("short core reset counted as a snapshot");
+        if (read_data[31:16] !== count_before) fail("refused snapshot counted");
+        expect_results(pattern_i, pattern_q);
+        expect_register(10'h006, 32'h0000_0B6B);
+        snapshot(pattern_q, pattern_i);
+        idle_reg(8);
+        access(1'b0, 10'h003, 32'd0);
+        if (read_data[31:16] !== count_before + 16'd1) fail("no snapshot after a refused one");
+        expect_results(pattern_q, pattern_i);
+        expect_register(10'h006, 32'd0);
+
+        // A core reset at a sweep of offsets behind the toggle
+        taken = 0;
+        refused = 0;
+        late = 0;
+        for (offset = 0; offset < 48; offset = offset + 1) begin
+            sweep_i = {10{$random}} | {10{32'h0100_0000}};
+            sweep_q = {10{$random}} | {10{32'h0100_0000}};
+            restart_sample = 16'h1000 + offset;
+            snapshot(~sweep_i, ~sweep_q);
+            idle_reg(8);
+            access(1'b0, 10'h003, 32'd0);
+            count_before = read_data[31:16];
+            expect_register(10'h006, 16'h1000 + offset);
+            snapshot(sweep_i, sweep_q);
+            wait_send;
+            #(offset * 700);
+            on_its_way = (dut.snap_req !== dut.snap_ack_core);
+            rst_core_n = 1'b0;
+            #20000;
+            rst_core_n = 1'b1;
+            wait_status_set(8);
+            idle_reg(4);
+            access(1'b0, 10'h003, 32'd0);
+            if (read_data[31:16] === count_before + 16'd1) begin
+                if (on_its_way) taken = taken + 1;
+                else late = late + 1;
+                expect_results(sweep_i, sweep_q);
+            end else if (read_data[31:16] === count_before && on_its_way) begin
+                refused = refused + 1;
+                expect_results(~sweep_i, ~sweep_q);
+            end else begin
+                fail("SNAPSHOT_COUNT after a core reset over a snapshot on its way");
+            end
+            expect_register(10'h006, 16'h1000 + offset);
+
+            // RESTART_SAMPLE reads 0 from the next snapshot on
+            snapshot(sweep_q, sweep_i);
+            idle_reg(8);
+            expect_results(sweep_q, sweep_i);
+            expect_register(10'h006, 32'd0);
+        end
+        $display("core reset over a snapshot on its way: %0d offsets taken, %0d refused, %0d after the acknowledge",
+                 taken, refused, late);
+        if (taken == 0 || refused == 0) fail("the sweep did not reach both outcomes");
 
         // A register reset asserted in the acknowledge cycle drops reg_ack at once
         @(negedge reg_clk);
@@ -777,6 +986,32 @@ module bic_regs_tb;
         snapshot(pattern_q, pattern_i);
         idle_reg(8);
         expect_results(pattern_q, pattern_i);
+
+        // Both resets together return snap_req to 0, and counting starts again
+        if (dut.snap_req !== 1'b1) begin
+            snapshot(pattern_i, pattern_q);
+            idle_reg(8);
+        end
+        if (dut.snap_req !== 1'b1) fail("bench expected an odd number of snapshots");
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #40000;
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        repeat (2) @(posedge reg_clk);
+        wait_status_set(8);
+        if (dut.snap_req !== 1'b0) fail("both resets left snap_req at 1");
+        access(1'b0, 10'h003, 32'd0);
+        if (read_data[31:16] !== 16'd0) fail("SNAPSHOT_COUNT after both resets");
+        expect_register(10'h020, 32'd0);
+        shadow_reset;
+        expect_active;
+        snapshot(~pattern_q, ~pattern_i);
+        idle_reg(8);
+        access(1'b0, 10'h003, 32'd0);
+        if (read_data[31:16] !== 16'd1) fail("first snapshot after both resets not counted");
+        expect_results(~pattern_q, ~pattern_i);
+        expect_register(10'h006, 32'd0);
 
         if (errors == 0) begin
             $display("PASS bic_regs");

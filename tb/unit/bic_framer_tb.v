@@ -14,6 +14,8 @@ module bic_framer_tb;
     wire        x_valid;
     wire        x_first;
     wire [6:0]  x_phase;
+    wire [1:0]  x_block;
+    wire [3:0]  dropped;
     wire        flush;
     wire        underrun;
     wire        overrun;
@@ -32,6 +34,8 @@ module bic_framer_tb;
         .x_valid(x_valid),
         .x_first(x_first),
         .x_phase(x_phase),
+        .x_block(x_block),
+        .dropped(dropped),
         .flush(flush),
         .underrun(underrun),
         .overrun(overrun),
@@ -131,6 +135,18 @@ module bic_framer_tb;
     integer written_before;
     integer oldest;
 
+    // Block numbers and the dropped mask. A fault pulse seen with the word it belongs to sets its
+    // bits one cycle earlier, and a number is cleared two cycles before its block's x_first.
+    integer   number_shown = 0;
+    integer   number_known = 0;
+    reg [3:0] mask_model = 4'd0;
+    reg [3:0] mask_set = 4'd0;
+    reg [3:0] mask_clear;
+    reg [3:0] mask_seen_1 = 4'd0;
+    reg [3:0] mask_seen_2 = 4'd0;
+    integer   mask_faults = 0;
+    integer   mask_clears = 0;
+
     always @(negedge clk) begin
         if (!reset) begin
             read_cycle = cycle - 2;
@@ -144,6 +160,18 @@ module bic_framer_tb;
             if (flush && !(x_first && x_valid)) begin
                 fail("flush without a valid x_first");
             end
+
+            mask_clear = 4'd0;
+            if (x_first && x_valid) begin
+                if (number_known && x_block !== (number_shown + 1) % 4) fail("x_block does not count the blocks");
+                number_shown = x_block;
+                number_known = 1;
+                mask_clear[number_shown] = 1'b1;
+                if (mask_model[number_shown]) mask_clears = mask_clears + 1;
+            end else if (x_first && number_known && x_block !== number_shown) begin
+                fail("x_block changed in an empty slot");
+            end
+            if (x_valid && !x_first && number_known && x_block !== number_shown) fail("x_block changed inside a block");
 
             if (x_first) begin
                 if (in_block && position != 128) begin
@@ -224,6 +252,21 @@ module bic_framer_tb;
                     end
                 end
             end
+
+            // Dropped mask two cycles back, then the bits of this cycle's fault pulse
+            mask_model = (mask_model & ~mask_clear) | mask_set;
+            if (mask_seen_2 !== mask_model) begin
+                $display("  dropped %b, expected %b", mask_seen_2, mask_model);
+                fail("dropped mask");
+            end
+            mask_set = 4'd0;
+            if (underrun_previous || overrun_previous) begin
+                mask_set[number_shown] = 1'b1;
+                mask_set[(number_shown + 3) % 4] = 1'b1;
+                mask_faults = mask_faults + 1;
+            end
+            mask_seen_2 = mask_seen_1;
+            mask_seen_1 = dropped;
 
             if (run_broken) begin
                 if (underrun_previous || overrun_previous) fail("fault pulse after the run broke");
@@ -348,6 +391,11 @@ module bic_framer_tb;
             overrun_latched = 0;
             empty_since_valid = 0;
             gaps_in_run = 0;
+            number_known = 0;
+            mask_model = 4'd0;
+            mask_set = 4'd0;
+            mask_seen_1 = 4'd0;
+            mask_seen_2 = 4'd0;
         end
     endtask
 
@@ -446,6 +494,9 @@ module bic_framer_tb;
         drive_samples(96 * 2, 0);
         idle(300);
         if (runs != 1 || valid_blocks != 2) fail("blocks after accept rose");
+
+        $display("dropped mask: %0d faults marked, %0d numbers cleared by their next block", mask_faults, mask_clears);
+        if (mask_faults == 0 || mask_clears == 0) fail("the dropped mask was never set or never cleared");
 
         if (errors == 0) begin
             $display("PASS bic_framer");

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the framer, output stage, register block and clock mux, under Icarus
+# Unit benches of the framer, transform tags, output stage, register block and clock mux, under Icarus
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/top/unit"
@@ -15,12 +15,13 @@ done
 
 declare -A sources
 sources[bic_framer]="tb/unit/bic_framer_tb.v rtl/bic_framer.v rtl/bic_sram_tp128x64.v rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v tb/models/fakeregfile_128x64.v"
+sources[bic_sdf_tags]="tb/unit/bic_sdf_tags_tb.v rtl/bic_sdf_tags.v"
 sources[bic_output]="tb/unit/bic_output_tb.v rtl/bic_output.v rtl/bic_clock_gate.v tb/unit/bic_lockin_icg_model.v"
 sources[bic_regs]="tb/unit/bic_regs_tb.v tb/unit/bic_clock_mux_cells.v rtl/bic_regs.v rtl/bic_sync.v rtl/bic_reset_sync.v rtl/bic_clock_gate.v"
 sources[bic_clock_mux]="tb/unit/bic_clock_mux_tb.v tb/unit/bic_clock_mux_cells.v rtl/bic_clock_mux.v rtl/bic_regs.v rtl/bic_sync.v rtl/bic_reset_sync.v rtl/bic_clock_gate.v"
 
 failed=0
-for unit in bic_framer bic_output bic_regs bic_clock_mux; do
+for unit in bic_framer bic_sdf_tags bic_output bic_regs bic_clock_mux; do
     log="$out/$unit.log"
     # A bench that does not build, crashes, runs out of time or ends without PASS counts as failed
     if iverilog -g2005 -o "$out/$unit.vvp" ${sources[$unit]} > "$log" 2>&1 \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the framer, transform tags, output stage, register block and clock mux, under Icarus
+# Unit benches of the framer, transform tags, output stage, register block, clock mux and lock-in, under Icarus
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 out="$root/build/top/unit"
@@ -33,4 +33,20 @@ for unit in bic_framer bic_sdf_tags bic_output bic_regs bic_clock_mux; do
         failed=1
     fi
 done
+
+# Lock-in against its model, which must also catch a corrupted integral
+log="$out/bic_lockin.log"
+if timeout 600 python3 tb/unit/bic_lockin_test.py > "$log" 2>&1 && grep -q "^1 passed, 0 failed\$" "$log"; then
+    echo "PASS bic_lockin"
+else
+    echo "FAIL bic_lockin (see $log)"
+    failed=1
+fi
+log="$out/bic_lockin_inject.log"
+if ! timeout 600 python3 tb/unit/bic_lockin_test.py --inject-error > "$log" 2>&1 && grep -q "^0 passed, 1 failed\$" "$log"; then
+    echo "PASS bic_lockin --inject-error (fails as it must)"
+else
+    echo "FAIL bic_lockin --inject-error: no failure on the corrupted integral (see $log)"
+    failed=1
+fi
 exit $failed

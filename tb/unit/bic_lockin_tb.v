@@ -13,11 +13,13 @@ module bic_lockin_tb;
     reg  [55:0]  channel_bins;
     reg  [3:0]   integration;
     reg          config_update;
+    reg          bin_dropped;
+    reg          results_clear;
     wire         period_end;
     wire [319:0] result_i;
     wire [319:0] result_q;
 
-    // Stimulus line: flags, position, phase, integration, bins, data
+    // Stimulus line: flags, position, phase, integration, bins, dropped, clear, data
     reg  [127:0] stimulus [0:1048575];
     reg  [1023:0] path;
     integer cycles;
@@ -33,11 +35,13 @@ module bic_lockin_tb;
         .bin_valid(bin_valid),
         .bin_first(bin_first),
         .bin_position(bin_position),
+        .bin_dropped(bin_dropped),
         .flush(flush),
         .block_phase(block_phase),
         .channel_bins(channel_bins),
         .integration(integration),
         .config_update(config_update),
+        .results_clear(results_clear),
         .period_end(period_end),
         .result_i(result_i),
         .result_q(result_q)
@@ -57,17 +61,22 @@ module bic_lockin_tb;
             block_phase = stimulus[cycle][115:109];
             integration = stimulus[cycle][108:105];
             channel_bins = stimulus[cycle][104:49];
+            bin_dropped = stimulus[cycle][48];
+            results_clear = stimulus[cycle][47];
             bin_data = stimulus[cycle][31:0];
             @(posedge clk);
             #0.1;
-            if (period_end || reset) begin
-                if (period_end)
-                    $display("SNAPSHOT %0d %h %h", cycle, result_i, result_q);
-                last_i = result_i;
-                last_q = result_q;
+            // A reset leaves the results until results_clear
+            if (period_end) begin
+                $display("SNAPSHOT %0d %h %h", cycle, result_i, result_q);
+            end else if (results_clear) begin
+                if (result_i !== 320'd0 || result_q !== 320'd0)
+                    $display("BENCH FAIL results not cleared at %0d", cycle);
             end else if (cycle > 8 && (result_i !== last_i || result_q !== last_q)) begin
-                $display("BENCH FAIL results changed without period_end at %0d", cycle);
+                $display("BENCH FAIL results changed without period_end or results_clear at %0d", cycle);
             end
+            last_i = result_i;
+            last_q = result_q;
         end
         $display("BENCH DONE");
         $finish;

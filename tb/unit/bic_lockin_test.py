@@ -80,7 +80,7 @@ class Stream:
 
     def line(self, **fields):
         entry = dict(reset=0, valid=0, first=0, flush=0, update=0, position=0, phase=0,
-                     length=self.length, bins=list(self.bins), data=0)
+                     length=self.length, bins=list(self.bins), dropped=0, clear=0, data=0)
         entry.update(fields)
         self.lines.append(entry)
 
@@ -88,11 +88,17 @@ class Stream:
         for _ in range(count):
             self.line()
 
-    def reset(self, count=3):
-        for _ in range(count):
-            self.line(reset=1, valid=1, first=1)
+    def reset(self, count=3, clear_after=0):
+        # The register block clears the results once no snapshot is on its way, from the
+        # reset's second cycle on, or later when the acknowledge is still to come
+        for index in range(count):
+            self.line(reset=1, valid=1, first=1, clear=int(clear_after == 0 and index > 0))
+        if clear_after:
+            self.idle(clear_after - 1)
+            self.line(clear=1)
 
-    def slot(self, valid=1, kind="tones", flush_at=None, update_at=None, new_bins=None, new_length=None):
+    def slot(self, valid=1, kind="tones", flush_at=None, update_at=None, new_bins=None, new_length=None,
+             dropped_from=None):
         start = self.sample
         phase = (start - 32) % 128
         values = block_bins(kind, start, self.generator)
@@ -102,8 +108,10 @@ class Stream:
                     self.bins = list(new_bins)
                 if new_length is not None:
                     self.length = new_length
-            self.line(valid=valid, first=int(position == 0), flush=int(position == flush_at),
-                      update=int(position == update_at), position=position,
+            # A dropped block reads as not valid from the cycle its mask bit is set
+            dropped = int(dropped_from is not None and position >= dropped_from)
+            self.line(valid=valid and not dropped, first=int(position == 0), flush=int(position == flush_at),
+                      update=int(position == update_at), position=position, dropped=dropped,
                       phase=phase if position == 0 else self.generator.randrange(128),
                       data=values[bitrev7(position)])
         self.sample += 96
@@ -120,10 +128,16 @@ def expected_snapshots(lines):
     run_block_zero = True
     settings = None
     words = {}
+    dropped_before = 0
     for line in lines:
         if line["reset"]:
             integrals, count, restart, waiting_update, live, run_block_zero = None, 0, True, False, False, True
+            dropped_before = 0
             continue
+        # A dropped block reaching the lock-in starts the period again
+        if line["dropped"] and not dropped_before:
+            restart = True
+        dropped_before = line["dropped"]
         if line["first"]:
             settings = dict(phase=line["phase"], bins=list(line["bins"]), length=line["length"])
             if line["update"] or waiting_update:
@@ -202,11 +216,42 @@ def scenario(seed):
     stream.slot(update_at=0, new_length=3)
     for _ in range(17):
         stream.slot(kind=generator.choice(["tones", "random", "extreme"]))
+    # Dropped blocks, from their first bin, part way, and two in a row as a framer fault marks them
+    stream.slot(update_at=0, new_bins=first_bins, new_length=2)
+    for _ in range(6):
+        stream.slot()
+    stream.slot(dropped_from=0)
+    for _ in range(3):
+        stream.slot(kind=generator.choice(["tones", "pilot", "random"]))
+    # The block that would end the period
+    stream.slot(dropped_from=120)
+    for _ in range(5):
+        stream.slot(kind="random")
+    stream.slot(dropped_from=70)
+    stream.slot(dropped_from=0)
+    for _ in range(9):
+        stream.slot(kind=generator.choice(["tones", "random"]))
+    stream.slot(update_at=0, new_length=0)
+    stream.slot()
+    stream.slot(dropped_from=30)
+    stream.slot(valid=0)
+    stream.slot(dropped_from=1)
+    for _ in range(3):
+        stream.slot()
+    stream.slot(update_at=0, new_length=3)
+    stream.slot()
     # Reset in mid-period
     stream.slot(flush_at=None)
     stream.reset(2)
     stream.slot(update_at=0, new_bins=first_bins, new_length=1)
     for _ in range(4):
+        stream.slot()
+    # Reset right after a period end, with the results cleared only later
+    stream.slot()
+    stream.idle(12)
+    stream.reset(2, clear_after=25)
+    stream.slot(update_at=0, new_length=0)
+    for _ in range(3):
         stream.slot()
     stream.idle(20)
     return stream.lines
@@ -215,12 +260,12 @@ def scenario(seed):
 def write_stimulus(lines, path):
     with open(path, "w") as handle:
         for line in lines:
-            flags = (line["reset"] << 4) | (line["valid"] << 3) | (line["first"] << 2) | (line["flush"] << 1) | line["update"]
+            flags = (line["reset"] << 4) | (int(line["valid"]) << 3) | (line["first"] << 2) | (line["flush"] << 1) | line["update"]
             bins = 0
             for channel, value in enumerate(line["bins"]):
                 bins |= value << (7 * channel)
             word = (flags << 123) | (line["position"] << 116) | (line["phase"] << 109) | (line["length"] << 105)
-            word |= (bins << 49) | line["data"]
+            word |= (bins << 49) | (line["dropped"] << 48) | (line["clear"] << 47) | line["data"]
             handle.write("%032x\n" % word)
 
 

@@ -67,7 +67,7 @@
 
     bic_gate_monitor #(.WIDTH(640), .NAME("u_lockin.u_snapshot_gate")) m_snapshot (
         .clk(clk), .gated_clk(u_lockin.u_snapshot_gate.u_icg.GCLK), .active(checking),
-        .allowed(lockin_reset | u_lockin.snapshot), .required(lockin_reset | u_lockin.snapshot),
+        .allowed(u_lockin.results_clear | u_lockin.snapshot), .required(u_lockin.results_clear | u_lockin.snapshot),
         .group({u_lockin.result_i, u_lockin.result_q}));
 
     bic_gate_monitor #(.WIDTH(82), .NAME("u_lockin.u_settings_gate")) m_settings (

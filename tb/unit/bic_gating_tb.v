@@ -53,9 +53,10 @@ module bic_gating_tb;
         .restarting(restarting)
     );
 
-    // Bin stream: one bin a cycle in 128-cycle slots, some slots empty, a flush now and then
+    // Bin stream: one bin a cycle in 128-cycle slots, some slots empty or dropped, a flush now and then
     reg  [6:0]  bin_position = 7'd0;
     reg         bin_valid = 1'b0;
+    reg         bin_dropped = 1'b0;
     reg  [31:0] bin_data = 32'd0;
     reg  [6:0]  block_phase = 7'd0;
     reg         bin_flush = 1'b0;
@@ -64,6 +65,7 @@ module bic_gating_tb;
     reg         config_update = 1'b0;
     wire        bin_first = (bin_position == 7'd0);
     wire        period_end;
+    reg         results_clear = 1'b1;
     wire [319:0] result_i;
     wire [319:0] result_q;
 
@@ -75,11 +77,13 @@ module bic_gating_tb;
         .bin_valid(bin_valid),
         .bin_first(bin_first),
         .bin_position(bin_position),
+        .bin_dropped(bin_dropped),
         .flush(bin_flush),
         .block_phase(block_phase),
         .channel_bins(channel_bins),
         .integration(integration),
         .config_update(config_update),
+        .results_clear(results_clear),
         .period_end(period_end),
         .result_i(result_i),
         .result_q(result_q)
@@ -171,9 +175,13 @@ module bic_gating_tb;
         .out_valid(out_valid)
     );
 
+    // The register block clears the results a cycle behind the core reset when no snapshot is on its way
+    always @(posedge clk) results_clear <= reset;
+
     // Made-up streams, changed just after each rising edge
     integer input_step = 0;
     reg     bin_slot_valid = 1'b0;
+    integer bin_drop_from = 128;
     reg     sample_slot_valid = 1'b0;
 
     always @(posedge clk) begin
@@ -187,8 +195,10 @@ module bic_gating_tb;
         if (bin_position == 7'd0) begin
             bin_slot_valid = ($random % 8) != 0;
             block_phase = $random;
+            bin_drop_from = (($random & 15) == 0) ? {$random} % 128 : 128;
         end
-        bin_valid = bin_slot_valid;
+        bin_dropped = bin_slot_valid && bin_position >= bin_drop_from;
+        bin_valid = bin_slot_valid && !bin_dropped;
         bin_data = $random;
         bin_flush = bin_position == 7'd0 && ($random % 23) == 0;
 

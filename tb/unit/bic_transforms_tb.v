@@ -23,6 +23,8 @@ module bic_transforms_tb;
     wire        bin_valid;
     wire        bin_first;
     wire [6:0]  bin_position;
+    wire        bin_dropped;
+    wire [1:0]  bin_block;
     wire [31:0] sample_data;
     wire        sample_valid;
     wire        sample_first;
@@ -39,9 +41,13 @@ module bic_transforms_tb;
         .x_data       (fft_word[27:0]),
         .x_valid      (fft_word[33]),
         .x_first      (fft_word[34]),
+        .x_block      (2'd0),
+        .dropped      (4'd0),
         .flush        (fft_word[35]),
         .bin_data     (bin_data),
         .bin_valid    (bin_valid),
+        .bin_dropped  (bin_dropped),
+        .bin_block    (bin_block),
         .bin_first    (bin_first),
         .bin_position (bin_position)
     );
@@ -52,6 +58,8 @@ module bic_transforms_tb;
         .product_data  (ifft_data),
         .product_valid (ifft_valid),
         .product_first (ifft_first),
+        .product_block (2'd0),
+        .dropped       (4'd0),
         .flush         (ifft_flush),
         .sample_data   (sample_data),
         .sample_valid  (sample_valid),

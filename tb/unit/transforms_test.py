@@ -169,6 +169,7 @@ class Checker:
         self.errors = 0
         self.blocks = 0
         self.words = 0
+        self.skipped = 0
 
     def fail(self, text):
         self.errors += 1
@@ -176,8 +177,11 @@ class Checker:
             print("%s: %s" % (self.name, text))
 
 
-def check_stream(checker, words, slots, outputs, latency, expected_of, with_position, corrupt):
-    """outputs: per cycle (valid, first, position, data); expected_of(slot) gives (re, im) by position."""
+def check_stream(checker, words, slots, outputs, latency, expected_of, with_position, corrupt, restart_delay):
+    """outputs: per cycle (valid, first, position, data); expected_of(slot) gives (re, im) by position.
+
+    restart_delay is the number of cycles from a flush to the new run's first word at the input
+    of the last transform, whose stage counters it restarts."""
     flushes = [cycle for cycle, word in enumerate(words) if word[1]]
     resets = [cycle for cycle, word in enumerate(words) if word[0]]
     firsts = {slot["first"]: slot for slot in slots}
@@ -212,21 +216,24 @@ def check_stream(checker, words, slots, outputs, latency, expected_of, with_posi
         # output ends it after the reset cycle
         stopped = any_between(reset_array, start - 1, out - 1)
         reset_cut = first_between(reset_array, out - 1, out + N - 1)
-        flushed = first_between(flush_array, start, out + N - 1)
-        if reset_cut is not None:
-            flushed = reset_cut + 1 if flushed is None else min(flushed, reset_cut + 1)
-        if not stopped and (flushed is None or flushed > out) and out < len(outputs):
+        # a flush drops the block only up to the cycle in which its first word
+        # is due to leave, and a block already leaving goes on to its end
+        flushed = first_between(flush_array, start, out - 1)
+        # words of a leaving block computed after the counters restart are not its transform
+        restarted = first_between(flush_array, out - 1, out + N - 1)
+        compared_until = out + N if restarted is None else restarted + restart_delay
+        if not stopped and flushed is None and out < len(outputs):
             if out not in output_firsts:
                 checker.fail("no output first for the slot at cycle %d" % start)
-        live = slot["valid"] and slot["length"] == N and not stopped
+        live = slot["valid"] and slot["length"] == N and not stopped and flushed is None
         # the window ends where the next slot's first word leaves
         later = [first for first in starts if first > start]
         window = out + N
         if later:
             window = min(window, later[0] + latency)
         last = window
-        if flushed is not None:
-            last = min(last, flushed)
+        if reset_cut is not None:
+            last = min(last, reset_cut + 1)
         if live and last <= out:
             live = False
         expected = expected_of(slot) if live else None
@@ -238,13 +245,15 @@ def check_stream(checker, words, slots, outputs, latency, expected_of, with_posi
                 break
             valid, first, out_position, data = outputs[cycle]
             should = live and cycle < last
-            if with_position and not stopped and (flushed is None or cycle < flushed) and cycle >= settled:
+            if with_position and not stopped and flushed is None and (reset_cut is None or cycle <= reset_cut) and cycle >= settled:
                 if out_position != position:
                     checker.fail("position %d at cycle %d, expected %d" % (out_position, cycle, position))
             if valid != int(should):
                 checker.fail("valid %d at cycle %d (slot at %d, position %d, flush at %s)" % (valid, cycle, start, position, flushed))
                 continue
-            if should:
+            if should and cycle >= compared_until:
+                checker.skipped += 1
+            elif should:
                 re, im = expected
                 want = (pack(re[position], 16) << 16) | pack(im[position], 16)
                 if corrupt and not corrupted:
@@ -258,8 +267,8 @@ def check_stream(checker, words, slots, outputs, latency, expected_of, with_posi
     claimed = 0
     for valid, _, _, _ in outputs[settled:]:
         claimed += valid
-    if claimed != checker.words:
-        checker.fail("%d valid words out, %d expected" % (claimed, checker.words))
+    if claimed != checker.words + checker.skipped:
+        checker.fail("%d valid words out, %d expected" % (claimed, checker.words + checker.skipped))
 
 
 def main():
@@ -310,14 +319,14 @@ def main():
         def expected(slot):
             re, im = model.fft(slot["re"], slot["im"])
             return re[0], im[0]
-        check_stream(checker, fft_words, fft_slots, outputs, LATENCY, expected, True, arguments.bad)
+        check_stream(checker, fft_words, fft_slots, outputs, LATENCY, expected, True, arguments.bad, 0)
     elif arguments.mode == "ifft":
         outputs = [(r[4], r[5], 0, r[6]) for r in rows]
 
         def expected(slot):
             re, im = model.ifft(slot["re"], slot["im"])
             return re[0], im[0]
-        check_stream(checker, ifft_words, ifft_slots, outputs, LATENCY, expected, False, arguments.bad)
+        check_stream(checker, ifft_words, ifft_slots, outputs, LATENCY, expected, False, arguments.bad, 0)
     else:
         outputs = [(r[4], r[5], 0, r[6]) for r in rows]
         errors = []
@@ -327,7 +336,7 @@ def main():
             re, im = model.ifft(bins_re, bins_im)
             errors.append(np.abs((re[0] + 1j * im[0]) - 2 * (slot["re"] + 1j * slot["im"])).max())
             return re[0], im[0]
-        check_stream(checker, fft_words, fft_slots, outputs, 2 * LATENCY, expected, False, arguments.bad)
+        check_stream(checker, fft_words, fft_slots, outputs, 2 * LATENCY, expected, False, arguments.bad, LATENCY)
         # with unity coefficients the chain gives twice the input, up to rounding
         if errors:
             worst = max(errors)
@@ -340,7 +349,8 @@ def main():
     if checker.blocks == 0:
         checker.fail("no valid block was checked")
     status = "PASS" if checker.errors == 0 else "FAIL"
-    print("%s %s seed %d: %d blocks, %d words, %d errors" % (status, arguments.mode, arguments.seed, checker.blocks, checker.words, checker.errors))
+    print("%s %s seed %d: %d blocks, %d words, %d words after a restart not compared, %d errors" % (
+        status, arguments.mode, arguments.seed, checker.blocks, checker.words, checker.skipped, checker.errors))
     return 0 if checker.errors == 0 else 1
 
 

@@ -52,6 +52,7 @@ module bic_clock_mux_tb;
     wire reg_reset;
     wire power_reset;
     wire core_reset;
+    wire core_power_reset;
     wire power_on_reset = ~rst_core_n & ~rst_reg_n;
 
     bic_reset_sync u_reset_reg (
@@ -78,6 +79,14 @@ module bic_clock_mux_tb;
         .reset_out(core_reset)
     );
 
+    bic_reset_sync u_reset_power_core (
+        .clk(core_clk),
+        .reset_in(power_on_reset),
+        .release_enable(1'b1),
+        .scan_mode(scan_mode),
+        .reset_out(core_power_reset)
+    );
+
     bic_clock_mux dut (
         .clk_a(clk_a),
         .clk_b(clk_b),
@@ -99,6 +108,7 @@ module bic_clock_mux_tb;
     wire [15:0] unused_pilot_level;
     wire [55:0] unused_bins;
     wire        unused_update;
+    wire        unused_clear;
     wire        unused_swap;
     wire        unused_write;
     wire [6:0]  unused_index;
@@ -120,6 +130,7 @@ module bic_clock_mux_tb;
         .b_running(b_running),
         .core_clk(core_clk),
         .core_reset(core_reset),
+        .core_power_reset(core_power_reset),
         .clock_settled(clock_settled),
         .accept(unused_accept),
         .framer_restart(unused_restart),
@@ -136,6 +147,7 @@ module bic_clock_mux_tb;
         .pilot_level(unused_pilot_level),
         .channel_bins(unused_bins),
         .config_update(unused_update),
+        .results_clear(unused_clear),
         .host_swap(unused_swap),
         .host_write(unused_write),
         .host_index(unused_index),

@@ -24,10 +24,11 @@ module twin_lockin_tb;
         .result_i(result_i_old), .result_q(result_q_old)
     );
 
+    // Release 1.1 cleared the snapshot with the reset and had no dropped blocks
     bic_lockin dut (
         .clk(clk), .reset(reset), .scan_en(1'b0), .bin_data(bin_data), .bin_valid(bin_valid), .bin_first(bin_first),
-        .bin_position(position), .flush(flush), .block_phase(block_phase), .channel_bins(channel_bins),
-        .integration(integration), .config_update(config_update), .period_end(end_new),
+        .bin_position(position), .bin_dropped(1'b0), .flush(flush), .block_phase(block_phase), .channel_bins(channel_bins),
+        .integration(integration), .config_update(config_update), .results_clear(reset), .period_end(end_new),
         .result_i(result_i_new), .result_q(result_q_new)
     );
 

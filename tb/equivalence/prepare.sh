@@ -6,6 +6,7 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="${EQUIV_BUILD:-$root/build/equivalence}"
 release=3f7f269
 prefix=r13_
+reference_patch="$root/tb/equivalence/release13_apply_on_configuration.patch"
 current="$root"
 list=""
 
@@ -29,7 +30,7 @@ fail() {
     exit 1
 }
 
-for tool in git python3; do
+for tool in git python3 patch; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
 git -C "$root" rev-parse --verify -q "$release^{commit}" >/dev/null || fail "no commit $release in $root"
@@ -53,6 +54,13 @@ while read -r path; do
     mkdir -p "$(dirname "$reference/$path")"
     git -C "$root" show "$release:$path" > "$reference/$path" || fail "cannot extract $path from $release"
 done < "$reference/files.txt"
+
+# Release 1.3 restarts the lock-in period on every transfer to the core. The reference takes the
+# current rule instead, where only a changed configuration or the copy after a reset does.
+[ -f "$reference_patch" ] || fail "patch $reference_patch missing"
+if ! patch -d "$reference" -p1 --batch --forward --no-backup-if-mismatch -r - -s < "$reference_patch"; then
+    fail "$(basename "$reference_patch") does not apply to release $release"
+fi
 
 # Every module of the copy, declarations and instances alike, takes the prefix
 python3 - "$reference" "$prefix" <<'EOF'

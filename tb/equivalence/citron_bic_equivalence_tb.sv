@@ -210,21 +210,161 @@ module citron_bic_equivalence_tb;
     valid_before[side] = valid;
   endfunction
 
+  // Windows of the stimulus in which the interface specification lets a block differ. A block that
+  // 1.3 cut when a new run started is given whole by the current design, and the broken block and the
+  // block before it of an underrun that no new run follows are given by 1.3 alone.
+  localparam int WINDOWS = 4;
+  localparam int WINDOW_STOP_IN_BLOCK = 0;
+  localparam int WINDOW_SLOW_INPUT = 1;
+  localparam int WINDOW_BURST = 2;
+  localparam int WINDOW_INPUT_OFF = 3;
+  localparam int EXPECTED_CUT [0:WINDOWS - 1] = '{1, 1, 1, 0};
+  localparam int EXPECTED_DROPPED [0:WINDOWS - 1] = '{0, 0, 0, 2};
+
+  function automatic string window_name(int window);
+    case (window)
+      WINDOW_STOP_IN_BLOCK: return "input stopped in a block";
+      WINDOW_SLOW_INPUT: return "slow input";
+      WINDOW_BURST: return "overrun burst";
+      default: return "input left off";
+    endcase
+  endfunction
+
+  int open_window = -1;
+  bit window_seen [0:WINDOWS - 1];
+  int blocks_cut [0:WINDOWS - 1];
+  int blocks_dropped [0:WINDOWS - 1];
+  int dropped_total = 0;
+  longint words_cut = 0;
+
+  task automatic open_output_window(int window);
+    open_window = window;
+    window_seen[window] = 1;
+  endtask
+
+  task automatic close_output_window();
+    open_window = -1;
+  endtask
+
+  // Faults injected into the current design's output as the checker sees it, for the self-test
+  string inject = "";
+  longint inject_block = 300;
+  bit injected = 0;
+
+  // Runs of out_valid in the aligned stream, 1.3's added_cycles earlier against the current design's
+  localparam int RUN_LIMIT = 1024;
+  bit run_open = 0;
+  longint run_start = 0;
+  int run_window = -1;
+  bit run_differs = 0;
+  int run_cycles = 0;
+  int run_words [0:1];
+  bit run_contiguous [0:1];
+  logic run_valid [0:1][0:RUN_LIMIT - 1];
+  logic [31:0] run_data [0:1][0:RUN_LIMIT - 1];
+
+  function automatic void report_run(string message);
+    output_mismatches++;
+    if (output_mismatches <= 8) fail(message);
+  endfunction
+
+  function automatic void close_run();
+    int both = 0;
+    bit same_valid = 1;
+    bit cut = 0;
+    bit dropped = 0;
+    string where = $sformatf("core cycles %0d to %0d", run_start, run_start + run_cycles - 1);
+    run_open = 0;
+
+    if (inject == "cut_word" && !injected && run_window >= 0 && run_words[REFERENCE] > 20 && run_words[REFERENCE] < 96) begin
+      run_data[CURRENT][10] ^= 32'h1;
+      injected = 1;
+      note($sformatf("%s: bit 0 of the current design's word 10 flipped", where));
+    end
+
+    for (int i = 0; i < run_cycles; i++) begin
+      if (run_valid[REFERENCE][i] !== run_valid[CURRENT][i]) same_valid = 0;
+      if (run_valid[REFERENCE][i] && run_valid[CURRENT][i]) begin
+        both++;
+        if (run_data[REFERENCE][i] !== run_data[CURRENT][i])
+          report_run($sformatf("core cycle %0d: current out_valid 1 out_data 0x%08x, 1.3 had 1 0x%08x %0d cycles before", run_start + i,
+                               run_data[CURRENT][i], run_data[REFERENCE][i], added_cycles));
+        else words_compared++;
+      end
+    end
+    // A cut block is 1.3's first words of a whole block of the current design, and a dropped block
+    // is one that 1.3 gives whole and the current design not at all. Dropped blocks are the last that
+    // 1.3 gives in their window.
+    dropped = !same_valid && run_window >= 0 && run_contiguous[REFERENCE] && run_words[REFERENCE] == 96 && run_words[CURRENT] == 0;
+    if (!dropped && open_window >= 0 && blocks_dropped[open_window] > 0)
+      report_run($sformatf("%s, %s: out_valid after a dropped block, %0d words from 1.3 and %0d from the current design",
+                           where, window_name(open_window), run_words[REFERENCE], run_words[CURRENT]));
+    if (same_valid) return;
+
+    cut = run_window >= 0 && run_contiguous[REFERENCE] && run_contiguous[CURRENT] && run_words[CURRENT] == 96
+          && run_cycles == 96 && run_words[REFERENCE] > 0 && run_words[REFERENCE] < 96;
+    if (cut) begin
+      blocks_cut[run_window]++;
+      words_cut += 96 - run_words[REFERENCE];
+      note($sformatf("%s, %s: block cut by 1.3 after %0d words, whole in the current design", where,
+                     window_name(run_window), run_words[REFERENCE]));
+    end else if (dropped) begin
+      blocks_dropped[run_window]++;
+      dropped_total++;
+      note($sformatf("%s, %s: block of 1.3 dropped by the current design", where, window_name(run_window)));
+    end else begin
+      report_run($sformatf("%s%s: out_valid differs, %0d words from 1.3 and %0d from the current design", where,
+                           run_window >= 0 ? {", ", window_name(run_window)} : "", run_words[REFERENCE], run_words[CURRENT]));
+    end
+  endfunction
+
   function automatic void compare_outputs();
     logic [32:0] reference_now = {reference_out_valid, reference_out_data};
     logic [32:0] current_now = {current_out_valid, current_out_data};
     logic [32:0] expected;
     reference_history[core_cycle % HISTORY] = reference_now;
     expected = core_cycle > added_cycles ? reference_history[(core_cycle - added_cycles) % HISTORY] : 33'd0;
+
+    if (inject == "drop_block" && current_now[32] && output_blocks[CURRENT] == inject_block) begin
+      current_now[32] = 0;
+      if (!injected) note($sformatf("core cycle %0d: block %0d of the current design hidden", core_cycle, inject_block));
+      injected = 1;
+    end
     count_output(REFERENCE, reference_out_valid);
     count_output(CURRENT, current_out_valid);
-    if (current_now !== expected) begin
-      output_mismatches++;
-      if (output_mismatches <= 8)
-        fail($sformatf("core cycle %0d: current out_valid %0d out_data 0x%08x, 1.3 had %0d 0x%08x %0d cycles before",
-                       core_cycle, current_now[32], current_now[31:0], expected[32], expected[31:0], added_cycles));
-    end else if (expected[32]) begin
-      words_compared++;
+
+    if (expected[32] || current_now[32]) begin
+      if (!run_open) begin
+        run_open = 1;
+        run_start = core_cycle;
+        run_window = -1;
+        run_differs = 0;
+        run_cycles = 0;
+        run_words = '{0, 0};
+        run_contiguous = '{1, 1};
+      end
+      if (run_cycles >= RUN_LIMIT) begin
+        report_run($sformatf("core cycle %0d: out_valid high for more than %0d cycles", core_cycle, RUN_LIMIT));
+        run_cycles = 0;
+      end
+      run_valid[REFERENCE][run_cycles] = expected[32];
+      run_valid[CURRENT][run_cycles] = current_now[32];
+      run_data[REFERENCE][run_cycles] = expected[31:0];
+      run_data[CURRENT][run_cycles] = current_now[31:0];
+      if (expected[32] !== current_now[32] && !run_differs) begin
+        run_differs = 1;
+        run_window = open_window;
+      end
+      run_cycles++;
+      for (int side = 0; side < 2; side++) begin
+        logic valid = side == REFERENCE ? expected[32] : current_now[32];
+        if (valid) begin
+          run_words[side]++;
+          if (run_valid[side][0] !== 1'b1 || run_words[side] != run_cycles) run_contiguous[side] = 0;
+        end
+      end
+    end else if (run_open) begin
+      close_run();
     end
   endfunction
 
@@ -388,17 +528,29 @@ module citron_bic_equivalence_tb;
     return (longint'(side) << 40) | (longint'(count) << 8) | longint'(word);
   endfunction
 
-  function automatic void compare_snapshot(int count);
+  // 1.3's SNAPSHOT_COUNT runs snapshot_offset ahead of the current design's once 1.3 has ended a period
+  // with a block that the current design drops. Snapshots are not paired while the input is left off,
+  // and the pairing is taken up again on the restart snapshot that carries RESTART_SAMPLE.
+  int snapshot_offset = 0;
+  bit snapshots_paused = 0;
+  int paused_reads = 0;
+  int extra_period_ends = 0;
+
+  function automatic void compare_snapshot(int reference_count, int current_count, int first_word = 0);
     snapshots_compared++;
-    for (int word = 0; word <= 32; word++) begin
-      longint reference_key = snapshot_key(REFERENCE, count, word);
-      longint current_key = snapshot_key(CURRENT, count, word);
+    for (int word = first_word; word <= 32; word++) begin
+      longint reference_key = snapshot_key(REFERENCE, reference_count, word);
+      longint current_key = snapshot_key(CURRENT, current_count, word);
       if (snapshot_word.exists(reference_key) && snapshot_word.exists(current_key)
           && snapshot_word[reference_key] !== snapshot_word[current_key])
-        fail($sformatf("snapshot %0d: %s 0x%08x in 1.3, 0x%08x in the current design", count,
+        fail($sformatf("snapshot %0d: %s 0x%08x in 1.3, 0x%08x in the current design", reference_count,
                        word == 32 ? "RESTART_SAMPLE" : $sformatf("RESULT word 0x%03x", ADDR_RESULT + 10'(word)),
                        snapshot_word[reference_key], snapshot_word[current_key]));
     end
+  endfunction
+
+  function automatic int partner_count(int side, int count);
+    return (side == REFERENCE ? count - snapshot_offset : count + snapshot_offset) & 16'hFFFF;
   endfunction
 
   task automatic capture_snapshot(int side, logic [31:0] status_start);
@@ -416,7 +568,12 @@ module citron_bic_equivalence_tb;
         snapshot_taken[snapshot_key(side, count, 0)] = 1;
         snapshot_reads[side]++;
         last_count[side] = count;
-        if (snapshot_taken.exists(snapshot_key(1 - side, count, 0))) compare_snapshot(count);
+        if (snapshots_paused) begin
+          paused_reads++;
+        end else if (snapshot_taken.exists(snapshot_key(1 - side, partner_count(side, count), 0))) begin
+          if (side == REFERENCE) compare_snapshot(count, partner_count(side, count));
+          else compare_snapshot(partner_count(side, count), count);
+        end
         return;
       end
       status_start = status_end;
@@ -440,6 +597,39 @@ module citron_bic_equivalence_tb;
     end while (status[bit_index] !== value && reads < limit);
     if (status[bit_index] !== value)
       fail($sformatf("%s: %s STATUS bit %0d not %0d after %0d reads", what, side_name(side), bit_index, value, reads));
+  endtask
+
+  // With the input left off after an underrun, both designs end on the restart snapshot. The RESULT
+  // words of 1.3's restart snapshot hold its extra period when there is one, so then only
+  // RESTART_SAMPLE is compared.
+  task automatic resume_snapshots(string what);
+    logic [31:0] status [0:1];
+    int step;
+    wait_reg_cycles(16);
+    fork
+      read_status(REFERENCE, status[REFERENCE]);
+      read_status(CURRENT, status[CURRENT]);
+    join
+    snapshots_paused = 0;
+    if (paused_reads > 2)
+      fail($sformatf("%s: %0d snapshots read with the input off, expected only the restart snapshot of each design", what, paused_reads));
+    if (!snapshot_taken.exists(snapshot_key(REFERENCE, last_count[REFERENCE], 0)) || !snapshot_taken.exists(snapshot_key(CURRENT, last_count[CURRENT], 0))) begin
+      fail($sformatf("%s: no restart snapshot read", what));
+      return;
+    end
+    step = (last_count[REFERENCE] - last_count[CURRENT] - snapshot_offset) & 16'hFFFF;
+    if (step == 0) begin
+      compare_snapshot(last_count[REFERENCE], last_count[CURRENT]);
+    end else if (step == 1 && blocks_dropped[WINDOW_INPUT_OFF] > 0 && extra_period_ends == 0) begin
+      compare_snapshot(last_count[REFERENCE], last_count[CURRENT], 32);
+      snapshot_offset++;
+      extra_period_ends++;
+      note($sformatf("%s: 1.3 ended one more period, snapshot %0d of 1.3 taken as %0d of the current design",
+                     what, last_count[REFERENCE], last_count[CURRENT]));
+    end else begin
+      fail($sformatf("%s: snapshot %0d of 1.3 and %0d of the current design, %0d apart where at most one period end may differ",
+                     what, last_count[REFERENCE], last_count[CURRENT], step));
+    end
   endtask
 
   task automatic wait_snapshots(int side, int snapshots, string what);
@@ -540,7 +730,7 @@ module citron_bic_equivalence_tb;
     longint target = output_blocks[REFERENCE] + 1;
     fork
       settled_status(REFERENCE, target, status[REFERENCE]);
-      settled_status(CURRENT, target, status[CURRENT]);
+      settled_status(CURRENT, target - dropped_total, status[CURRENT]);
     join
     status_points++;
     if ((status[REFERENCE] & SETTLED_BITS) !== (status[CURRENT] & SETTLED_BITS))
@@ -567,6 +757,8 @@ module citron_bic_equivalence_tb;
         host_read(CURRENT, addresses[i], value[CURRENT]);
       join
       registers_compared++;
+      // SNAPSHOT_COUNT of the current design, moved onto 1.3's count
+      if (addresses[i] == ADDR_STATUS) value[CURRENT][31:16] += 16'(snapshot_offset);
       if (value[REFERENCE] !== value[CURRENT])
         fail($sformatf("%s: register 0x%03x reads 0x%08x in 1.3, 0x%08x in the current design", what, addresses[i],
                        value[REFERENCE], value[CURRENT]));
@@ -674,28 +866,38 @@ module citron_bic_equivalence_tb;
     compare_settled("after the pauses", STICKY_BITS, 0);
 
     // Input stopped within a block and resumed one slot later, so the new run flushes blocks in flight
+    open_output_window(WINDOW_STOP_IN_BLOCK);
     stop_within_block(40);
     wait_core_cycles(SLOT_CYCLES);
     drive(1 << 30, PATTERN_THREE_IN_FOUR, 2);
     wait_reference_blocks(8, "after the underrun");
+    close_output_window();
     compare_settled("after the underrun", STICKY_BITS, 1 << UNDERRUN);
 
     // Slow input, then a burst that overruns the buffer
+    open_output_window(WINDOW_SLOW_INPUT);
     drive(300, PATTERN_HALF, 0);
     while (run_samples < drive_limit) @(core_edge);
     drive(1 << 30, PATTERN_THREE_IN_FOUR, 3);
     wait_reference_blocks(6, "after the slow input");
+    open_output_window(WINDOW_BURST);
     drive_and_wait(1100, PATTERN_ALL, 0);
     drive(1 << 30, PATTERN_THREE_IN_FOUR, 1);
     wait_reference_blocks(8, "after the burst");
+    close_output_window();
     compare_settled("after the burst", STICKY_BITS, 1 << UNDERRUN | 1 << OVERRUN);
 
     both_write(ADDR_COMMAND, 1 << CLEAR_STATUS, 1, "CLEAR_STATUS");
     wait_reference_blocks(2, "CLEAR_STATUS");
     compare_settled("after CLEAR_STATUS", STICKY_BITS, 0);
 
+    // The input is left off part way through a block, so the framer underruns and no new run follows
+    open_output_window(WINDOW_INPUT_OFF);
+    snapshots_paused = 1;
     drive_on = 0;
     drain("end of the noise");
+    close_output_window();
+    resume_snapshots("input left off");
   endtask
 
   // Pilots after a core reset, two fits with SWAP and COEF_DATA refused meanwhile
@@ -753,8 +955,22 @@ module citron_bic_equivalence_tb;
   longint watchdog_ns = 600_000;
 
   function automatic void summary();
-    $display("SUMMARY outputs compared %0d words in %0d blocks (1.3 %0d words, current %0d), mismatching cycles %0d",
+    string cut_counts = "";
+    string dropped_counts = "";
+    $display("SUMMARY outputs compared %0d words in %0d blocks (1.3 %0d words, current %0d), differences %0d",
              words_compared, output_blocks[CURRENT], output_words[REFERENCE], output_words[CURRENT], output_mismatches);
+    for (int window = 0; window < WINDOWS; window++) begin
+      if (EXPECTED_CUT[window] != 0 || blocks_cut[window] != 0) begin
+        if (cut_counts != "") cut_counts = {cut_counts, ", "};
+        cut_counts = {cut_counts, $sformatf("%s %0d", window_name(window), blocks_cut[window])};
+      end
+      if (EXPECTED_DROPPED[window] != 0 || blocks_dropped[window] != 0) begin
+        if (dropped_counts != "") dropped_counts = {dropped_counts, ", "};
+        dropped_counts = {dropped_counts, $sformatf("%s %0d", window_name(window), blocks_dropped[window])};
+      end
+    end
+    $display("SUMMARY allowed: blocks cut by 1.3 at a new run (%s), blocks given by 1.3 alone after an underrun (%s), extra 1.3 period ends %0d",
+             cut_counts, dropped_counts, extra_period_ends);
     $display("SUMMARY first output at core cycle %0d in 1.3 and %0d in the current design, added cycles %0d",
              first_output[REFERENCE], first_output[CURRENT], added_cycles);
     $display("SUMMARY snapshots compared %0d (read %0d by 1.3's host, %0d by the current design's), fits compared %0d, status points %0d, registers compared %0d",
@@ -774,12 +990,22 @@ module citron_bic_equivalence_tb;
       valid_before[d] = 0;
       idle_cycles[d] = 0;
       last_count[d] = 0;
+      run_words[d] = 0;
+      run_contiguous[d] = 1;
       low_words_only[d] = 0;
       snapshot_reads[d] = 0;
     end
     for (int i = 0; i < HISTORY; i++) reference_history[i] = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      window_seen[window] = 0;
+      blocks_cut[window] = 0;
+      blocks_dropped[window] = 0;
+    end
     void'($value$plusargs("added_cycles=%d", added_cycles));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    void'($value$plusargs("inject=%s", inject));
+    void'($value$plusargs("inject_block=%d", inject_block));
+    if (inject != "" && inject != "cut_word" && inject != "drop_block") fail($sformatf("+inject=%s unknown", inject));
     note($sformatf("clk_a %0d/%0d ps, added cycles %0d, watchdog %0d ns", clk_a_high_ps, clk_a_low_ps, added_cycles, watchdog_ns));
     if (added_cycles < 0 || added_cycles >= HISTORY) fail($sformatf("added_cycles %0d outside 0 to %0d", added_cycles, HISTORY - 1));
 
@@ -814,8 +1040,17 @@ module citron_bic_equivalence_tb;
     if (first_output[REFERENCE] >= 0 && first_output[CURRENT] >= 0 && first_output[CURRENT] - first_output[REFERENCE] != added_cycles)
       fail($sformatf("first output of the current design %0d cycles after 1.3's, expected %0d",
                      first_output[CURRENT] - first_output[REFERENCE], added_cycles));
-    if (output_words[REFERENCE] != output_words[CURRENT])
-      fail($sformatf("%0d outputs from 1.3, %0d from the current design", output_words[REFERENCE], output_words[CURRENT]));
+    if (run_open) fail($sformatf("out_valid still high at core cycle %0d", core_cycle));
+    if (output_words[REFERENCE] + words_cut - 96 * dropped_total != output_words[CURRENT])
+      fail($sformatf("%0d outputs from 1.3 and %0d from the current design, with %0d words cut by 1.3 and %0d blocks dropped",
+                     output_words[REFERENCE], output_words[CURRENT], words_cut, dropped_total));
+    for (int window = 0; window < WINDOWS; window++) begin
+      if (!window_seen[window]) fail($sformatf("%s: window never opened", window_name(window)));
+      if (blocks_cut[window] != EXPECTED_CUT[window] || blocks_dropped[window] != EXPECTED_DROPPED[window])
+        fail($sformatf("%s: %0d blocks cut by 1.3 and %0d dropped, expected %0d and %0d", window_name(window),
+                       blocks_cut[window], blocks_dropped[window], EXPECTED_CUT[window], EXPECTED_DROPPED[window]));
+    end
+    if (inject != "" && !injected) fail($sformatf("+inject=%s found no block to change", inject));
     if (output_blocks[CURRENT] < MIN_BLOCKS) fail($sformatf("only %0d blocks compared, at least %0d expected", output_blocks[CURRENT], MIN_BLOCKS));
     if (snapshots_compared < MIN_SNAPSHOTS) fail($sformatf("only %0d snapshots compared, at least %0d expected", snapshots_compared, MIN_SNAPSHOTS));
     if (fits_compared < MIN_FITS) fail($sformatf("only %0d fits compared", fits_compared));

@@ -52,13 +52,13 @@ build_bench() {
 # Sets verdict to PASS, FAIL (the bench ran and failed) or BROKEN (crash, time-out, missing lines). The
 # bench's last line must be its verdict, and only Verilator's own notice of $finish may follow it.
 run_bench() {
-    local program="$1" period="$2" cycles="$3" log="$4" start status=0 last
+    local program="$1" period="$2" cycles="$3" log="$4" extra=("${@:5}") start status=0 last
     start=$(date +%s.%N)
-    (cd "$root" && timeout 120 "$program" +verilator+quiet +period_ns="$period" +added_cycles="$cycles") > "$log" 2>&1 || status=$?
+    (cd "$root" && timeout 120 "$program" +verilator+quiet +period_ns="$period" +added_cycles="$cycles" "${extra[@]}") > "$log" 2>&1 || status=$?
     seconds=$(python3 -c "import sys; print(f'{float(sys.argv[2]) - float(sys.argv[1]):.1f}')" "$start" "$(date +%s.%N)")
     last=$(grep -v "^- .*Verilog \$finish$" "$log" | tail -1 || true)
     verdict=BROKEN
-    if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] && [ "$(grep -c '^SUMMARY' "$log")" = 3 ] && ! grep -q "^FAIL " "$log"; then
+    if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] && [ "$(grep -c '^SUMMARY' "$log")" = 4 ] && ! grep -q "^FAIL " "$log"; then
         verdict=PASS
     elif [[ "$last" == "BENCH FAIL"* ]] && grep -q "^SUMMARY" "$log"; then
         verdict=FAIL
@@ -92,7 +92,9 @@ if [ $self_test = 0 ]; then
 fi
 
 # Each copy of the RTL runs with its added cycles and must give the stated verdict, and a failure must
-# also be of the stated kind
+# also be of the stated kind. A fifth field is passed to the bench, which then changes the current
+# design's output as its checker sees it: one word of a block that 1.3 cut, or the whole of block 300,
+# which lies outside the windows where blocks may differ.
 self="$build/self"
 rm -rf "$self"
 mkdir -p "$self"
@@ -113,6 +115,8 @@ cases=(
     "framer_register 2 FAIL out_valid"
     "swap_late 0 FAIL out_valid"
     "tags_short 0 FAIL snapshot"
+    "unchanged 0 FAIL out_data +inject=cut_word"
+    "unchanged 0 FAIL out_valid +inject=drop_block"
 )
 names=(unchanged framer_register swap_late tags_short)
 failed=0
@@ -133,15 +137,15 @@ for name in "${names[@]}"; do
 done
 
 for entry in "${cases[@]}"; do
-    read -r name cycles wanted kind <<< "$entry"
+    read -r name cycles wanted kind inject <<< "$entry"
     if [ ! -x "$self/$name/obj/bench" ]; then
         echo "SELF-TEST FAIL $name, added cycles $cycles: no bench to run"
         failed=1
         continue
     fi
-    log="$self/$name/run_added_$cycles.log"
-    run_bench "$self/$name/obj/bench" 0.909 "$cycles" "$log"
-    line="$name, added cycles $cycles: $verdict in $seconds s"
+    log="$self/$name/run_added_$cycles${inject:+_${inject#+inject=}}.log"
+    run_bench "$self/$name/obj/bench" 0.909 "$cycles" "$log" ${inject:+"$inject"}
+    line="$name${inject:+ $inject}, added cycles $cycles: $verdict in $seconds s"
     [ "$verdict" = FAIL ] && line="$line ($reason)"
     if [ "$verdict" != "$wanted" ]; then
         echo "SELF-TEST FAIL $line, expected $wanted ($log)"

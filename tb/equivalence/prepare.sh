@@ -58,7 +58,7 @@ done < "$reference/files.txt"
 # Release 1.3 restarts the lock-in period on every transfer to the core. The reference takes the
 # current rule instead, where only a changed configuration or the copy after a reset does.
 [ -f "$reference_patch" ] || fail "patch $reference_patch missing"
-if ! patch -d "$reference" -p1 --batch --forward --no-backup-if-mismatch -r - -s < "$reference_patch"; then
+if ! patch -d "$reference" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < "$reference_patch"; then
     fail "$(basename "$reference_patch") does not apply to release $release"
 fi
 

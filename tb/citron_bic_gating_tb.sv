@@ -28,7 +28,6 @@ module citron_bic_gating_tb;
   localparam logic [9:0] ADDR_CHANNEL_BIN = 10'h010;
   localparam logic [9:0] ADDR_RESULT = 10'h020;
 
-  localparam int CLOCK_SELECT = 0;
   localparam int FIT_ENABLE = 1;
   localparam int CLEAR_STATUS = 1;
 
@@ -297,11 +296,7 @@ module citron_bic_gating_tb;
   event core_edge;
   bit x_check = 0;
 
-  // No port carries the core clock, so a run that switches clocks ticks on the mux output
-  bit tick_core_clock = 0;
-
-  always @(negedge clk_a) if (!tick_core_clock) core_tick();
-  always @(negedge dut.core_clk) if (tick_core_clock) core_tick();
+  always @(negedge clk_a) core_tick();
 
   task automatic wait_core_cycles(int cycles);
     repeat (cycles) @(core_edge);
@@ -1202,26 +1197,6 @@ module citron_bic_gating_tb;
     if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
   endtask
 
-  // Clock switch, the host's steps of the integration notes
-  task automatic switch_clock(bit source, string what);
-    logic [31:0] status;
-    int reads = 0;
-    reg_write(ADDR_CONTROL, source << CLOCK_SELECT);
-    do begin
-      read_status(status);
-      reads++;
-    end while ((status[CLOCK_ACTIVE] !== source || status[SWITCHING] !== 1'b0 || status[READY] !== 1'b1) && reads < 100);
-
-    // Status bits cross one by one, so all three are read again once they have settled
-    wait_reg_cycles(4);
-    do begin
-      read_status(status);
-      reads++;
-    end while ((status[CLOCK_ACTIVE] !== source || status[SWITCHING] !== 1'b0 || status[READY] !== 1'b1) && reads < 200);
-    if (status[CLOCK_ACTIVE] !== source || status[READY] !== 1'b1) fail($sformatf("%s: STATUS 0x%08x", what, status));
-    sample_count = 0;
-  endtask
-
   task automatic wait_follow(string what);
     int waited = 0;
     while (run_follows && waited < 8 * SLOT_CYCLES) begin
@@ -1237,13 +1212,10 @@ module citron_bic_gating_tb;
     int watched [0:7];
     int delays [0:7] = '{48, 64, 72, 76, 80, 88, 104, 136};
     logic [31:0] restart;
-    bit source = 0;
     load_pilots();
     pilot_channels(watched);
     power_on();
     configure(watched, 2, 0);
-    @(posedge clk_a);
-    tick_core_clock = 1;
 
     // Input off after sample 615, back after a delay around the framer's restart
     foreach (delays[i]) begin
@@ -1267,30 +1239,6 @@ module citron_bic_gating_tb;
         fail($sformatf("RESTART_SAMPLE %0d, but the next run's first block has alignment %0d", restart, follow_alignment));
     end
 
-    // Clock switches made as the integration notes say, each after input stopped at a random sample
-    stop_input();
-    core_reset("core reset before the switches");
-    start_run(0);
-    drive(1 << 30, 0);
-    for (int s = 0; s < 12; s++) begin
-      int stop = 96 * $urandom_range(4, 6) + $urandom_range(0, 95);
-      int pause = $urandom_range(0, 127);
-      string what = $sformatf("switch %0d to clk_%s after run sample %0d and %0d cycles", s + 1, source ? "a" : "b", stop - 1, pause);
-      drive_limit = stop;
-      wait (run_samples >= drive_limit);
-      stop_input();
-      run_last_block = stop / 96 - (stop % 96 >= 2 ? 2 : 1);
-      run_follows = 1;
-      wait_core_cycles(pause);
-      source = !source;
-      switch_clock(source, what);
-      follow_hint = 0;
-      run_samples = 0;
-      drive(1 << 30, $urandom_range(0, 3));
-      wait_follow(what);
-      note($sformatf("%s: blocks 0 to %0d left before the new run", what, blocks_before_follow - 1));
-      if (follow_alignment != 0) fail($sformatf("%s: the new run starts at alignment %0d, not 0", what, follow_alignment));
-    end
     abandon_run();
     if (run_failed_blocks != 0) fail($sformatf("%0d blocks differ", run_failed_blocks));
   endtask

@@ -3,13 +3,15 @@ Citron-BIC integration notes
 
 Citron-BIC equalizes one band of the four-band digitizer. The chip carries four copies, one per band, between the band downconverters and the band combiner. Each copy is one flat ASAP7 hard macro of 174.42 x 136.08 um with seven SRAM macros inside. Its core runs on a glitch-free mux of clk_a (from PLL A) and clk_b (1136 ps, from PLL B), its register port on reg_clk (8 ns), and its scan chains on scan_clk (10 ns, shift only). This note says what the chip must provide and what it gets. The ports and the registers are specified in the interface specification (Citron-BIC interface), and the structure and the clocking in the design plan (Citron-BIC design plan).
 
-The hand-off is the layout of release 2.0, which is sold in two speed grades from the one layout. In the 1,100 MHz grade (level ``citron_bic``) clk_a is 909 ps and each band is converted at 825 MS/s. In the 1,200 MHz grade (level ``citron_bic_1200``) clk_a is 833 ps in every mode, since PLL A then runs at 1.2 GHz in slow and shift too, and each band is converted at 900 MS/s. clk_b, reg_clk and scan_clk are the same in both. The hand-off carries the SDC and Liberty views of modes fast and slow for each grade (``citron_bic_fast``, ``citron_bic_slow``, ``citron_bic_fast_1200``, ``citron_bic_slow_1200``), and the chip uses the set of the grade it bins the part to.
+The hand-off is the layout of release 2.1, which is sold in two speed grades from the one layout. In the 1,100 MHz grade (level ``citron_bic``) clk_a is 909 ps and each band is converted at 825 MS/s. In the 1,200 MHz grade (level ``citron_bic_1200``) clk_a is 833 ps in every mode, since PLL A then runs at 1.2 GHz in slow and shift too, and each band is converted at 900 MS/s. clk_b, reg_clk and scan_clk are the same in both. The hand-off carries the SDC and Liberty views of modes fast and slow for each grade (``citron_bic_fast``, ``citron_bic_slow``, ``citron_bic_fast_1200``, ``citron_bic_slow_1200``), and the chip uses the set of the grade it bins the part to.
+
+Change in 2.1. Release 2.1 mends three faults of 2.0 that show at the ports. The block in which an underrun or overrun happens and the block before it now give no output and count in no lock-in period, as the interface specification says. In 2.0 they left the block when the input stayed off, with outputs from stale buffer words, and the lock-in could end a period, and start a fit, with them. A block that has begun to leave now always leaves with all 96 outputs, where in 2.0 a new run's first block could cut it, also across a clock switch made as described below. A core reset while a lock-in snapshot is on its way to the register side now lets it arrive whole or drops it uncounted, where 2.0 could count it with every RESULT word 0. Commands and coefficient writes no longer start the integration period again, so a host that clears status or loads a bank more often than a period ends still gets a snapshot every period. Latency, block rate, the port budgets and every other output and register behave as in 2.0.
 
 Change in 2.0. Release 2.0 reworks the arithmetic of the transforms, the bin multiply, the lock-in and the fitter so that the one layout closes at 833 ps (design plan, Speed grade). No register was added on the data path, so the latency in core cycles, the block rate and every output, lock-in result and register value are those of 1.3, cycle for cycle: the equivalence bench drives 2.0 and 1.3 side by side and finds them equal at no offset at both periods. For the band combiner nothing changes in cycles. In time, the latency shrinks with the period in the 1,200 MHz grade (336 cycles are 305.4 ns at 909 ps and 279.9 ns at 833 ps), and the port budgets, 40% of the period at the input and 45% at the output, tighten to 333 and 375 ps.
 
 Release 1.3 fixed a fault of the earlier hand-offs. In releases 1.0 to 1.2, an input pause of a slot (128 core cycles) or more right after a run's first block drops that block: its 96 outputs never leave the block, and the lock-in starts its period again. A chip built on one of those hand-offs must send each run's first 98 samples at least as fast as three in every four cycles, without a pause, so that the second block starts at the slot boundary after the first.
 
-Every figure below comes from the release run of 2.0, the clean ``make signoff`` described in the record "Releases", section Release 2.0, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
+Every figure below comes from the release run of 2.1, the clean ``make signoff`` described in the record "Releases", section Release 2.1, or from the views that ``make handoff`` built of its layout in the same build folder, unless the text names another run. Figures that rest on the SRAM macros' timing or power are estimates, because the kit gives those macros typical views only.
 
 Placement and pins
 ------------------
@@ -99,7 +101,7 @@ The views' ``min_clock_tree_path`` of clk_a and clk_b (15 to 25 ps) is the arriv
 Clock gating
 ------------
 
-Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,664 of the 11,181 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +43.0 ps for setup at SS at 833 ps (+116.7 ps at 909 ps), at the derotator's input gate, and +62.8 ps for hold at FF, at its second stage's gate (the flow's reports of the final database at both grades).
+Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,665 of the 11,218 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +43.1 ps for setup at SS at 833 ps (+116.8 ps at 909 ps), at the derotator's input gate, and +68.0 ps for hold at FF, at the mux's source gate of clk_b (the flow's reports of the final database at both grades).
 
 The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix above, and no port was added; 2.0 changed no cycle either. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
 
@@ -148,7 +150,7 @@ The register port runs on reg_clk alone and never waits on the core clock. The h
 Port timing
 -----------
 
-Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 277.3 ps late and 228.0 ps early in fast, and the register port's is 205.8 ps late and 175.5 ps early, with the derates and no driver at the pin. The references and latencies are the same in both grades.
+Every budget counts from the clock's arrival at a reference register inside the block, the register nearest the mean arrival, which the SDC names with ``-reference_pin``. An input budget is the latest time after a clock edge reaches the reference register at which the chip's data may reach the pin, and an output budget is the time that the chip needs after our pin before the next such edge. The reference registers and their latencies from the clock pin are in the header of each mode's SDC. The core reference register's latency at SS is 277.0 ps late and 228.8 ps early in fast, and the register port's is 212.6 ps late and 178.6 ps early, with the derates and no driver at the pin. The references and latencies are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -174,48 +176,48 @@ Every budget counts from the clock's arrival at a reference register inside the 
      -
      - 3.2 ns / 0
 
-The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +77.6 ps in fast and +288.3 ps in slow at 1,100 MHz, and +3.9 ps in fast and +288.3 ps in slow at 1,200 MHz, and a worst hold slack at FF of +9.0 ps in both modes and grades. Paths through the SRAMs are estimates.
+The uncertainty is 3% of the period for setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and the SRAM macros by 10%. The SDC drives every input with a BUFx2 (clocks with a BUFx4) and loads every output with 5 fF, in place of the chip's own drivers and loads. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis. ``rst_core_n``, ``rst_reg_n``, ``scan_in`` and ``scan_out`` have no budget in fast and slow, and are bounded by one core period instead. The sign-off's timing with extracted parasitics gave a worst setup slack at SS of +82.3 ps in fast and +289.4 ps in slow at 1,100 MHz, and +8.6 ps in fast and +289.4 ps in slow at 1,200 MHz, and a worst hold slack at FF of +8.4 ps in both modes and grades. Paths through the SRAMs are estimates.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 88.60 mW in mode fast at TT on the workload's activity at 1,100 MHz, and 95.12 mW at 1,200 MHz, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 1.3: 86.94 mW, release 1.1: 98.93 mW).
+``VDD`` and ``VSS`` are the M7 straps of the table above. The kit's corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. The chip's M8 straps should cross the M7 straps, because the static IR drop was judged with the feeds at those crossings. The sign-off's power check gave 88.74 mW in mode fast at TT on the workload's activity at 1,100 MHz, and 95.28 mW at 1,200 MHz, with 2 mW added to each of the seven SRAM macros over its Liberty power (release 2.0: 88.60 mW, release 1.1: 98.93 mW).
 
 .. list-table:: Power on the workload, mode fast, TT (mW)
    :header-rows: 1
 
    * - part
-     - 2.0 at 1,200 MHz
+     - 2.1 at 1,200 MHz
+     - 2.1 at 1,100 MHz
      - 2.0 at 1,100 MHz
-     - 1.3
      - 1.1
    * - clock network (tree buffers, ICGs, mux cells)
-     - 11.36
+     - 11.42
+     - 10.47
      - 10.42
-     - 10.13
      - 14.18
    * - flops
      - 15.49
      - 14.21
-     - 13.77
+     - 14.21
      - 17.65
    * - logic
-     - 20.01
+     - 20.11
+     - 18.58
      - 18.49
-     - 17.56
      - 16.60
    * - SRAM macros, 14.00 of it added
      - 48.27
-     - 45.49
+     - 45.48
      - 45.49
      - 50.49
    * - total
-     - 95.12
+     - 95.28
+     - 88.74
      - 88.60
-     - 86.94
      - 98.93
 
-Leakage, 1.12 mW, is part of these rows. Release 2.0 draws 1.66 mW more than 1.3 at 1,100 MHz, 1.38 mW of it in the transforms, from the copied digit registers and the prefix adders of the twiddle multipliers (runs/power.rst). The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.30% on VDD and 2.42% on VSS at 1,100 MHz and 2.51% and 2.64% at 1,200 MHz, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
+Leakage, 1.13 mW, is part of these rows. Release 2.1 draws 0.14 mW more than 2.0 at 1,100 MHz, most of it in the logic of a new layout; release 2.0 drew 1.66 mW more than 1.3, from the copied digit registers and the prefix adders of the twiddle multipliers (runs/power.rst). The figure depends on the workload: the bench's workload runs no fit and keeps the lock-in loading once a block, and a workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW. It is an estimate, and so is the IR drop, which was judged at the same 2 mW a macro. The sign-off's static IR drop is 2.32% on VDD and 2.44% on VSS at 1,100 MHz and 2.53% and 2.66% at 1,200 MHz, worst at a clock buffer beside the macros of ``u_ifft.u_delay32``, against 3%.
 
 Test
 ----
@@ -245,7 +247,7 @@ A shift pattern is run as follows:
 3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
 4. Shift at least 728 cycles to load or unload every chain.
 
-The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,161 scan inputs has a timed hold check in shift at FF, the worst at +9.0 ps. The sign-off times shift with ``scan_en`` held at 1 (+427.8 ps setup at SS at 1,100 MHz and +351.8 ps at 1,200 MHz, +5.7 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
+The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,196 scan inputs has a timed hold check in shift at FF, the worst at +9.3 ps. The sign-off times shift with ``scan_en`` held at 1 (+283.8 ps setup at SS at 1,100 MHz and +207.8 ps at 1,200 MHz, on the reset pins' bound to the mux's select flops, +5.8 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
 
 Figures and the runs that gave them
 -----------------------------------
@@ -263,19 +265,19 @@ Figures and the runs that gave them
      - 336 core cycles (at most 350) at both periods
      - same runs
    * - power on the workload, mode fast, TT
-     - 88.60 mW at 1,100 MHz (at most 90.0): clock 10.42, flops 14.21, logic 18.49, macros 45.49; 95.12 mW at 1,200 MHz
-     - ``signoff run`` (power) of both levels, record "Power of release 1.1 and the clock gating estimate", section Release 2.0
+     - 88.74 mW at 1,100 MHz (at most 90.0): clock 10.47, flops 14.21, logic 18.58, macros 45.48; 95.28 mW at 1,200 MHz; an estimate, from the SRAM macros' typical views
+     - ``signoff run`` (power) of both levels in the release run of 2.1
    * - clock switch, 200 switches
      - longest 5.72 clk_b cycles, shortest pulse 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, 415, 406 and 412 ps (417 ps needed)
      - ``make sim-clock-switch`` and ``make sim-clock-switch-1200`` with SDF at SS, record "Clock switch pulse width", section Release 2.0
    * - insertion delay, balance and skew at SS
-     - 317.7 and 320.6 ps, 2.9 ps, 38.2 ps
+     - 312.2 and 315.1 ps, 2.9 ps, 47.0 ps
      - ``make check-clocks``
    * - setup at SS and hold at FF, extracted parasitics
-     - at 1,100 MHz fast +77.6 / +9.0 ps, slow +288.3 / +9.0 ps, shift +427.8 / +5.7 ps; at 1,200 MHz fast +3.9 / +9.0 ps, slow +288.3 / +9.0 ps, shift +351.8 / +5.7 ps
+     - at 1,100 MHz fast +82.3 / +8.4 ps, slow +289.4 / +8.4 ps, shift +283.8 / +5.8 ps; at 1,200 MHz fast +8.6 / +8.4 ps, slow +289.4 / +8.4 ps, shift +207.8 / +5.8 ps
      - ``signoff run`` of both levels
    * - clock gating checks, setup at SS and hold at FF
-     - +116.7 / +62.8 ps at 1,100 MHz, +43.0 / +62.8 ps at 1,200 MHz
+     - +116.8 / +68.0 ps at 1,100 MHz, +43.1 / +68.0 ps at 1,200 MHz
      - the flow's reports of the final database, every mode
    * - scan shift
      - 16 of 16 chains
@@ -284,8 +286,8 @@ Figures and the runs that gave them
      - V1.S.3, M4.S.3 and M4.S.4 at 0; GATE.S.1 at 22, a rule that 1.1's die does not break, at two fillers between tie cells in the bottom row
      - ``make check-drc-die``
    * - sign-off
-     - SIGNOFF PASS of both levels with ``--release``, 29 checks each; in ``make signoff`` citron_bic passed (28 checks) and citron_bic_1200 failed on its second bench, fixed before the release runs
-     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 2.0
+     - SIGNOFF PASS of both levels in ``make signoff``, 28 checks each, and «RELVERDICT»
+     - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 2.1
 
 Hand-off views
 --------------
@@ -320,7 +322,7 @@ Each SDC is the timer's own copy of the mode's constraints after it has read the
 
 Each Liberty model is written in a timing session of its own corner and mode, since a session with several corners gives the fast model the slow corner's clock-to-output. The models are written without the SDC's driving cells and loads. The timer would count a driving cell into every arc from its pin (about 18 ps at SS on the clock pins), and it kept the output delays found with the 5 fF load while it also added the load along the table's axis, which counted the load twice (13 ps at SS). The input arcs are therefore characterized with ideal transitions at the pins. write_timing_model sets the SDC's derates and uncertainty aside, so the models hold nominal delays of their corner. They carry one clock-to-output arc, the latest.
 
-The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 2.0, in the build folder of that run, and every figure below comes from them.
+The views were checked as follows. They were built by ``make handoff`` from the final layout of the release run of 2.1, in the build folder of that run, and every figure below comes from them.
 
 .. list-table::
    :header-rows: 1
@@ -339,25 +341,25 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates, for the 12 views of both grades
-     - all 768 figures within 1.19 ps of the block, against a tolerance of 2 ps
+     - all 768 figures within 0.87 ps of the block, against a tolerance of 2 ps
      - the other ports' arcs, and the views read in a chip-level timer
    * - netlist, SPEF and SDC
      - ``make check-handoff``: OpenSTA alone reads the netlist, the SPEF and each mode's SDC with the kit's Liberty, and its worst slacks are held to the flow's report of the same database within 1 ps
-     - in fast, worst setup at SS equal to the flow's, +77.6 ps at 1,100 MHz and +3.9 ps at 1,200 MHz, and worst hold at FF equal, +9.0 ps; in slow the check fails at both grades, +289.0 ps from the views against +284.4 ps in the flow's report, because the flow's report chose its port budgets' reference register before loading the parasitics (the sign-off gives +288.3 ps, close to the views)
+     - worst setup at SS equal to the flow's in every mode and grade: fast +82.3 ps at 1,100 MHz and +8.6 ps at 1,200 MHz, slow +289.6 ps at both; worst hold at FF equal, +8.4 ps
      - a comparison with the sign-off's own extraction
    * - netlist
      - the scan chain tracer
      - 16 chains, 11,161 scan flops, as in the flow's netlist
      - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
 
-The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 36.0 ps short of the block's derated figures, and the block's earliest output comes up to 67.7 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
+The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 38.2 ps short of the block's derated figures, and the block's earliest output comes up to 138.5 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
 
 The SRAM macros have typical views only, which are used at every corner and derated by 10%, so every arc of the models and every path of the chip's flat timing that starts or ends at an SRAM is an estimate. The TT models use the kit's TT Liberty for the standard cells and the same typical SRAM views. The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
 
 Known risks
 -----------
 
-The specification names four risks. Each is answered below with a figure of the release run of 2.0 unless the row says otherwise.
+The specification names four risks. Each is answered below with a figure of the release run of 2.1 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +368,13 @@ The specification names four risks. Each is answered below with a figure of the 
      - figure
      - run
    * - the mux spends part of the 350 ps insertion budget
-     - clk_a reaches the ICG output at 30 ps, the NAND2 output at 45 ps and the mux output at 66 ps at SS with the derates, of an insertion of 317.7 ps at most; the core tree then carries delay buffers that balance the ungated flops against the clock gates' subtrees (23 in the layout)
+     - clk_a reaches the ICG output at 30 ps, the NAND2 output at 45 ps and the mux output at 66 ps at SS with the derates, of an insertion of 315.1 ps at most; the core tree then carries delay buffers that balance the ungated flops against the clock gates' subtrees (23 in the layout)
      - sign-off's setup report of fast at SS, ``make check-clocks``
    * - scan-shift hold at FF shares the tree
-     - shift hold at FF +5.7 ps, every one of the 11,161 scan inputs timed, worst +9.0 ps; the layout has 7,965 hold buffers (1.3: 8,103), which were not traced to the scan inputs
+     - shift hold at FF +5.8 ps, every one of the 11,196 scan inputs timed, worst +9.3 ps; the layout has 7,702 hold buffers (2.0: 7,965), which were not traced to the scan inputs
      - ``signoff run``, ``make check-scan-hold``, the final netlist
    * - the 16-bit complex multipliers close at 909 ps under the SLVT cap
-     - fast setup +77.6 ps at SS at 909 ps and +3.9 ps at 833 ps, worst path in the inverse FFT's W32 twiddle multiplier (from a copied Booth digit register through two buffers and nine XOR levels of the 4:2 tree), with 9.7% SLVT cells against 25%
+     - fast setup +82.3 ps at SS at 909 ps and +8.6 ps at 833 ps, worst path in the lock-in derotator's carry-save tree, the twiddle multipliers within 3 ps of it, with 11.3% SLVT cells against 25%
      - ``signoff run``, ``make check-cells``
    * - the delay-line SRAMs sit inside the butterfly loops
      - every setup and hold path passes, and the macros' own period checks keep 752 ps of slack in fast; these paths are estimates, since the macros have typical views only

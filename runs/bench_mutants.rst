@@ -147,6 +147,13 @@ A fault in the framer. The first version of that run sent the first block alone 
 
 Run after the changes: ``signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3f7f269 (the working tree of that commit): lock, design, bench (the locked bench's nine runs and the second bench's seven) and coverage pass, lines 94.9% and branches 91.8%; the first draw catches 30 of 30 and 19 of 20 (survivor 100), the second, ``--only mutants --seed 2``, 30 of 30 and 17 of 20 (survivors 95, 97, 102). ``bash tb/unit/bic_control_units.sh`` and ``bash tb/unit/bic_gating_units.sh`` pass on the fixed framer.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the framer, the transforms' tags, the output stage, the lock-in and the register block (runs/port_faults.rst), so the draw was made again in each level's sign-off of the release run (runs/release.rst, section Release 2.1). In ``make signoff`` of both levels the benches caught 30 of 30 and 19 of 20, and the sign-off proved one more of each draw equivalent (mutant 5, a bit of the inverse FFT's last butterfly that its saturation never reads, and mutant 101, a bit of the divider's count that the fitter never reaches). The locked bench alone caught 29 of 30 and 18 of 20. Mutant 0, the fitter's ``accept`` held at 0 in ``fit_start``, is caught by the second bench's ``fit_clears_idle`` as in 2.0, and mutant 107, ``out_dropped`` of the FFT's tags inverted, by its ``pauses`` run: the inverted flag marks every valid block dropped at the lock-in, which then starts its period again at each one.
+
+Mutant 99 survives both benches: it resets the core's ``fit_enable`` to 1 instead of 0 (rtl/bic_regs.v, the active configuration's reset). It is the mutant that 2.0 numbered 100 and 1.3 judged equivalent. ``fit_enable`` only gates the fitter's start at a period end, no period ends while the core is in reset, and the first configuration copy after the reset replaces the value before the core accepts a sample, so no port can see it.
+
 Release 2.0
 -----------
 

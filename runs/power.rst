@@ -750,3 +750,15 @@ At 1,200 MHz the same workload at 833 ps a cycle gives 95.12 mW (the power check
 mW. The plan's estimate was about 95 mW, from scaling 1.3's dynamic part. The macros rise with the clock because the
 kit's views charge every edge of every SRAM clock pin, and the 2 mW added to each macro does not scale. The static IR
 drop at this current is 2.51% on VDD and 2.64% on VSS (1,100 MHz: 2.30% and 2.42%), against 3%.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three faults in the framer, the tags, the output stage, the lock-in and the register block, which
+add a few control flops (block numbers, the dropped mask, ``dropped_seen``, ``clear_waiting``, ``hold_config`` and a
+core-domain reset synchronizer) and change no data path. On the workload, which has no underrun and no command during
+its periods, the sign-off's power check of the release run (record *Releases*, section Release 2.1) gives 88.74 mW at
+1,100 MHz: clock network 10.47, flops 14.21, logic 18.58, macros 45.48 and leakage 1.13 mW, 0.14 mW more than 2.0 and
+1.26 mW under the goal. At 1,200 MHz it gives 95.28 mW (2.0: 95.12 mW), and the static IR drop is 2.53% on VDD and
+2.66% on VSS (1,100 MHz: 2.32% and 2.44%). The unit split of the scripts above was not run on this layout, so the
+0.14 mW is not assigned to a unit.

@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit «REL» (tag ``release-2.1``): release 2.0 with the three faults of runs/port_faults.rst
+mended (commit 42544ca), the tie cells padded against GATE.S.1, the flow's routed reports and ECO reading the
+parasitics before the SDC, and ``make ci`` running the 1,200 MHz level's bench and early sign-off. Its release run is
+``make signoff`` from a fresh clone of 6f751f3 with an empty build folder (flow on 14 threads, 01:32 to «END» UTC,
+final GDS at 03:38, citron_bic signed off at 04:21 and citron_bic_1200 at 04:51). A CI rehearsal beside the flow
+(02:57 to 03:25) showed that the sign-off could not build the second bench against the netlists of its mutation
+check, because ``leaving_block`` ticked on ``dut.core_clk``. Commit bda39d3 takes that run's clock switches out, and
+the clone was moved to it at 03:39, before the sign-off stage began. The commits from 6f751f3 to bda39d3 change only
+benches and records (an RTL comment was changed and put back, so rtl/ is the same), so no stage was rebuilt. ``make handoff`` and ``make check-handoff`` ran on the same build folder at bda39d3 (03:38 to
+04:49), and ``signoff run --release`` of both levels at bda39d3 with folders of their own.
+
+.. code-block:: text
+
+   grid_pads_find: 16144 stack pads, 29 with a tip closer than 40 nm, 28 given a one-cut pad, 1 a longer two-cut pad, 0 without either
+   make signoff, citron_bic        SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff, citron_bic_1200   SIGNOFF PASS citron_bic_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff run ... --release       SIGNOFF PASS citron_bic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run ... --release       «R1200»
+
+The layout: 80,191 cells from synthesis (2.0: 80,232), 94,535 placed (94,655), 11.3% of them SLVT (9.7%), start utilization 54.6%
+of the same core. The placement closed at -22.2 ps in fast at 833 ps with ideal clocks (2.0: -3.6 ps), the worst
+paths in the twiddle multipliers as before, none through the mended control logic. The tree's repair left +0.1 ps
+(2.0: -0.03 ps), global routing -8.6 ps after its repair (-13.3 ps), and the routed layout had +10.4 ps at 833 ps.
+The ECO round of fast had nothing to repair; that of shift repaired hold (-4.8 ps, -30.2 ps in all, with ``scan_en``
+left free) with 15 cells and routed again. The final layout has +8.6 ps at 833 ps and +82.3 ps at 909 ps in fast, worst in the lock-in derotator's
+carry-save tree, with the twiddle multipliers within 3.1 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+«CHECKS»
+
+«CLOSING»
+
 Release 2.0
 -----------
 

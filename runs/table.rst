@@ -1089,7 +1089,77 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-
+   * - ``signoff run --only bench`` of citron_bic on the mended RTL
+     - 2026-12-27 00:55 to 00:57
+     - 42544ca (working tree)
+     - bench 15 of 15, latency 336 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - placement of the mended RTL in a folder of its own, flow on 8 threads
+     - 2026-12-27 00:53 to 01:28
+     - 48a3afd
+     - synthesis 80,198 cells; placement -22.2 ps at 833 ps (ideal clocks), worst paths in the twiddle multipliers
+     - -22.2 / +271.7 / +616.4 at 833 ps (placement)
+     - -980.8
+     - -9.7 (before repair)
+     - -
+     - -
+     - -
+   * - *Releases*, Release 2.1: ``make signoff`` in a fresh clone of 6f751f3 with an empty build folder, flow on 14 threads, moved to bda39d3 before the sign-off stage (clean clone)
+     - 2026-12-27 01:32 to «END»
+     - 6f751f3, bda39d3
+     - placement -22.2 ps (ideal clocks, the same figure at 8 threads); tree +0.1 ps after its repair; global route -8.6 ps after repair; routed +10.4 ps at 833 ps; ECO of shift repaired hold -4.8 ps with 15 cells; citron_bic SIGNOFF PASS (88.74 mW), citron_bic_1200 SIGNOFF PASS (95.28 mW); «PROJECT»
+     - +8.6 / +289.6 / +208.8 at 833 ps (flow); +82.3 / +289.6 / +284.8 at 909 ps
+     - 0.0
+     - +5.8 (shift at FF)
+     - 0
+     - 0 router violations; «DRCDIE»
+     - 12,793 um2 cell area (sign-off)
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the mended RTL with the five new runs of the second bench
+     - 2026-12-27 02:57 to 03:25
+     - 4ef331d
+     - failed: the mutation check could not build the second bench against its netlists (``dut.core_clk`` of ``leaving_block``); every earlier step passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff run --only bench,mutants,coverage`` of citron_bic with ``leaving_block`` on clk_a alone
+     - 2026-12-27 03:31 to 03:38
+     - bda39d3 (working tree)
+     - bench 15 of 15, coverage 95.1% / 91.9%, mutants 29 of 30 and 19 of 20 by the locked bench alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release run of 2.1: ``make handoff`` and ``make check-handoff`` in the clean clone at bda39d3, on its build folder
+     - 2026-12-27 03:38 to 04:49
+     - bda39d3
+     - 22 views; LEF and GDS checks pass, 768 Liberty figures within 0.87 ps; OpenSTA alone equals the flow's report in every mode at both grades (fast +82.3 and +8.6 ps, slow +289.6 ps, hold +8.4 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, beside the release run's sign-off and hand-off
+     - 2026-12-27 03:38 to 04:51
+     - bda39d3
+     - CI passed in 4,370 s, on a machine loaded by the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+«RELROWS»
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
 Runs that decided something
@@ -1142,3 +1212,7 @@ Runs that decided something
      - the grade is one parameter of the constraints and the flow closes at 833 ps; the arithmetic is fixed without a register (copied select registers, 4:2 trees, prefix adders kept through ABC)
    * - *Releases*, Release 2.0
      - release 2.0 is commit e1edc40, both grades on one layout: 88.60 mW at 1,100 MHz, +3.9 ps at 833 ps, SIGNOFF PASS of both levels with the release bars
+   * - *Faults at the ports after release 2.0*
+     - the framer marks the broken block and the block before it dropped by number, a leaving block leaves whole, a core reset keeps a snapshot on its way, and only a changed configuration restarts the lock-in period
+   * - *Releases*, Release 2.1
+     - release 2.1 is commit «REL», both grades on one new layout with the tie cells padded: SIGNOFF PASS of both levels in one ``make signoff``

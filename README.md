@@ -2,50 +2,55 @@
 
 Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes 14-bit complex samples, cuts them into 128-point blocks that overlap by 32 samples, and runs each block through a pipelined FFT, a per-bin complex multiply and a pipelined inverse FFT, giving 96 equalized 16-bit samples every 128 cycles. Eight lock-in channels measure the guard-band pilot tones and a sequential fitter turns them into the 128 coefficients of the multiply. The core runs on a glitch-free mux of clk_a and clk_b (880 MHz). It is one flat ASAP7 block with seven SRAM macros, timed at SS (0.63 V, 100 C) in the modes fast, slow and shift, and sold in two speed grades from one layout: `citron_bic` with clk_a at 1.1 GHz (825 MS/s a band) and `citron_bic_1200` with clk_a at 1.2 GHz (900 MS/s).
 
-<img src="runs/route.png" width="360" alt="Routed layout of citron_bic, release 2.0">
+<img src="runs/route.png" width="360" alt="Routed layout of citron_bic, release 2.1">
 
-The picture is the routed and filled layout of release 2.0's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
+The picture is the routed and filled layout of release 2.1's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 2.0 is commit e1edc40 (tag `release-2.0`), one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit ae6ecda with an empty build folder (flow on 14 threads), then the hand-off and `signoff run --release` of both levels on the same build folder at later commits with the same flow inputs (runs/release.rst, section Release 2.0). On that layout the sign-off command gives **SIGNOFF PASS** for `citron_bic` (1,100 MHz, 88.60 mW on the workload against the goal of 90.0 mW) in `make signoff` and with the release bars, and for `citron_bic_1200` (1,200 MHz, setup +3.9 ps at 833 ps) with the release bars, after a fix of the second bench: in `make signoff` that level failed its coverage and mutation checks because the second bench, at 833 ps, could not read a one-block lock-in result before the next one arrived. The design is **not accepted in full**, because the clock switch's pulse limit is missed in both grades: 453, 444 and 450 ps against 455 ps at 1,100 MHz, and 415, 406 and 412 ps against 417 ps at 1,200 MHz, at the mux output, a leaf flop and a gated SRAM clock pin. The whole-die DRC (`make check-drc-die`) fails too, on 22 GATE.S.1 markers at two fillers between tie cells, and `make check-handoff` fails in mode slow of both grades, on a fault of the flow's own timing report that the hand-off views do not share (see Open). Every other check of `make signoff` passes.
+**Status.** Release 2.1 is commit «REL» (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). «RELSTATUS» The hand-off views pass every check of `make check-handoff` at both grades. «PROJSTATUS»
 
 ## Targets
 
-Figures come from the release run of 2.0 (runs/release.rst, section Release 2.0): `make signoff` from a fresh clone of commit ae6ecda with an empty build folder, flow on 14 threads, whose sign-off runs wrote runs/signoff.csv for both levels, and `signoff run --release` of both levels on the same build folder. Release 1.3's figures, from its own release run of commit 3f7f269, stand beside them.
+Figures come from the release run of 2.1 (runs/release.rst, section Release 2.1): `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder, flow on 14 threads, whose sign-off runs wrote runs/signoff.csv for both levels, and the project's checks of the same run. Release 2.0's figures, from its own release run of commit ae6ecda, stand beside them. Power, static IR drop and the timing of paths through the SRAM macros rest on the kit's typical-only SRAM views, so those figures are estimates.
 
-| target (specification) | limit | 2.0, 1,100 MHz (`citron_bic`) | 2.0, 1,200 MHz (`citron_bic_1200`) | 1.3 (1,100 MHz) | run |
+| target (specification) | limit | 2.1, 1,100 MHz (`citron_bic`) | 2.1, 1,200 MHz (`citron_bic_1200`) | 2.0 (1,100 MHz) | run |
 |---|---|---|---|---|---|
 | throughput, mean spacing of output blocks | 128 cycles | 128 | 128 | 128 | bench `+test=workload` in `signoff run` |
 | input-to-output latency | at most 350 core cycles | 336 (305.4 ns) | 336 (279.9 ns) | 336 | bench `+test=workload` |
-| power on the workload, mode fast, TT, 2 mW added to each macro | at most 90.0 mW at 1,100 MHz; recorded at 1,200 MHz | **88.60 mW**: clock 10.42, flops 14.21, logic 18.49, macros 45.49, leakage 1.12 | 95.12 mW: clock 11.36, flops 15.49, logic 20.01, macros 48.27, leakage 1.12 | 86.94 mW | `signoff run` (power, goals), runs/power.rst |
-| setup at SS with extracted parasitics, fast / slow (clk_b 1136 ps) / shift | 0; at 1,100 MHz fast at least 1.3's +13.0 ps | +77.6 / +288.3 / +427.8 ps (clk_a 909 ps) | **+3.9** / +288.3 / +351.8 ps (clk_a 833 ps in every mode) | +13.0 / +233.2 / +408.6 ps | `signoff run` (slack) |
-| hold, every mode and corner | 0 | +3.5 ps worst (shift at SS); at FF +9.0 in fast and slow, +5.7 in shift | same layout, same figures | +8.9 ps | `signoff run` (slack) |
-| clock gating checks, worst setup at SS / hold at FF, every mode | 0 | +116.7 / +62.8 ps | +43.0 / +62.8 ps | +164.2 / +58.4 ps | flow reports of the final database (`6_report_*.log`) |
+| power on the workload, mode fast, TT, 2 mW added to each macro (estimate) | at most 90.0 mW at 1,100 MHz; recorded at 1,200 MHz | **88.74 mW**: clock 10.47, flops 14.21, logic 18.58, macros 45.48, leakage 1.13 | 95.28 mW: clock 11.42, flops 15.49, logic 20.11, macros 48.27, leakage 1.13 | 88.60 mW | `signoff run` (power, goals) |
+| setup at SS with extracted parasitics, fast / slow (clk_b 1136 ps) / shift (paths through the SRAM macros are estimates) | 0; at 1,100 MHz fast at least 1.3's +13.0 ps | +82.3 / +289.4 / +283.8 ps (clk_a 909 ps) | **+8.6** / +289.4 / +207.8 ps (clk_a 833 ps in every mode) | +77.6 / +288.3 / +427.8 ps | `signoff run` (slack) |
+| hold, every mode and corner | 0 | +3.7 ps worst (shift at SS); at FF +8.4 in fast and slow, +5.8 in shift | same layout, same figures | +3.5 ps | `signoff run` (slack) |
+| clock gating checks, worst setup at SS / hold at FF, every mode | 0 | +116.8 / +68.0 ps | +43.1 / +68.0 ps | +116.7 / +62.8 ps | flow reports of the final database (`6_report_*.log`) |
 | setup and hold uncertainty | 3% of the period, 8 ps | 27.3 ps / 8 ps in the SDC of every mode | 25.0 ps / 8 ps in the SDC of every mode | 27.3 / 8 ps | `signoff run` (sdc) |
-| clock insertion from clk_a / clk_b through the mux to every flop, ICG and SRAM clock pin at SS | at most 350 ps | 317.7 / 320.6 ps | same tree | 314.8 / 316.2 ps | `make check-clocks` |
-| clk_a to clk_b insertion balance | 25 ps | 2.9 ps | same tree | 1.4 ps | `make check-clocks` |
-| skew | 80 ps | 38.2 ps | same tree | 32.4 ps | `make check-clocks` |
-| clock gating coverage | recorded | 4,664 of 11,181 flops behind an ICG (41.7%), 4 of 12 SRAM clock pins | same | 4,702 of 11,021 flops, 4 of 12 SRAM clock pins | `make check-clocks` |
-| clock slew at TT | 60 ps | 24.2 ps | 24.2 ps | 26.7 ps | `signoff run` (clocks) |
-| slew and capacitance | Liberty's limits (320 ps) | 241.1 ps worst (SS), 0 pins over | same | 237.6 ps | `signoff run` (electrical) |
-| SLVT share of cells | at most 25% | 9.7% (9,197 of 94,655 placed cells) | same layout | 7.7% | `make check-cells` |
-| outline, starting utilization | 1.1's core, at most 55% | core 170.10 x 131.76 um, 54.6% | same | core 170.10 x 131.76 um, 52.8% | `make check-cells` |
+| clock insertion from clk_a / clk_b through the mux to every flop, ICG and SRAM clock pin at SS | at most 350 ps | 312.2 / 315.1 ps | same tree | 317.7 / 320.6 ps | `make check-clocks` |
+| clk_a to clk_b insertion balance | 25 ps | 2.9 ps | same tree | 2.9 ps | `make check-clocks` |
+| skew | 80 ps | 47.0 ps | same tree | 38.2 ps | `make check-clocks` |
+| clock gating coverage | recorded | 4,665 of 11,218 flops behind an ICG (41.6%), 4 of 12 SRAM clock pins | same | 4,664 of 11,181 flops, 4 of 12 SRAM clock pins | `make check-clocks` |
+| clock slew at TT | 60 ps | 29.7 ps | 29.7 ps | 24.2 ps | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits (320 ps) | 247.8 ps worst (SS), 0 pins over | same | 241.1 ps | `signoff run` (electrical) |
+| SLVT share of cells | at most 25% | 11.3% (10,670 of 94,535 placed cells) | same layout | 9.7% | `make check-cells` |
+| outline, starting utilization | 1.1's core, at most 55% | core 170.10 x 131.76 um, 54.6% | same | core 170.10 x 131.76 um, 54.6% | `make check-cells` |
 | die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | same | 23,735 um2 | `signoff run` (goals) |
-| placed cells | about 52,000 (an estimate), at most 104,000 | 94,655 as placed (80,232 from synthesis; design plan, Speed grade) | same | 88,765 | `signoff run` |
-| static IR drop per rail at 2 mW a macro | 3% | 2.30% VDD, 2.42% VSS | 2.51% VDD, 2.64% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.30%, 2.31% | `signoff run` (ir) |
-| clock switch over 200 switches in netlist simulation: shortest pulse, completion | the clk_a phase (455 ps at 1,100 MHz, 417 ps at 1,200 MHz), 8 clk_b cycles | **453 ps** high at the mux output, **444 ps** low at the leaf u_lockin.integrator[4].integral_i[11], **450 ps** low at the gated pin u_coef.u_bank0.u_macro/clk, with the clock network's SDF at SS; 5.72 cycles | **415 ps** high at the mux output, **406 ps** low at the same leaf, **412 ps** low at the same SRAM pin; 5.45 cycles | 452 / 445 / 447 ps, 5.65 cycles | `make sim-clock-switch`, `make sim-clock-switch-1200`, runs/clock_switch.rst |
-| scan shift through every chain | all 16 chains, every ICG open in shift | 16 of 16 pass (11,161 scan flops) | same netlist | 16 of 16 | `make sim-scan` |
-| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | same netlist | none | `make sim-xstate` |
-| every scan input has a timed hold check in shift at FF | all | 11,161 of 11,161, worst +9.0 ps | same | 11,001, +8.9 ps | `make check-scan-hold` |
-| coverage of lines and branches | 90% | 95.0% and 91.8% | 95.0% and 91.8% (after the bench fix) | 94.9%, 91.8% | `signoff run` (coverage) |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 (29 by the locked bench alone), 19 of 20 in `make signoff` | 29 of 30 by the locked bench alone (the survivor, the fitter's `accept` stuck at 0, is caught by the second bench at 909 ps), 19 of 20 | 30, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
+| placed cells | about 52,000 (an estimate), at most 104,000 | 94,535 as placed (80,191 from synthesis) | same | 94,655 | `signoff run` |
+| static IR drop per rail at 2 mW a macro (estimate) | 3% | 2.32% VDD, 2.44% VSS | 2.53% VDD, 2.66% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.30%, 2.42% | `signoff run` (ir) |
+«SWITCHROW»
+«SCANROWS»
+| coverage of lines and branches | 90% | 95.1% and 91.9% | 95.1% and 91.9% | 95.0%, 91.8% | `signoff run` (coverage) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20, one more of each proved equivalent by the sign-off; 29 and 18 by the locked bench alone. The survivor, mutant 99, resets `fit_enable` to 1, which no port sees: a fit starts only at a period end, and none comes before the configuration copy after the reset replaces the value | same draw, same counts | 30, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 | same | 0, 0 | `signoff run` (routing) |
-| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 20,629 markers in 14 rules that stock blocks break too, in the 51 windows sampled | same GDS | 20,696 markers | `signoff run` (drc, lvs) |
-| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | **fails**: GATE.S.1 has 22 markers, at the two half-site fillers between two TIELOx1 cells in the bottom row (see Open); V1.S.3, M4.S.3 and M4.S.4 at 0; 104,702 markers in all | same GDS | 100,878 markers | `make check-drc-die` |
-| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, 29 with `--release` | **SIGNOFF PASS** with `--release`, 29 checks; in `make signoff` FAIL on coverage and mutants, from the second bench (see Open) | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+| DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 21,574 markers in 12 rules that stock blocks break too, in the 51 windows sampled | same GDS | 20,629 markers | `signoff run` (drc, lvs) |
+«DRCROW»
+| hand-off views against the block | LEF, Liberty within 2 ps, OpenSTA on netlist, SPEF and SDC within 1 ps of the flow | every check passes: 768 Liberty figures within 0.87 ps; fast +82.3 ps, slow +289.6 ps, hold +8.4 ps equal | fast +8.6 ps, slow +289.6 ps, hold +8.4 ps equal | fails in slow (+289.0 against +284.4 ps) | `make check-handoff` |
+| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, «R1100S» | **SIGNOFF PASS**: 28 checks in `make signoff`, «R1200S» | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+
+## Release 2.1
+
+Release 2.1 mends three faults of 2.0 that show at the ports, at both grades (runs/port_faults.rst). The block in which an underrun or overrun happens and the block before it left the block when the input stayed off, with outputs computed from stale buffer words, and the lock-in could end a period and start a fit with them. The framer now numbers blocks modulo 4 and marks both blocks dropped, every unit reads a dropped block's tags as invalid, and the lock-in starts its period again when one reaches it. A new run's first block no longer cuts a block that has begun to leave, which 2.0 did after 1 to 92 of its 96 outputs. A core reset during a snapshot's crossing could give the host a counted snapshot of zeros; the core now keeps the snapshot still until the register side has taken or refused it. Commands and coefficient writes restarted the integration period, so frequent CLEAR_STATUS or COEF_DATA writes starved the lock-in and the fitter; only a transfer with a changed configuration restarts it now. Five new runs of the second bench fail on 2.0's RTL and pass on 2.1's, at 909 and 833 ps, and the unit benches check each mend. The equivalence bench with 1.3 now compares against 1.3 with the command fault patched out and allows, and counts, exactly the blocks around a framer restart that the interface specification lets differ (tb/equivalence/README.rst).
+
+The same layout run carries two fixes of 2.0's flow. Tie cells keep two free sites on each side in every legalization, since a half-site filler between two TIELOx1 cells in the die's edge rows breaks GATE.S.1 (runs/drc_die.rst, section Tie cells and half-site fillers). The flow's routed timing reports and the ECO read the parasitics before the SDC, so the port budgets take the same reference register as the sign-off and the hand-off views. `make ci` also runs the 1,200 MHz level's bench and its early sign-off.
 
 ## Release 2.0
 
-Release 2.0 adds the 1,200 MHz grade. The grade is one parameter of the constraints (constraints/common.tcl), which sets clk_a's period (909 or 833 ps), its uncertainty (27.3 or 25.0 ps) and the core period that the port budgets and the crossing and reset bounds follow; each mode has an SDC for each grade (constraints/MODE.sdc and MODE_1200.sdc). The whole flow closes at 833 ps, from ABC's target to the ECO, and the 1,100 MHz level is a second sign-off of the same database: `make signoff` signs off both.
+Release 2.0 is commit e1edc40 (tag `release-2.0`). Its release run is `make signoff` from a fresh clone of ae6ecda with an empty build folder, then `signoff run --release` of both levels on the same build folder at e1edc40, whose flow inputs are the same; it is rebuilt the same way (runs/release.rst, section Release 2.0). There `citron_bic` passed in `make signoff` and with the release bars, and `citron_bic_1200` passed with the release bars only, after a fix of its second bench. The clock switch, the whole-die DRC (GATE.S.1 at two fillers between tie cells) and the hand-off check in mode slow failed. Release 2.0 adds the 1,200 MHz grade. The grade is one parameter of the constraints (constraints/common.tcl), which sets clk_a's period (909 or 833 ps), its uncertainty (27.3 or 25.0 ps) and the core period that the port budgets and the crossing and reset bounds follow; each mode has an SDC for each grade (constraints/MODE.sdc and MODE_1200.sdc). The whole flow closes at 833 ps, from ABC's target to the ECO, and the 1,100 MHz level is a second sign-off of the same database: `make signoff` signs off both.
 
 Release 1.3's layout timed at 833 ps missed by 60.7 ps on 780 endpoints, all in the arithmetic (runs/speed_grade.rst). Every fix removes a cause without a register or a cycle, so the latency stays 336 cycles and the equivalence bench finds every output, lock-in result and register equal to 1.3's at no offset (tb/equivalence): a copy of each Booth digit register per row set and of the W8 scale select per row group (the worst path had a digit flop on 34 gates through three buffers), 4:2 compressor trees in the twiddle multipliers, bin multiply, derotator and fitter multiplier, and Kogge-Stone adders kept through ABC for the twiddle multipliers' final and rounding adds and the lock-in's integrators, which ABC had folded into ripple chains. The design plan (section Speed grade) gives each fix with its cause and cost. The 1,200 MHz level has a sign-off configuration of its own (signoff/citron_bic_1200.toml, with the locked limits of that grade) and a design description, design_1200.json, which scripts/gen_design_grade.py writes from design.json; JSON holds no comment, so the file cannot say so itself, and `make ci` checks that it matches.
 
@@ -80,18 +85,20 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 ## Open
 
 - The clock switch's shortest pulse misses the clk_a phase in both grades (runs/clock_switch.rst): 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin with clk_a at 455 ps, and 415, 406 and 412 ps with clk_a at 417 ps, the same distortions of the same tree. Against 1.3 (452, 445 and 447 ps) the mux output and the SRAM pin are not worse, and the leaf is 1 ps shorter: the tree builder put four delay buffers on the worst leaf's path where 1.3 had three, and the gated subtree's last buffer adds 2.6 ps (runs/clock_switch.rst, section Release 2.0). The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- `make signoff` of release 2.0 did not give SIGNOFF PASS for `citron_bic_1200`: the second bench's `channels_apart` run, at 833 ps, read a one-block lock-in result over six register transfers, longer than a block lasts, and failed the coverage and mutation checks. The bench now reads only the two words it compares at that period (commit 0a56e06), and `signoff run --release` of that level passes on the same layout, but no single `make signoff` has yet given both verdicts.
-- The whole-die DRC with the kit's deck finds GATE.S.1, a rule that 1.1's die does not break, 22 times on 2.0's layout, so `make check-drc-die` fails. All markers lie at two half-site fillers (FILLERxp5) in the bottom row, each between two TIELOx1 cells, in the south-east corner where the placer put most of the 1,116 tie cells that 2.0's constant adder inputs need. The layout has 32 such filler places, and only the two in the bottom row give markers; the sign-off's DRC, which samples 51 windows, passes. A placement padding on TIELOx1 would keep half-site fillers out from between them, but it moves cells, so it needs a new layout and was not tried. It stays in signoff/pending.
-- `make check-handoff` holds OpenSTA's worst slacks on the hand-off's netlist, SPEF and SDC to the flow's report of the same database, and in mode slow they differ by 4.6 ps at both grades (+289.0 ps from the views, +284.4 ps in the flow's report; the sign-off gives +288.3 ps). The flow's report reads the SDC before the routed parasitics, so the port budgets' reference register is chosen on unannotated clock arrivals, and the input path of slow, now its worst path, is timed against a register 4.6 ps later than the views' (runs/release.rst, section Release 2.0). The ECO stage reads its SDC first too, which is pessimistic in the same way. Reading the parasitics first in both was tried on the release database (+289.0 ps) but is not in the flow, so the check stays in signoff/pending.
-- The hand-off of the release run was written at commit d032dd7, so its copy of the integration notes is that commit's, which still describes 1.3; `make handoff` at a later commit writes the same views with the notes of 2.0 (not run).
+«DRC_ITEM»
+«HANDOFF_ITEM»
+- A new run's first block drops the blocks that have not yet fired from a transform, and lets the block in a transform's output slot go on, since the output stage decides whether it leaves. A block whose first word reaches the inverse FFT in the very cycle of the flush is taken as valid there, and its words, which the new run's stage counters have already corrupted, then leave as a whole block. The unit benches reach it only with a restart that no fault causes, about 21 cycles after the last block was read, which a host gets only by raising ``in_valid`` before READY, against the interface specification. It is not mended.
+- No bench drives a block that leaves across a clock switch, since no port carries the core clock and the sign-off builds the benches against netlists too. The mend that keeps a leaving block whole is checked with the input resumed at 8 points around the framer's restart on clk_a (second bench, ``leaving_block``).
+- When a pause has left an empty slot before the broken block, the block before it may already have begun to leave, or have ended a lock-in period, before the fault is seen. It then leaves whole, or stays in that period's snapshot. No bench drives that case.
 - Over the whole die, the kit's DRC deck finds only rules that the sign-off counts as stock, but eight of them are not broken by the stock design gcd (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.SDT.S.8, M1.S.6, M4.S.5, M5.S.5, V0.S.1 and V6.M7.AUX.2), so `make check-drc-stock`, which judges the whole-die report against gcd's list, fails. Four lie inside the kit's own cells, M1.S.6, M4.S.5 and M5.S.5 come from the router against the deck, and V6.M7.AUX.2 from the M7 arrays (runs/drc_die.rst).
-- The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW, more than the 1.40 mW left under the goal in 2.0 (runs/power.rst).
-- The gate subtrees are 47 to 125 ps at SS, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 ps to 321 ps in 2.0.
+- The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW, more than the 1.26 mW left under the goal in 2.1 (runs/power.rst).
+- The gate subtrees are 47 to 118 ps at SS, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 ps to 321 ps in 2.0 and is 315 ps in 2.1.
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
-- At the release bars, which count the locked bench alone, two mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, which the second bench catches, and mutant 100, judged equivalent as in 1.3 (runs/bench_mutants.rst, section Release 2.0). The second draw (`--seed 2`) of 1.3 left three; it was not repeated on 2.0's RTL.
-- The equivalence bench with 1.3 drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
-- The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` grew from 1.3's 19 minutes to 42 and 49 minutes in the two rehearsals of `.ci/run` of this release (on a machine busy with the release run; the limit is 180), with the global placement at 833 ps the other large share. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
-- Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 and 2.0 are fixed.
+- At the release bars, which count the locked bench alone, three mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, and mutant 107, the FFT tags' `out_dropped` inverted, which the second bench catches, and mutant 99, the reset value of the core's `fit_enable`, which no port can see (runs/bench_mutants.rst, section Release 2.1). The second draw (`--seed 2`) of 1.3 left three; it was not repeated on 2.0's or 2.1's RTL.
+- The equivalence bench compares with 1.3 as patched to restart the integration period only on a changed configuration, and allows, counted, the blocks that 1.3 cut or gave around a framer restart where the interface specification lets them differ; the words that 2.1 gives after 1.3's cut and the two blocks that 1.3 alone gives are compared with nothing. It drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
+- The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` grew from 1.3's 19 minutes to 42 and 49 minutes in the two rehearsals of `.ci/run` of 2.0, and to 73 minutes (4,370 s) in the rehearsal of 2.1, which adds the 1,200 MHz level's bench and early sign-off and ran on a machine busy with the release run (the limit is 180), with the global placement at 833 ps the other large share. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
+- Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 to 2.1 are fixed.
+- Releases 1.0 to 2.0 have the three faults that 2.1 mends (runs/port_faults.rst): with the input left off, the block of an underrun and the block before it leave with stale data and can end a lock-in period; a new run's first block can cut a block that is leaving; a core reset during a snapshot's crossing can give a counted snapshot of zeros; and every command or coefficient write restarts the integration period.
 - The Liberty views hold nominal delays and only the latest clock-to-output, so chip-level hold on the outputs must be judged from the budgets or flat (doc/integration.rst).
 - The final stage's pad search draws its pads at fixed sizes in its code, not from the kit's rules.
 
@@ -101,7 +108,7 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-check, the unit benches of the control units, the coefficient store and the clock gating, the equivalence bench with release 1.3 at both periods (tb/equivalence), the ROM generators' checks, the check that design_1200.json matches design.json, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: the model's self-check, the unit benches of the control units, the coefficient store and the clock gating, the equivalence bench with release 1.3 at both periods (tb/equivalence), the ROM generators' checks, the check that design_1200.json matches design.json, the stage-stamp dry runs (`tests/stage_stamps.sh`), `signoff run signoff/citron_bic.toml --only lock,design,bench,mutants,coverage` and `signoff run signoff/citron_bic_1200.toml --only lock,design,bench`, and the flow through global placement with its checks and `signoff run --early` of both levels |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow at the 1,200 MHz grade, each stage saving its database under build/flow (FLOW_BUILD moves it, FLOW_THREADS sets the thread count, 8 by default); `make final` also times the final layout at 1,100 MHz (`6_report_MODE_1100.log`) |
 | `make signoff` | builds to GDS, restarting from the first stage whose inputs changed in content, runs the whole `signoff run` of both levels on the final layout (signoff/citron_bic.toml at 1,100 MHz and signoff/citron_bic_1200.toml at 1,200 MHz) and then the project's checks (`check-clocks`, `check-cells`, `check-scan-hold`, `sim-clock-switch`, `sim-clock-switch-1200`, `sim-scan`, `sim-xstate`, `check-drc-die`). While the clock switch stays in signoff/pending it ends with `make signoff: failed:` naming the two clock switch checks and a non-zero exit status (make's 2), which is expected |
 | `make check-drc-die` | the kit's DRC deck over the whole die of build/flow/6_final.gds, one 25 um tile a core (`DRC_THREADS`, all cores by default): fails on any marker of V1.S.3, M4.S.3 or M4.S.4 and on any rule that has no marker on the whole die of release 1.1 (flow/drc_release_1_1.csv), and lists every rule's count beside 1.1's; 25 to 35 min on 6 cores |
@@ -110,7 +117,7 @@ The project needs the installed `signoff` command (its sign-off), yosys with rea
 | `make check-handoff` | checks the hand-off views: LEF against GDS and pin order, each Liberty view against the block's own timing, and the netlist, SPEF and SDC read by OpenSTA alone against the flow's report |
 | `bash tb/release/run.sh` | the gated fitter and lock-in beside release 1.1's modules (taken from commit 1ebae1b, so it needs the repository's history), every common signal compared at every step; `--fault` must fail |
 | `python3 scripts/power_groups.py`, `python3 scripts/gating_share.py` | power of a sign-off run by kind, unit and clock gating group, and the gating coverage of the core clock (runs/power.rst gives the command lines) |
-| `bash tb/equivalence/run.sh` | the current design beside release 1.3's RTL (taken from commit 3f7f269) on one stimulus at clk_a 0.909 and 0.833 ns, outputs compared at a fixed offset (`--added-cycles`), lock-in results per snapshot and every register; `--self-test` must fail its mutated copies |
+| `bash tb/equivalence/run.sh` | the current design beside release 1.3's RTL (taken from commit 3f7f269, with the patch tb/equivalence/release13_apply_on_configuration.patch) on one stimulus at clk_a 0.909 and 0.833 ns, outputs compared at a fixed offset (`--added-cycles`) except the counted blocks that differ by specification around a framer restart, lock-in results per snapshot and every register; `--self-test` must fail its mutated copies and injected faults |
 | `scripts/grade_paths.tcl` | setup endpoints of one mode at one grade by unit and class, each class's worst path with its depth and threshold mix (runs/speed_grade.rst gives the command lines) |
 | `make image-units` | the placement coloured by unit, with a legend (runs/place_units.png) |
 | `python3 model/check_model.py` | the bit-accurate model's self-check |

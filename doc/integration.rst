@@ -103,7 +103,7 @@ Clock gating
 
 Release 1.2 gates 22 groups in the RTL, each through an ICG whose test enable is ``scan_en``: the clock pins of both coefficient banks and both ports of the input buffer, the lock-in's eight integrators, its snapshot, block settings and derotator input and stages, the fitter's data path, and the output data register. With the register block's four gates and the fitter's capture gate of 1.1, 27 ICGs stand on the trees. They cover 4,665 of the 11,218 flops and 4 of the 12 SRAM clock pins; the delay lines of the FFT and the inverse FFT are not gated. The enables are timed as clock gating checks in every mode; their worst slack is +43.1 ps for setup at SS at 833 ps (+116.8 ps at 909 ps), at the derotator's input gate, and +68.0 ps for hold at FF, at the mux's source gate of clk_b (the flow's reports of the final database at both grades).
 
-The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix above, and no port was added; 2.0 changed no cycle either. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
+The gating changed nothing at the ports: every output behaves as in 1.1 on every cycle, apart from 1.3's framer fix and 2.1's mends above, and no port was added; 2.0 changed no cycle. Inside, the gates brought a few control registers (the derotator's delayed loads, the fitter's 8-cycle tail count) and a second copy of the FFT's W8 select. In test, ``scan_en`` = 1 opens every gate, so every chain shifts as in 1.1.
 
 Clock switch
 ------------
@@ -117,7 +117,7 @@ A switch is made as follows, in all four copies together:
 3. The host reads STATUS in every copy until SWITCHING is 0, CLOCK_ACTIVE shows the new source and READY is 1.
 4. The downconverters raise ``in_valid`` in all four bands in the same cycle, and the pilot generator restarts so that every pilot has phase zero at that sample.
 
-The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,429 ps (5.65 clk_b cycles). Its shortest pulse was 452 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.period_end`` and 447 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit, and 1 to 3 ps shorter than on release 1.2's tree (453, 447 and 450 ps). The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own 454.5 ps phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
+The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,533 ps (5.75 clk_b cycles). Its shortest pulse was 453 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.integrator[4].integral_q[32]`` and 448 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit and no shorter than on release 1.3's tree (452, 445 and 447 ps). With clk_a at 417 ps for the 1,200 MHz grade, 2.0's layout gave 415, 406 and 412 ps against 417 ps; the run on 2.1's layout had not ended when these notes were written. The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
 
 Resets and start-up
 -------------------
@@ -233,19 +233,19 @@ Test
      - inverting
    * - 0 to 13 (``scan_in[0:13]``, ``scan_out[0:13]``)
      - core
-     - 726 to 728
-     - 2, 3, 7, 8, 11 and 13
+     - 728 to 731
+     - 1 to 8 and 10 to 13
    * - 14 and 15 (``scan_in[14:15]``, ``scan_out[14:15]``)
      - register
-     - 490 and 499
-     - 15
+     - 490 and 500
+     - none
 
 A shift pattern is run as follows:
 
 1. Hold ``scan_mode`` at 1 for the whole test, and ``rst_core_n`` and ``rst_reg_n`` high.
 2. Set ``scan_en`` to 1 and run scan_clk at 10 ns or slower. clk_a, clk_b and reg_clk may keep running, since ``scan_mode`` keeps them off both trees.
 3. Give each ``scan_in`` bit the SDC's 40% of scan_clk. It must settle within 4 ns after a rising scan_clk edge reaches the block's registers and must not change before that edge. ``scan_out`` settles within 6 ns after the edge and does not change before it.
-4. Shift at least 728 cycles to load or unload every chain.
+4. Shift at least 731 cycles to load or unload every chain.
 
 The netlist simulation shifted 300 random bits through all 16 chains, driving ``scan_in`` and sampling ``scan_out`` on the falling edge of scan_clk, and every chain gave the pattern back at its length and polarity; the chains run through the gated flops, so every ICG passed scan_clk with ``scan_en`` high. Every one of the 11,196 scan inputs has a timed hold check in shift at FF, the worst at +9.3 ps. The sign-off times shift with ``scan_en`` held at 1 (+283.8 ps setup at SS at 1,100 MHz and +207.8 ps at 1,200 MHz, on the reset pins' bound to the mux's select flops, +5.8 ps hold at FF). The flow's own timing of mode shift leaves ``scan_en`` free, so it also times the capture cycle at 10 ns, but no capture at the functional clocks is timed, and shift with a reset asserted was not simulated.
 
@@ -268,8 +268,8 @@ Figures and the runs that gave them
      - 88.74 mW at 1,100 MHz (at most 90.0): clock 10.47, flops 14.21, logic 18.58, macros 45.48; 95.28 mW at 1,200 MHz; an estimate, from the SRAM macros' typical views
      - ``signoff run`` (power) of both levels in the release run of 2.1
    * - clock switch, 200 switches
-     - longest 5.72 clk_b cycles, shortest pulse 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, 415, 406 and 412 ps (417 ps needed)
-     - ``make sim-clock-switch`` and ``make sim-clock-switch-1200`` with SDF at SS, record "Clock switch pulse width", section Release 2.0
+     - longest 5.75 clk_b cycles, shortest pulse 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, 415, 406 and 412 ps on 2.0's layout (417 ps needed), not yet run to its end on 2.1's
+     - ``make sim-clock-switch`` and ``make sim-clock-switch-1200`` with SDF at SS, record "Clock switch pulse width", section Release 2.1
    * - insertion delay, balance and skew at SS
      - 312.2 and 315.1 ps, 2.9 ps, 47.0 ps
      - ``make check-clocks``
@@ -283,10 +283,10 @@ Figures and the runs that gave them
      - 16 of 16 chains
      - ``make sim-scan``, record "Netlist simulations and the scan-input hold check"
    * - DRC over the whole die
-     - V1.S.3, M4.S.3 and M4.S.4 at 0; GATE.S.1 at 22, a rule that 1.1's die does not break, at two fillers between tie cells in the bottom row
+     - V1.S.3, M4.S.3 and M4.S.4 at 0, no rule beyond 1.1's die, GATE.S.1 at 0
      - ``make check-drc-die``
    * - sign-off
-     - SIGNOFF PASS of both levels in ``make signoff``, 28 checks each, and «RELVERDICT»
+     - SIGNOFF PASS of both levels in ``make signoff``, 28 checks each, and SIGNOFF PASS of both levels with ``--release``, 29 checks each
      - ``make signoff`` and ``signoff run --release``, record "Releases", section Release 2.1
 
 Hand-off views
@@ -337,7 +337,7 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - pin access by a chip router
    * - GDS
      - the sign-off's DRC (sampled windows) and LVS, on the same GDS, and ``make check-drc-die``, the kit's deck over the whole die against release 1.1's die
-     - LVS passed, DRC passed (20,629 markers in 14 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none, but GATE.S.1, which 1.1's die does not break, has 22 markers at two half-site fillers between tie cells in the bottom row, and 104,702 markers stand against 1.1's 100,714
+     - LVS passed, DRC passed (21,574 markers in 12 rules that stock blocks break too, in 51 of 252 windows); on the whole die V1.S.3, M4.S.3 and M4.S.4 have none, no rule goes beyond 1.1's die, and 104,889 markers stand against 1.1's 100,714
      - the deck's grid, density and antenna sections, and the SRAMs, which have no layout
    * - Liberty
      - ``make check-handoff``: 64 figures a view (setup and hold of 7 inputs, clock-to-output of 6 outputs, the three clock trees) against the block's own timing of the same paths, with the same SDC, corner and SPEF and no derates, for the 12 views of both grades
@@ -349,7 +349,7 @@ The views were checked as follows. They were built by ``make handoff`` from the 
      - a comparison with the sign-off's own extraction
    * - netlist
      - the scan chain tracer
-     - 16 chains, 11,161 scan flops, as in the flow's netlist
+     - 16 chains, 11,196 scan flops, as in the flow's netlist
      - simulation of this file (the netlist simulations ran on the flow's netlist of the same database, which holds the physical cells too)
 
 The comparison of the Liberty views shows what they leave out. Without derates the views' figures are up to 38.2 ps short of the block's derated figures, and the block's earliest output comes up to 138.5 ps before the view's clock-to-output (at ``reg_ack``). The per-port figures are in handoff/checks/compare_views.txt of the build folder. Chip timing with the views must therefore allow for the block's derates, for example with a 5% late derate on the views' clock-to-output and a like margin on their checks. Hold where the chip captures our outputs must be judged by the budget (our outputs change no earlier than the clock edge at the reference register), not by the views' clock-to-output. Flat timing from the netlist, the SPEF and the SDC needs neither allowance.
@@ -386,6 +386,6 @@ The specification names four risks. Each is answered below with a figure of the 
 Open items for the chip
 -----------------------
 
-- The sign-off command passes the block in both grades (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin against 455 ps, and 415, 406 and 412 ps against 417 ps in the 1,200 MHz grade.
-- The power of 88.60 mW at 1,100 MHz (95.12 mW at 1,200 MHz) holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
+- The sign-off command passes the block in both grades (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM clock pin against 455 ps, and on 2.0's layout 415, 406 and 412 ps against 417 ps in the 1,200 MHz grade.
+- The power of 88.74 mW at 1,100 MHz (95.28 mW at 1,200 MHz) holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

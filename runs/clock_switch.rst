@@ -199,6 +199,17 @@ register tree, where 1.2 had two (+1.5 and +1.2 ps), to balance the ungated flop
 At FF the same leaf reads 450.9 ps low, against 448.9 ps at 1.2's worst FF leaf.
 
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the mux and the tree builder's settings on a new placement. The 1,100 MHz simulation of its release
+run (record *Releases*, section Release 2.1; ``make sim-clock-switch`` inside ``make signoff``, 64 minutes on a loaded
+machine) gave 453 ps high at the mux output, 445 ps low at the leaf ``u_lockin.integrator[4].integral_q[32]`` and
+448 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps, with a longest switch of 6,533
+ps (5.75 clk_b cycles). None of the three is worse than 1.3's 452, 445 and 447 ps. The simulation at 417/417 ps had not
+ended when this record was written, so 2.0's figures at that period (below) stand in signoff/pending. The leaf and
+the SRAM pin were not traced to their buffers on this tree.
+
 Release 2.0
 -----------
 

@@ -710,3 +710,17 @@ The padding does not cover pairs of other cells with long outer gates in the top
 AO332x1 and OA332x1 there, nor buffers, inverters and other 275.5 nm cells in rows beside the SRAM cuts whose cell
 tops are open. Neither 1.1's die nor 2.0's has a marker of these kinds. The rows beside the SRAM cuts were not
 looked at.
+
+Release 2.1
+-----------
+
+The release run of 2.1 has the tie cells padded by two sites on each side from the tree stage on (section Tie cells
+and half-site fillers). The script ran on its final GDS beside ``make signoff``, with the Makefile's arguments and an
+output folder of its own (42 tiles on 8 cores, 2,157 s), and passed. GATE.S.1 has no marker (2.0: 22):
+
+.. code-block:: text
+
+   check_drc_die: 104889 markers against 100714 on the earlier layout, report build/drc_side/die.lyrdb
+   PASS check_drc_die: no rule beyond the earlier layout's, and V1.S.3, M4.S.3, M4.S.4 at zero
+
+LIG.LISD.S.7 (4,476) and V0.S.1 (1,164) stay about where 2.0 had them (4,464 and 1,159), above 1.1's 1,608 and 423.

@@ -4,10 +4,10 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 is commit «REL» (tag ``release-2.1``): release 2.0 with the three faults of runs/port_faults.rst
+Release 2.1 is commit bda39d3 (tag ``release-2.1``): release 2.0 with the three faults of runs/port_faults.rst
 mended (commit 42544ca), the tie cells padded against GATE.S.1, the flow's routed reports and ECO reading the
 parasitics before the SDC, and ``make ci`` running the 1,200 MHz level's bench and early sign-off. Its release run is
-``make signoff`` from a fresh clone of 6f751f3 with an empty build folder (flow on 14 threads, 01:32 to «END» UTC,
+``make signoff`` from a fresh clone of 6f751f3 with an empty build folder (flow on 14 threads, 01:32 UTC, still in its project checks at 06:15,
 final GDS at 03:38, citron_bic signed off at 04:21 and citron_bic_1200 at 04:51). A CI rehearsal beside the flow
 (02:57 to 03:25) showed that the sign-off could not build the second bench against the netlists of its mutation
 check, because ``leaving_block`` ticked on ``dut.core_clk``. Commit bda39d3 takes that run's clock switches out, and
@@ -21,7 +21,7 @@ benches and records (an RTL comment was changed and put back, so rtl/ is the sam
    make signoff, citron_bic        SIGNOFF PASS citron_bic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    make signoff, citron_bic_1200   SIGNOFF PASS citron_bic_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff run ... --release       SIGNOFF PASS citron_bic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   signoff run ... --release       «R1200»
+   signoff run ... --release       SIGNOFF PASS citron_bic_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The layout: 80,191 cells from synthesis (2.0: 80,232), 94,535 placed (94,655), 11.3% of them SLVT (9.7%), start utilization 54.6%
 of the same core. The placement closed at -22.2 ps in fast at 833 ps with ideal clocks (2.0: -3.6 ps), the worst
@@ -36,9 +36,35 @@ carry-save tree, with the twiddle multipliers within 3.1 ps of it.
 
    * - check
      - result
-«CHECKS»
+   * - ``make check-clocks``
+     - passes: insertion 312.2 / 315.1 ps, balance 2.9 ps, skew 47.0 ps over 10,210 flops and 12 SRAM clock pins; 27 clock gates, 4,665 of 11,218 flops behind one (41.6%), 4 of 12 SRAM clock pins gated; longest gate subtree 117.5 ps (``u_fitter.u_datapath_gate``, 1,095 sinks)
+   * - ``make check-cells``
+     - passes: core 170.10 x 131.76 um, the first synthesis's outline; start utilization 54.6% (at most 55%); core aspect 1.291; SLVT 11.3% (10,670 of 94,535 placed cells)
+   * - ``make check-scan-hold``
+     - passes: 11,196 of 11,196 scan inputs timed, worst +9.3 ps at ``u_lockin.result_i[60]/SI``
+   * - ``make sim-clock-switch``
+     - fails, as listed: 453 ps high at the mux output, 445 ps low at the leaf ``u_lockin.integrator[4].integral_q[32]``, 448 ps low at the gated SRAM clock pin, against 455 ps; not worse than 1.3's 452, 445 and 447 ps at any point; longest switch 6,533 ps, 5.75 clk_b cycles
+   * - ``make sim-clock-switch-1200``
+     - had not ended when this record was written: ``make signoff`` starts it after the 1,100 MHz run, which took 64 minutes on the loaded machine, and a run of its own beside it began at 05:38; its figure stays that of 2.0 (415, 406 and 412 ps against 417 ps) in signoff/pending
+   * - ``make sim-scan``
+     - passes (run beside ``make signoff`` on the same netlist, in a netlist folder of its own): 16 of 16 chains, 11,196 scan flops (728 to 731 on the core tree, 490 and 500 on the register tree), each at its traced length and polarity
+   * - ``make sim-xstate``
+     - passes (run beside ``make signoff`` in the same way): no control output unknown after reset, ID 0x0B1C0128
+   * - ``make check-drc-die``
+     - passes (run beside ``make signoff`` on the same GDS, 42 tiles on 8 cores in 2,157 s): V1.S.3, M4.S.3 and M4.S.4 at 0, no rule beyond 1.1's, and GATE.S.1 at 0 with the tie cells padded; 104,889 markers against 1.1's 100,714, with LIG.LISD.S.7 (4,476) and V0.S.1 (1,164) grown as in 2.0
+   * - ``make handoff``, ``make check-handoff``
+     - pass (03:38 to 04:49, on a machine shared with the sign-off and a CI rehearsal): 22 views, fast and slow of both grades at SS, TT and FF; the LEF against the GDS and the pin order (20 checks), 768 Liberty figures within 0.87 ps of the block (2 ps allowed), and OpenSTA alone on the netlist, SPEF and SDC equal to the flow's report in every mode and grade (fast +82.3 and +8.6 ps, slow +289.6 ps setup, +8.4 ps hold). Slow, which failed in 2.0 by 4.6 ps, now agrees, since the flow's report reads the parasitics before the SDC
 
-«CLOSING»
+``make signoff`` was still running its project checks when this record was written: it had given SIGNOFF PASS of
+both levels and passed check-clocks, check-cells and check-scan-hold, and its sim-clock-switch failed as listed. The
+clock switch of the 1,200 MHz grade had not ended. sim-scan, sim-xstate and check-drc-die were run beside it with the
+Makefile's commands on the same netlist and GDS, into folders of their own, and passed. Release 2.1 is therefore not
+signed off in full: the sign-off command passes both levels with the release bars on its layout, and of the project's
+checks only the clock switch's pulse limit, row ``clock_switch_pulse`` of signoff/pending, is missed; the whole-die DRC
+and the hand-off check, which failed in 2.0, pass.
+
+The hand-off was written at bda39d3, whose copy of the integration notes describes 2.0. The notes of 2.1 are
+doc/integration.rst as committed after the release commit; ``make handoff`` was not run again with them.
 
 Release 2.0
 -----------

@@ -1110,14 +1110,14 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
    * - *Releases*, Release 2.1: ``make signoff`` in a fresh clone of 6f751f3 with an empty build folder, flow on 14 threads, moved to bda39d3 before the sign-off stage (clean clone)
-     - 2026-12-27 01:32 to «END»
+     - 2026-12-27 01:32 to (running at 06:15)
      - 6f751f3, bda39d3
-     - placement -22.2 ps (ideal clocks, the same figure at 8 threads); tree +0.1 ps after its repair; global route -8.6 ps after repair; routed +10.4 ps at 833 ps; ECO of shift repaired hold -4.8 ps with 15 cells; citron_bic SIGNOFF PASS (88.74 mW), citron_bic_1200 SIGNOFF PASS (95.28 mW); «PROJECT»
+     - placement -22.2 ps (ideal clocks, the same figure at 8 threads); tree +0.1 ps after its repair; global route -8.6 ps after repair; routed +10.4 ps at 833 ps; ECO of shift repaired hold -4.8 ps with 15 cells; citron_bic SIGNOFF PASS (88.74 mW), citron_bic_1200 SIGNOFF PASS (95.28 mW); check-clocks, check-cells and check-scan-hold pass, the clock switch at 1,100 MHz fails (453 / 445 / 448 ps), the 1,200 MHz switch had not ended
      - +8.6 / +289.6 / +208.8 at 833 ps (flow); +82.3 / +289.6 / +284.8 at 909 ps
      - 0.0
      - +5.8 (shift at FF)
      - 0
-     - 0 router violations; «DRCDIE»
+     - 0 router violations; whole die 104,889 markers, no GATE.S.1 (run beside it)
      - 12,793 um2 cell area (sign-off)
    * - rehearsal of ``.ci/run`` in a fresh clone with an empty HOME, on the mended RTL with the five new runs of the second bench
      - 2026-12-27 02:57 to 03:25
@@ -1159,7 +1159,26 @@ Setup is the worst slack at SS in fast, slow and shift, in that order. TNS is th
      - -
      - -
      - -
-«RELROWS»
+   * - release run of 2.1: ``signoff run --release`` of both levels at bda39d3 on the clean clone's build folder, folders of their own
+     - 2026-12-27 04:22 to 05:36
+     - bda39d3
+     - SIGNOFF PASS citron_bic, 29 checks; SIGNOFF PASS citron_bic_1200, 29 checks
+     - +82.3 / +289.4 / +283.8 (909 ps); +8.6 / +289.4 / +207.8 (833 ps)
+     - 0.0
+     - +3.7 (shift at SS)
+     - -
+     - 21,574 markers of stock rules (sampled windows)
+     - -
+   * - release run of 2.1: sim-scan, sim-xstate and check-drc-die with the Makefile's commands beside ``make signoff``, on its netlist and GDS, into folders of their own
+     - 2026-12-27 05:34 to 06:10
+     - bda39d3
+     - sim-scan 16 of 16 chains (11,196 flops), sim-xstate passes, check-drc-die passes (no GATE.S.1, V1.S.3, M4.S.3, M4.S.4 at 0)
+     - -
+     - -
+     - -
+     - -
+     - whole die 104,889 markers
+     - -
 Scratch folders in which the check scripts were developed (build/checks, build/backend/scratch apart from the two runs above, build/netsim/bad) checked scripts rather than the design and are not listed.
 
 Runs that decided something
@@ -1215,4 +1234,4 @@ Runs that decided something
    * - *Faults at the ports after release 2.0*
      - the framer marks the broken block and the block before it dropped by number, a leaving block leaves whole, a core reset keeps a snapshot on its way, and only a changed configuration restarts the lock-in period
    * - *Releases*, Release 2.1
-     - release 2.1 is commit «REL», both grades on one new layout with the tie cells padded: SIGNOFF PASS of both levels in one ``make signoff``
+     - release 2.1 is commit bda39d3, both grades on one new layout with the tie cells padded: SIGNOFF PASS of both levels in one ``make signoff``

@@ -6,7 +6,7 @@ Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes
 
 The picture is the routed and filled layout of release 2.1's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 2.1 is commit «REL» (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). «RELSTATUS» The hand-off views pass every check of `make check-handoff` at both grades. «PROJSTATUS»
+**Status.** Release 2.1 is commit bda39d3 (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). `signoff run --release` passes both levels on the same layout, 29 checks each. The hand-off views pass every check of `make check-handoff` at both grades. Of the project's checks, check-clocks, check-cells, check-scan-hold, sim-scan, sim-xstate and the whole-die DRC pass (the last three run beside `make signoff` on its netlist and GDS, since its own checks were still running when the records were written). The design is **not accepted in full**, because the clock switch's pulse limit is still missed: 453, 445 and 448 ps against 455 ps at 1,100 MHz, at the mux output, a leaf flop and a gated SRAM clock pin, none of them worse than 1.3's; the 1,200 MHz switch simulation had not ended (see Open).
 
 ## Targets
 
@@ -32,15 +32,17 @@ Figures come from the release run of 2.1 (runs/release.rst, section Release 2.1)
 | die area | at most 23,736 um2 | 23,735 um2 (174.42 x 136.08 um) | same | 23,735 um2 | `signoff run` (goals) |
 | placed cells | about 52,000 (an estimate), at most 104,000 | 94,535 as placed (80,191 from synthesis) | same | 94,655 | `signoff run` |
 | static IR drop per rail at 2 mW a macro (estimate) | 3% | 2.32% VDD, 2.44% VSS | 2.53% VDD, 2.66% VSS (worst at a clock buffer of u_ifft.u_delay32) | 2.30%, 2.42% | `signoff run` (ir) |
-«SWITCHROW»
-«SCANROWS»
+| clock switch over 200 switches in netlist simulation: shortest pulse, completion | the clk_a phase (455 ps at 1,100 MHz, 417 ps at 1,200 MHz), 8 clk_b cycles | **453 ps** high at the mux output, **445 ps** low at the leaf u_lockin.integrator[4].integral_q[32], **448 ps** low at the gated pin u_coef.u_bank0.u_macro/clk, with the clock network's SDF at SS; 5.75 cycles | not finished when these figures were written (2.0: 415, 406 and 412 ps) | 453 / 444 / 450 ps, 5.72 cycles | `make sim-clock-switch`, `make sim-clock-switch-1200` |
+| scan shift through every chain | all 16 chains, every ICG open in shift | 16 of 16 pass (11,196 scan flops) | same netlist | 16 of 16 | `make sim-scan` |
+| no control output unknown after reset (four-state, Icarus) | none | none; ID reads 0x0B1C0128 | same netlist | none | `make sim-xstate` |
+| every scan input has a timed hold check in shift at FF | all | 11,196 of 11,196, worst +9.3 ps | same | 11,161, +9.0 ps | `make check-scan-hold` |
 | coverage of lines and branches | 90% | 95.1% and 91.9% | 95.1% and 91.9% | 95.0%, 91.8% | `signoff run` (coverage) |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20, one more of each proved equivalent by the sign-off; 29 and 18 by the locked bench alone. The survivor, mutant 99, resets `fit_enable` to 1, which no port sees: a fit starts only at a period end, and none comes before the configuration copy after the reset replaces the value | same draw, same counts | 30, 19 | `signoff run` (mutants), runs/bench_mutants.rst |
 | routing: overflow, router violations | 0, 0 | 0, 0 | same | 0, 0 | `signoff run` (routing) |
 | DRC and LVS of the GDS | no class of error beyond a stock block's | LVS passes; DRC passes with 21,574 markers in 12 rules that stock blocks break too, in the 51 windows sampled | same GDS | 20,629 markers | `signoff run` (drc, lvs) |
-«DRCROW»
+| whole-die DRC with the kit's deck | no V1.S.3, M4.S.3 or M4.S.4 marker, no rule beyond 1.1's | passes: V1.S.3, M4.S.3 and M4.S.4 at 0, GATE.S.1 at 0 with the tie cells padded; 104,889 markers in all (run beside `make signoff` on its GDS) | same GDS | **fails**: GATE.S.1 at 22 | `make check-drc-die` |
 | hand-off views against the block | LEF, Liberty within 2 ps, OpenSTA on netlist, SPEF and SDC within 1 ps of the flow | every check passes: 768 Liberty figures within 0.87 ps; fast +82.3 ps, slow +289.6 ps, hold +8.4 ps equal | fast +8.6 ps, slow +289.6 ps, hold +8.4 ps equal | fails in slow (+289.0 against +284.4 ps) | `make check-handoff` |
-| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, «R1100S» | **SIGNOFF PASS**: 28 checks in `make signoff`, «R1200S» | SIGNOFF PASS | `make signoff`, `signoff run --release` |
+| all three modes signed off at every corner | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks in `make signoff`, 29 with `--release` | **SIGNOFF PASS**: 28 checks in `make signoff`, 29 with `--release` | SIGNOFF PASS | `make signoff`, `signoff run --release` |
 
 ## Release 2.1
 
@@ -84,9 +86,8 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 
 ## Open
 
-- The clock switch's shortest pulse misses the clk_a phase in both grades (runs/clock_switch.rst): 453 ps at the mux output, 444 ps at a leaf and 450 ps at a gated SRAM clock pin with clk_a at 455 ps, and 415, 406 and 412 ps with clk_a at 417 ps, the same distortions of the same tree. Against 1.3 (452, 445 and 447 ps) the mux output and the SRAM pin are not worse, and the leaf is 1 ps shorter: the tree builder put four delay buffers on the worst leaf's path where 1.3 had three, and the gated subtree's last buffer adds 2.6 ps (runs/clock_switch.rst, section Release 2.0). The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-«DRC_ITEM»
-«HANDOFF_ITEM»
+- The clock switch's shortest pulse misses the clk_a phase (runs/clock_switch.rst): on 2.1's layout 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM clock pin with clk_a at 455 ps, not worse than 1.3 (452, 445 and 447 ps). With clk_a at 417 ps the simulation of 2.1's layout had not ended when the records were written, and 2.0's figures, 415, 406 and 412 ps, stand for it. The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
+- The hand-off of the release run was written at bda39d3, whose copy of the integration notes still describes 2.0. doc/integration.rst of the later commits describes 2.1 with this run's figures, and `make handoff` at such a commit writes the same views with those notes (not run).
 - A new run's first block drops the blocks that have not yet fired from a transform, and lets the block in a transform's output slot go on, since the output stage decides whether it leaves. A block whose first word reaches the inverse FFT in the very cycle of the flush is taken as valid there, and its words, which the new run's stage counters have already corrupted, then leave as a whole block. The unit benches reach it only with a restart that no fault causes, about 21 cycles after the last block was read, which a host gets only by raising ``in_valid`` before READY, against the interface specification. It is not mended.
 - No bench drives a block that leaves across a clock switch, since no port carries the core clock and the sign-off builds the benches against netlists too. The mend that keeps a leaving block whole is checked with the input resumed at 8 points around the framer's restart on clk_a (second bench, ``leaving_block``).
 - When a pause has left an empty slot before the broken block, the block before it may already have begun to leave, or have ended a lock-in period, before the fault is seen. It then leaves whole, or stays in that period's snapshot. No bench drives that case.

@@ -266,7 +266,7 @@ module bic_regs (
     end
 
     // Snapshot receive. A toggle is captured one cycle after it is seen, and not at all if by then the
-    // core is seen in reset, because a core reset also returns snap_req to 0 through another synchronizer.
+    // core is seen in reset. The core keeps the snapshot still until the acknowledge either way.
     reg         snap_arrived;
     reg         results_valid;
     reg [15:0]  snapshot_count;

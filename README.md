@@ -6,7 +6,7 @@ Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes
 
 The picture is the routed and filled layout of release 2.1's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 2.1 is commit bda39d3 (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). `signoff run --release` passes both levels on the same layout, 29 checks each. The hand-off views pass every check of `make check-handoff` at both grades. Of the project's checks, check-clocks, check-cells, check-scan-hold, sim-scan, sim-xstate and the whole-die DRC pass (the last three run beside `make signoff` on its netlist and GDS, since its own checks were still running when the records were written). The design is **not accepted in full**, because the clock switch's pulse limit is still missed: 453, 445 and 448 ps against 455 ps at 1,100 MHz, at the mux output, a leaf flop and a gated SRAM clock pin, none of them worse than 1.3's; the 1,200 MHz switch simulation had not ended (see Open).
+**Status.** Release 2.1 is commit bda39d3 (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). The commits after bda39d3 add the records and correct one comment in rtl/bic_regs.v, which changes no logic but makes `make` synthesize again. On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). `signoff run --release` passes both levels on the same layout, 29 checks each. The hand-off views pass every check of `make check-handoff` at both grades. Of the project's checks, check-clocks, check-cells, check-scan-hold, sim-scan, sim-xstate and the whole-die DRC pass (the last three run beside `make signoff` on its netlist and GDS, since its own checks were still running when the records were written). The design is **not accepted in full**, because the clock switch's pulse limit is still missed: 453, 445 and 448 ps against 455 ps at 1,100 MHz, at the mux output, a leaf flop and a gated SRAM clock pin, none of them worse than 1.3's; the 1,200 MHz switch simulation had not ended (see Open).
 
 ## Targets
 

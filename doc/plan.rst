@@ -331,7 +331,7 @@ The mux control flops are not scanned (they clock off the raw sources), and neit
      - scan_clk
      - ``scan_mode`` 1, ``scan_en`` 1
 
-``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is low. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. A 50% clk_a at exactly 1.1 GHz has phases of 454.5 ps, so the switch simulation drives clk_a at 455/455 ps (clk_b at 566 to 570 ps a phase, with a random phase at each switch) and measures every high and low pulse at the output of the mux (``u_clock_mux.u_clock_or``) and at one leaf flop's clock pin, on 1 ps steps with the SDF of the clock network. With no margin in the source, 455 ps is met only when the mux path and the tree take nothing from either phase within that 1 ps, at SS and at FF, and any rise and fall mismatch along the path fails it.
+``rst_core_n`` resets the core clock domain and ``rst_reg_n`` the register domain. Each is asserted asynchronously into its synchronizer and released on its domain's clock. A reset of one domain never changes the core's clock source. The clock select and the mux's own flops are reset only when both resets are asserted, as at power-on, and the mux then settles on clk_a. The core reset is released only once the mux reports the selected source running. After its release the core asks the register side for a full copy of the configuration through the handshake, the register side holds that copy stable until the core has taken it, and the core ignores ``in_valid`` until then. While the core is in reset, ``in_valid`` is ignored, and ``out_valid`` is low from the first core clock edge after ``rst_core_n`` falls. While the register domain is in reset, ``reg_ack`` stays low. A clock switch takes at most 8 clk_b cycles from the register write, and no core clock phase is shorter than 455 ps. A 50% clk_a at exactly 1.1 GHz has phases of 454.5 ps, so the switch simulation drives clk_a at 455/455 ps (clk_b at 566 to 570 ps a phase, with a random phase at each switch) and measures every high and low pulse at the output of the mux (``u_clock_mux.u_clock_or``) and at one leaf flop's clock pin, on 1 ps steps with the SDF of the clock network. With no margin in the source, 455 ps is met only when the mux path and the tree take nothing from either phase within that 1 ps, at SS and at FF, and any rise and fall mismatch along the path fails it.
 
 Crossings go through ``bic_regs`` only. Configuration is quasi-static and moves to the core with a toggle handshake, taking effect on the next block boundary. Status and lock-in results move back as a snapshot with the same kind of handshake, so the register port never waits on the core clock. A core reset leaves a snapshot on its way untouched until the register side has taken or refused it, and clears it only then. Single status bits that are levels (sticky flags, bank flags, ready) cross through ``bic_sync`` on their own. The mux select is the one crossing outside that scheme. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with ``set_false_path -hold``, written to the D pins of the synchronizers' first stages rather than between clocks, since in shift both trees carry scan_clk. They are written to the D pins alone, so that the scan input of those flops keeps its hold check in shift.
 

@@ -154,6 +154,8 @@ Release 2.1 changes the framer, the transforms' tags, the output stage, the lock
 
 Mutant 99 survives both benches: it resets the core's ``fit_enable`` to 1 instead of 0 (rtl/bic_regs.v, the active configuration's reset). It is the mutant that 2.0 numbered 100 and 1.3 judged equivalent. ``fit_enable`` only gates the fitter's start at a period end, no period ends while the core is in reset, and the first configuration copy after the reset replaces the value before the core accepts a sample, so no port can see it.
 
+The second draw was made again on commit 89818da, whose synthesized netlist is byte-for-byte that of 2.1 (a comment differs): ``signoff run signoff/citron_bic.toml --only mutants --seed 2 -j 8`` with its own ``--out``. The benches caught 30 of 30, and the sign-off proved one more equivalent (mutant 17, the divider's ``remaining != 4'd0`` held true), and 17 of 20. The locked bench alone caught 27 of 30 and 16 of 20 (90% and 80%, against the 85% and 70% that a release needs); the second bench caught the other four: mutant 3 (the fitter's start held in reset) in ``fit_clears_idle``, 20 (the idle bank's valid flag set instead of cleared) and control mutant 94 (the fitter's window held closed) in ``fits_back_to_back``, and 24 (an empty slot pushing a block phase) in ``pauses``. The control survivors are 95, 97 and 102, the same three as in 1.3's second draw, with the answers of the table in section Answers to the survivors of 1.2: 95 is reached only by the coefficient store's unit bench, 97 shows only in SWITCHING in the first reg_clk cycle after a power-on reset, and 102 only with ``in_valid`` high during a clock switch.
+
 Release 2.0
 -----------
 

@@ -95,7 +95,7 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 - The power goal is met on the bench's workload, which runs no fit and keeps the lock-in loading once a block. A workload that fits without a pause would keep the fitter's data path clocked and add about 2.9 mW, more than the 1.26 mW left under the goal in 2.1 (runs/power.rst).
 - The gate subtrees are 47 to 118 ps at SS, so the builder balances the ungated flops to them with delay buffers; insertion rose from 1.1's 284 ps to 321 ps in 2.0 and is 315 ps in 2.1.
 - The fitter gate's ``accept`` term is seen by no test: left out, it changes no port, and no register of the comparison with 1.1's fitter (runs/gating_tests.rst). The output data gate's reset term shows only in the four-state reset simulation (`make sim-xstate`), since the two-state benches start every flop at 0.
-- At the release bars, which count the locked bench alone, three mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, and mutant 107, the FFT tags' `out_dropped` inverted, which the second bench catches, and mutant 99, the reset value of the core's `fit_enable`, which no port can see (runs/bench_mutants.rst, section Release 2.1). The second draw (`--seed 2`) of 1.3 left three; it was not repeated on 2.0's or 2.1's RTL.
+- At the release bars, which count the locked bench alone, three mutants of the sign-off's draw survive at both grades: mutant 0, the fitter's `accept` held at 0 in `fit_start`, and mutant 107, the FFT tags' `out_dropped` inverted, which the second bench catches, and mutant 99, the reset value of the core's `fit_enable`, which no port can see (runs/bench_mutants.rst, section Release 2.1). The second draw (`--seed 2`), made again on 2.1's RTL, catches 30 of 30 and 17 of 20, and 27 and 16 by the locked bench alone; its control survivors 95, 97 and 102 are those of 1.3's second draw, which only the coefficient store's unit bench, a read in the first reg_clk cycle after a power-on reset, or `in_valid` high during a clock switch can show.
 - The equivalence bench compares with 1.3 as patched to restart the integration period only on a changed configuration, and allows, counted, the blocks that 1.3 cut or gave around a framer restart where the interface specification lets them differ; the words that 2.1 gives after 1.3's cut and the two blocks that 1.3 alone gives are compared with nothing. It drives no clock switch, no register reset alone and no scan, and it makes its register writes in the middle of a slot, so a write that lands near a block boundary is compared only by the locked bench's own checks (tb/equivalence/README.rst).
 - The carry-save trees of 2.0 are one flat bus, which Icarus simulates about ten times slower than 1.3's word arrays: the fitter's unit bench takes about 27 minutes and its twin in the gating unit benches about 9, so `make ci` grew from 1.3's 19 minutes to 42 and 49 minutes in the two rehearsals of `.ci/run` of 2.0, and to 73 minutes (4,370 s) in the rehearsal of 2.1, which adds the 1,200 MHz level's bench and early sign-off and ran on a machine busy with the release run (the limit is 180), with the global placement at 833 ps the other large share. `bash tb/release/run.sh`, which compares the fitter and lock-in with 1.1's modules signal by signal, now fails on the lock-in: 16 signals inside the derotator's carry-save rows and final add differ, since 2.0 splits the same sums differently between its rows, while the other 224 signals in common, the integrals and results among them, are equal, and the fitter twin passes (533 signals).
 - Releases 1.0 to 1.2 drop a run's first block when the input pauses for a slot or more right after it; a chip built on one of their hand-offs must send each run's first 98 samples at three in four or faster (doc/integration.rst). Releases 1.3 to 2.1 are fixed.

@@ -117,7 +117,7 @@ A switch is made as follows, in all four copies together:
 3. The host reads STATUS in every copy until SWITCHING is 0, CLOCK_ACTIVE shows the new source and READY is 1.
 4. The downconverters raise ``in_valid`` in all four bands in the same cycle, and the pilot generator restarts so that every pilot has phase zero at that sample.
 
-The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,533 ps (5.75 clk_b cycles). Its shortest pulse was 453 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.integrator[4].integral_q[32]`` and 448 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit and no shorter than on release 1.3's tree (452, 445 and 447 ps). With clk_a at 417 ps for the 1,200 MHz grade, 2.0's layout gave 415, 406 and 412 ps against 417 ps; the run on 2.1's layout had not ended when these notes were written. The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
+The switch ends within 8 clk_b cycles of the reg_clk edge that acknowledges the write, and no core clock phase may be shorter than 455 ps. A write of the other value during a switch is followed in order, and a core reset during a switch does not stop it. The netlist simulation of 200 switches at random phases, with the clock network's SDF at SS, gave a longest switch of 6,533 ps (5.75 clk_b cycles). Its shortest pulse was 453 ps high at the mux output, 445 ps low at the leaf flop ``u_lockin.integrator[4].integral_q[32]`` and 448 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, under the 455 ps limit and no shorter than on release 1.3's tree (452, 445 and 447 ps). With clk_a at 417 ps for the 1,200 MHz grade, the same simulation gave 415 ps high at the mux output, 407 ps low at the leaf flop and 410 ps low at the SRAM clock pin against 417 ps, and a longest switch of 6,246 ps (5.49 clk_b cycles). The NAND pairs of the mux cancel their rise and fall mismatch to within 2 ps, but the tree's buffers still stretch one phase of clk_a by a few ps, and clk_a's own phases leave no margin. The record "Clock switch pulse width" describes the attempts, and the miss stays open.
 
 Resets and start-up
 -------------------
@@ -268,7 +268,7 @@ Figures and the runs that gave them
      - 88.74 mW at 1,100 MHz (at most 90.0): clock 10.47, flops 14.21, logic 18.58, macros 45.48; 95.28 mW at 1,200 MHz; an estimate, from the SRAM macros' typical views
      - ``signoff run`` (power) of both levels in the release run of 2.1
    * - clock switch, 200 switches
-     - longest 5.75 clk_b cycles, shortest pulse 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, 415, 406 and 412 ps on 2.0's layout (417 ps needed), not yet run to its end on 2.1's
+     - longest 5.75 clk_b cycles, shortest pulse 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM pin (455 ps needed); with clk_a at 417 ps, longest 5.49 cycles, shortest pulse 415, 407 and 410 ps at the same points (417 ps needed)
      - ``make sim-clock-switch`` and ``make sim-clock-switch-1200`` with SDF at SS, record "Clock switch pulse width", section Release 2.1
    * - insertion delay, balance and skew at SS
      - 312.2 and 315.1 ps, 2.9 ps, 47.0 ps
@@ -386,6 +386,6 @@ The specification names four risks. Each is answered below with a figure of the 
 Open items for the chip
 -----------------------
 
-- The sign-off command passes the block in both grades (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM clock pin against 455 ps, and on 2.0's layout 415, 406 and 412 ps against 417 ps in the 1,200 MHz grade.
+- The sign-off command passes the block in both grades (SIGNOFF PASS), but the specification's clock switch limit is missed: the shortest pulse is 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM clock pin against 455 ps, and 415, 407 and 410 ps against 417 ps in the 1,200 MHz grade.
 - The power of 88.74 mW at 1,100 MHz (95.28 mW at 1,200 MHz) holds for the bench's workload. A workload that keeps the fitter busy draws about 2.9 mW more, and the SRAM macros' power is an estimate (2 mW added to each).
 - The Liberty views hold nominal delays and one clock-to-output arc, as described above.

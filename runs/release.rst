@@ -45,7 +45,7 @@ carry-save tree, with the twiddle multipliers within 3.1 ps of it.
    * - ``make sim-clock-switch``
      - fails, as listed: 453 ps high at the mux output, 445 ps low at the leaf ``u_lockin.integrator[4].integral_q[32]``, 448 ps low at the gated SRAM clock pin, against 455 ps; not worse than 1.3's 452, 445 and 447 ps at any point; longest switch 6,533 ps, 5.75 clk_b cycles
    * - ``make sim-clock-switch-1200``
-     - had not ended when this record was written: ``make signoff`` starts it after the 1,100 MHz run, which took 64 minutes on the loaded machine, and a run of its own beside it began at 05:38; its figure stays that of 2.0 (415, 406 and 412 ps against 417 ps) in signoff/pending
+     - fails, as listed: 415 ps high at the mux output, 407 ps low at the leaf, 410 ps low at the SRAM clock pin, against 417 ps (2.0: 415, 406 and 412 ps); longest switch 6,246 ps, 5.49 clk_b cycles. The run inside ``make signoff``, which starts it after the 1,100 MHz run, and a run of its own beside it from 05:38 were both stopped with the session before their end; the figure comes from ``make sim-clock-switch-1200`` run alone on the same build folder, from a fresh clone of bda39d3, on 2026-12-27 from 08:06 to 09:00
    * - ``make sim-scan``
      - passes (run beside ``make signoff`` on the same netlist, in a netlist folder of its own): 16 of 16 chains, 11,196 scan flops (728 to 731 on the core tree, 490 and 500 on the register tree), each at its traced length and polarity
    * - ``make sim-xstate``
@@ -57,7 +57,7 @@ carry-save tree, with the twiddle multipliers within 3.1 ps of it.
 
 ``make signoff`` was still running its project checks when this record was written: it had given SIGNOFF PASS of
 both levels and passed check-clocks, check-cells and check-scan-hold, and its sim-clock-switch failed as listed. The
-clock switch of the 1,200 MHz grade had not ended. sim-scan, sim-xstate and check-drc-die were run beside it with the
+clock switch of the 1,200 MHz grade had not ended, and was run again alone on the same build folder (above). sim-scan, sim-xstate and check-drc-die were run beside it with the
 Makefile's commands on the same netlist and GDS, into folders of their own, and passed. Release 2.1 is therefore not
 signed off in full: the sign-off command passes both levels with the release bars on its layout, and of the project's
 checks only the clock switch's pulse limit, row ``clock_switch_pulse`` of signoff/pending, is missed; the whole-die DRC

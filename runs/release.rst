@@ -63,8 +63,16 @@ signed off in full: the sign-off command passes both levels with the release bar
 checks only the clock switch's pulse limit, row ``clock_switch_pulse`` of signoff/pending, is missed; the whole-die DRC
 and the hand-off check, which failed in 2.0, pass.
 
-The hand-off was written at bda39d3, whose copy of the integration notes describes 2.0. The notes of 2.1 are
-doc/integration.rst as committed after the release commit; ``make handoff`` was not run again with them.
+The first hand-off was written at bda39d3, whose copy of the integration notes describes 2.0. ``make handoff`` and
+``make check-handoff`` were therefore run again on the same build folder at commit ec09128, whose integration notes
+describe 2.1 (2026-12-27, 09:11 to 10:01, in a fresh clone with the build folder linked in). The flow inputs of
+ec09128 differ from bda39d3's only by one comment in rtl/bic_regs.v, and ``make synth`` at 89818da, whose RTL is ec09128's, in a
+folder of its own gave a netlist byte for byte equal to the release run's (``cmp``), so both runs were given
+``make -o build/flow/1_synth.v``, which keeps make from synthesizing again and rebuilding the layout from it. The
+views were written again from the same final database, the notes in the hand-off are equal to doc/integration.rst of
+ec09128, and check-handoff passes with the same figures: 768 Liberty figures within 0.87 ps, and OpenSTA alone on the
+netlist, SPEF and SDC gives fast +82.3 and +8.6 ps, slow +289.6 ps setup and +8.4 ps hold in every mode and grade,
+equal to the flow's report.
 
 Release 2.0
 -----------

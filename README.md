@@ -6,7 +6,7 @@ Citron-BIC equalizes one band of a four-band signal analyzer digitizer. It takes
 
 The picture is the routed and filled layout of release 2.1's release run (macros grey along the north edge); runs/place_units.png colours its placement by unit.
 
-**Status.** Release 2.1 is commit bda39d3 (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). The commits after bda39d3 add the records and correct one comment in rtl/bic_regs.v, which changes no logic but makes `make` synthesize again. On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). `signoff run --release` passes both levels on the same layout, 29 checks each. The hand-off views pass every check of `make check-handoff` at both grades. Of the project's checks, check-clocks, check-cells, check-scan-hold, sim-scan, sim-xstate and the whole-die DRC pass (the last three run beside `make signoff` on its netlist and GDS, since its own checks were still running when the records were written). The design is **not accepted in full**, because the clock switch's pulse limit is still missed: 453, 445 and 448 ps against 455 ps at 1,100 MHz, at the mux output, a leaf flop and a gated SRAM clock pin, none of them worse than 1.3's, and 415, 407 and 410 ps against 417 ps at 1,200 MHz (see Open).
+**Status.** Release 2.1 is commit bda39d3 (tag `release-2.1`): release 2.0 with three faults at the ports mended, on a new layout of the same outline, one RTL and one layout for both speed grades. Its release run is `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder (flow on 14 threads); before its sign-off stage began the clone was moved to bda39d3, which changes only the second bench, so no stage was rebuilt (runs/release.rst, section Release 2.1). The commits after bda39d3 add the records and correct one comment in rtl/bic_regs.v, which changes no logic but makes `make` synthesize again. On that layout one `make signoff` gives **SIGNOFF PASS** for both levels: `citron_bic` (1,100 MHz, 88.74 mW on the workload against the goal of 90.0 mW, setup +82.3 ps) and `citron_bic_1200` (1,200 MHz, setup +8.6 ps at 833 ps). `signoff run --release` passes both levels on the same layout, 29 checks each. The hand-off views, written again at commit ec09128 so that they carry 2.1's integration notes, pass every check of `make check-handoff` at both grades. Of the project's checks, check-clocks, check-cells, check-scan-hold, sim-scan, sim-xstate and the whole-die DRC pass (the last three run beside `make signoff` on its netlist and GDS, since its own checks were still running when the records were written). The design is **not accepted in full**, because the clock switch's pulse limit is still missed: 453, 445 and 448 ps against 455 ps at 1,100 MHz, at the mux output, a leaf flop and a gated SRAM clock pin, none of them worse than 1.3's, and 415, 407 and 410 ps against 417 ps at 1,200 MHz (see Open).
 
 ## Targets
 
@@ -87,7 +87,6 @@ The release holds the frozen RTL with the NAND root of the clock mux, the flow f
 ## Open
 
 - The clock switch's shortest pulse misses the clk_a phase (runs/clock_switch.rst): on 2.1's layout 453 ps at the mux output, 445 ps at a leaf and 448 ps at a gated SRAM clock pin with clk_a at 455 ps, not worse than 1.3 (452, 445 and 447 ps). With clk_a at 417 ps for the 1,200 MHz grade it gives 415, 407 and 410 ps at the same points (2.0: 415, 406 and 412 ps). The simulation drives clk_a at exactly its phase (455/455 ps, and 417/417 ps for the 1,200 MHz grade), so any difference between the rising and falling delay of the mux and the tree fails the limit. The mux root is a NAND2 into a NAND3, whose mismatches cancel to within 2 ps, and the tree is built of BUFx12f. The remaining miss comes from the spread of the leaves' distortion over the tree. It stays in signoff/pending.
-- The hand-off of the release run was written at bda39d3, whose copy of the integration notes still describes 2.0. doc/integration.rst of the later commits describes 2.1 with this run's figures, and `make handoff` at such a commit writes the same views with those notes (not run).
 - A new run's first block drops the blocks that have not yet fired from a transform, and lets the block in a transform's output slot go on, since the output stage decides whether it leaves. A block whose first word reaches the inverse FFT in the very cycle of the flush is taken as valid there, and its words, which the new run's stage counters have already corrupted, then leave as a whole block. The unit benches reach it only with a restart that no fault causes, about 21 cycles after the last block was read, which a host gets only by raising ``in_valid`` before READY, against the interface specification. It is not mended.
 - No bench drives a block that leaves across a clock switch, since no port carries the core clock and the sign-off builds the benches against netlists too. The mend that keeps a leaving block whole is checked with the input resumed at 8 points around the framer's restart on clk_a (second bench, ``leaving_block``).
 - When a pause has left an empty slot before the broken block, the block before it may already have begun to leave, or have ended a lock-in period, before the fault is seen. It then leaves whole, or stays in that period's snapshot. No bench drives that case.

@@ -65,8 +65,8 @@ and the hand-off check, which failed in 2.0, pass.
 
 The first hand-off was written at bda39d3, whose copy of the integration notes describes 2.0. ``make handoff`` and
 ``make check-handoff`` were therefore run again on the same build folder at commit ec09128, whose integration notes
-describe 2.1 (2026-12-27, 09:11 to 10:01, in a fresh clone with the build folder linked in). The flow inputs of
-ec09128 differ from bda39d3's only by one comment in rtl/bic_regs.v, and ``make synth`` at 89818da, whose RTL is ec09128's, in a
+describe 2.1 (2026-12-27, 09:11 to 10:01, in a fresh clone with the build folder linked in). The inputs of
+synthesis to the final layout at ec09128 differ from bda39d3's only by one comment in rtl/bic_regs.v, and ``make synth`` at 89818da, whose RTL is ec09128's, in a
 folder of its own gave a netlist byte for byte equal to the release run's (``cmp``), so both runs were given
 ``make -o build/flow/1_synth.v``, which keeps make from synthesizing again and rebuilding the layout from it. The
 views were written again from the same final database, the notes in the hand-off are equal to doc/integration.rst of

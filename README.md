@@ -10,7 +10,7 @@ The picture is the routed and filled layout of release 2.1's release run (macros
 
 ## Targets
 
-Figures come from the release run of 2.1 (runs/release.rst, section Release 2.1): `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder, flow on 14 threads, whose sign-off runs wrote runs/signoff.csv for both levels, and the project's checks of the same run. Release 2.0's figures, from its own release run of commit ae6ecda, stand beside them. Power, static IR drop and the timing of paths through the SRAM macros rest on the kit's typical-only SRAM views, so those figures are estimates.
+Figures come from the release run of 2.1 (runs/release.rst, section Release 2.1): `make signoff` from a fresh clone of commit 6f751f3 with an empty build folder, flow on 14 threads, whose sign-off runs wrote runs/signoff.csv for both levels, and the project's checks of the same run; the 1,200 MHz clock switch simulation and the hand-off check were run again, each alone, on its build folder. Release 2.0's figures, from its own release run of commit ae6ecda, stand beside them. Power, static IR drop and the timing of paths through the SRAM macros rest on the kit's typical-only SRAM views, so those figures are estimates.
 
 | target (specification) | limit | 2.1, 1,100 MHz (`citron_bic`) | 2.1, 1,200 MHz (`citron_bic_1200`) | 2.0 (1,100 MHz) | run |
 |---|---|---|---|---|---|

@@ -207,7 +207,7 @@ run (record *Releases*, section Release 2.1; ``make sim-clock-switch`` inside ``
 machine) gave 453 ps high at the mux output, 445 ps low at the leaf ``u_lockin.integrator[4].integral_q[32]`` and
 448 ps low at the gated SRAM clock pin ``u_coef.u_bank0.u_macro/clk``, against 455 ps, with a longest switch of 6,533
 ps (5.75 clk_b cycles). None of the three is worse than 1.3's 452, 445 and 447 ps. The simulation at 417/417 ps inside
-``make signoff`` was stopped with the session before its end; ``make sim-clock-switch-1200`` was then run on its own
+``make signoff`` was stopped at 06:15 before its end; ``make sim-clock-switch-1200`` was then run on its own
 on the same build folder, from a fresh clone of the release commit (bda39d3), in 54 minutes. It gave 415 ps high at
 the mux output, 407 ps low at the same leaf and 410 ps low at the same SRAM pin, against 417 ps, with a longest switch
 of 6,246 ps (5.49 clk_b cycles); 2.0 gave 415, 406 and 412 ps. Its STA of the pulses at SS, which picks the points to

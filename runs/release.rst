@@ -45,7 +45,7 @@ carry-save tree, with the twiddle multipliers within 3.1 ps of it.
    * - ``make sim-clock-switch``
      - fails, as listed: 453 ps high at the mux output, 445 ps low at the leaf ``u_lockin.integrator[4].integral_q[32]``, 448 ps low at the gated SRAM clock pin, against 455 ps; not worse than 1.3's 452, 445 and 447 ps at any point; longest switch 6,533 ps, 5.75 clk_b cycles
    * - ``make sim-clock-switch-1200``
-     - fails, as listed: 415 ps high at the mux output, 407 ps low at the leaf, 410 ps low at the SRAM clock pin, against 417 ps (2.0: 415, 406 and 412 ps); longest switch 6,246 ps, 5.49 clk_b cycles. The run inside ``make signoff``, which starts it after the 1,100 MHz run, and a run of its own beside it from 05:38 were both stopped with the session before their end; the figure comes from ``make sim-clock-switch-1200`` run alone on the same build folder, from a fresh clone of bda39d3, on 2026-12-27 from 08:06 to 09:00
+     - fails, as listed: 415 ps high at the mux output, 407 ps low at the leaf, 410 ps low at the SRAM clock pin, against 417 ps (2.0: 415, 406 and 412 ps); longest switch 6,246 ps, 5.49 clk_b cycles. The run inside ``make signoff``, which starts it after the 1,100 MHz run, and a run of its own beside it from 05:38 were both stopped at 06:15 before their end; the figure comes from ``make sim-clock-switch-1200`` run alone on the same build folder, from a fresh clone of bda39d3, on 2026-12-27 from 08:06 to 09:00
    * - ``make sim-scan``
      - passes (run beside ``make signoff`` on the same netlist, in a netlist folder of its own): 16 of 16 chains, 11,196 scan flops (728 to 731 on the core tree, 490 and 500 on the register tree), each at its traced length and polarity
    * - ``make sim-xstate``
